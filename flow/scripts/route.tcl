@@ -19,13 +19,13 @@ set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 # Route globally; the router stops with an error if overflow remains
 pin_access
 tee -file $out/reports/grt_routing.txt \
-  global_route -congestion_report_file $out/reports/grt_congestion.rpt -verbose
+  [list global_route -congestion_report_file $out/reports/grt_congestion.rpt -verbose]
 estimate_parasitics -global_routing
 report_clock_stage grt_routed
 report_stage grt_routed
 
 # Repair on the global routes, legalise and reroute the moved cells' nets
-repair_design
+repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repair.rpt
@@ -44,7 +44,7 @@ write_checkpoint 5_grt.odb
 
 # Route in detail on the layers set above
 tee -file $out/reports/route_detail.txt \
-  detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+  [list detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1]
 
 # The kit's technology LEF has no antenna rules, so this check can only
 # report that it found nothing

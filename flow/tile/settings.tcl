@@ -106,13 +106,15 @@ set cts_root_buffer BUFx12_ASAP7_75t_R
 # the tree's buffers
 set cts_trim_rounds 10
 
-# Repair margins in ps. Setup keeps 30 ps, since the first routed tile read
-# its worst register path 21 ps slower at SS on extracted wires than on the
-# global routes, where it had been repaired (+11.0 to -10.0 ps). Hold keeps
-# 15 ps at every corner beyond the SDC's 8 ps uncertainty, since extraction
-# took 4.4 ps from hold at FF there (+10.0 to +5.6 ps), and the top's flat
-# timing reads hold inside a block 4 to 6 ps worse than the block alone.
-set setup_margin 30
+# Repair margins in ps. Setup keeps 40 ps, since extracted wires read the
+# worst register path 21 ps slower at SS than the global routes on which it
+# had been repaired in the first routed tile (+11.0 to -10.0 ps), and 31 ps
+# slower in the second (+30.1 to -0.6 ps). Hold keeps 15 ps at every corner
+# beyond the SDC's 8 ps uncertainty, since extraction took 4.4 ps from hold
+# at FF in the first (+10.0 to +5.6 ps) and 4.9 ps in the second (+15.0 to
+# +10.1 ps), and the top's flat timing reads hold inside a block 4 to 6 ps
+# worse than the block alone.
+set setup_margin 40
 set hold_margin 15
 
 # Hold repair may also use the kit's hold buffers, which the platform's
@@ -126,6 +128,11 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 # Share of each layer's tracks that global routing keeps free for the
 # detailed router, the platform's value
 set grt_adjustment 0.25
+
+# Slew margin (%) of the repair on the global routes. In the second routed
+# tile, extracted wires gave 25 pins at SS and 31 at FF slews up to 15% over
+# the kit's 320 ps limit, behind fanout buffers that the estimate had passed.
+set route_slew_margin 20
 
 # Final
 

@@ -2,9 +2,10 @@
 #
 # Reads 4_place.odb, the SDC and the views of the kit, the SRAM and the tile
 # at every corner. Takes the map SRAMs' clock pins and the root gates off the
-# clock net, builds an H-tree of its own for the root gates, and has the
-# tree builder build the tree of the top's registers and stage gates from
-# the clock port's buffer. Joins the root gates' tree to the port buffer and
+# clock net, builds an H-tree of its own for the root gates, puts the lane
+# input registers on a local branch, and has the tree builder build the tree
+# of the top's registers, stage gates and that branch from the clock port's
+# buffer. Joins the root gates' tree to the port buffer and
 # hangs each SRAM's clock pin on the leaf net of the register tree nearest
 # to it. Pads the register tree with delay buffers until every branch
 # arrives with the latest and all arrive with the tiles' flops (the clock at
@@ -18,6 +19,17 @@ set_repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+
+# Release the port buffers, root gates and their enable cells, which the
+# placement stage fixed in place, so that legalisation can make room when a
+# repair of this stage or the next resizes one; a fixed port buffer that
+# global-route repair had sized up overlapped its neighbour (DPL-0005)
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "FIRM" && [[$inst getMaster] getType] != "CORE_WELLTAP"
+       && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -167,6 +179,47 @@ tree_branch $columns $trunk_net
 detailed_placement
 puts "Built the root gates' tree of $tree_buffers buffers over [llength $columns] columns"
 
+# Lane input registers, the top's port registers, each the flop that a
+# track port reaches through its port buffer, get a local tree of their own
+# at the west edge, as a branch of the register tree. Left to the tree
+# builder's H-tree they hung on leaves at the end of long repeated wires,
+# whose delay shrinks less from SS to FF than that of cells, so at FF they
+# arrived up to 60 ps after the registers' mean and their inputs failed hold.
+set lane_registers {}
+set lane_net [odb::dbNet_create $block lane_clock]
+$lane_net setSigType CLOCK
+set sum_x 0
+set sum_y 0
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^trk[0-9]+_} [$bterm getName]] || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    foreach load [[output_net [$iterm getInst]] getITerms] {
+      set flop [$load getInst]
+      if { ![$load isInputSignal] || ![[$flop getMaster] isSequential] } {
+        continue
+      }
+      set clock [$flop findITerm CLK]
+      if { [$clock getNet] != $root_net } {
+        error "the lane input register [$flop getName] is not clocked from the clock port's buffer"
+      }
+      $clock disconnect
+      $clock connect $lane_net
+      lassign [center $clock] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend lane_registers [$flop getName]
+    }
+  }
+}
+set lane_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] lane_clock_buffer]
+$lane_buffer setLocation [expr { $sum_x / [llength $lane_registers] }] [expr { $sum_y / [llength $lane_registers] }]
+$lane_buffer setPlacementStatus PLACED
+[$lane_buffer findITerm [lindex $kit_buffer 1]] connect $root_net
+[$lane_buffer findITerm [lindex $kit_buffer 2]] connect $lane_net
+puts "Put [llength $lane_registers] lane input registers on a tree of their own"
+
 # Clock buffers are RVT (Architecture, section Vt plan), also those that
 # the tree builder adds to repair long wires and as dummy loads
 set other_flavours [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
@@ -239,22 +292,8 @@ foreach iterm $sram_clocks {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Arrivals at SS (ps): the lane input registers, each the flop that a track
-# port reaches through its port buffer, and each tile's flops, the clock at
-# the tile pin plus the tile's own insertion delay
-set lane_registers {}
-foreach bterm [$block getBTerms] {
-  if { ![regexp {^trk[0-9]+_} [$bterm getName]] || [$bterm getNet] == "NULL" } {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    foreach load [[output_net [$iterm getInst]] getITerms] {
-      if { [$load isInputSignal] && [[[$load getInst] getMaster] isSequential] } {
-        lappend lane_registers [[$load getInst] getName]
-      }
-    }
-  }
-}
+# Arrivals at SS (ps): the lane input registers and each tile's flops, the
+# clock at the tile pin plus the tile's own insertion delay
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
@@ -305,14 +344,27 @@ puts [format "Tile insertion delay at SS from its view: %.1f ps" $tile_insertion
 # buffers are padded as one group. The target is the tiles' flops, unless
 # a register arrives later, in which case the root gates' tree is delayed
 # to it instead. Each round times the tree afresh and inserts only whole
-# buffers below the need, so the arrivals approach the target from below.
+# buffers below the need, so the arrivals approach the target from below;
+# rounding up instead made the two trees chase each other upward.
 proc is_tree_cell { inst } {
   global kit_buffer_pattern kit_icg
   return [expr { [regexp $kit_buffer_pattern [[$inst getMaster] getName]]
                  || [$inst findITerm [lindex $kit_icg 3]] != "NULL" }]
 }
+# The lane input registers are padded to arrive this much (ps) ahead of the
+# others at SS, which shortens the hold delay that their inputs need at FF
+set port_register_lead_ps 10
+array set port_register {}
+foreach name $lane_registers {
+  set port_register($name) 1
+}
 proc arrival { iterm } {
-  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  global port_register port_register_lead_ps
+  set value [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  if { [info exists port_register([[$iterm getInst] getName])] } {
+    set value [expr { $value + $port_register_lead_ps }]
+  }
+  return $value
 }
 
 # Latest sink arrival below a net, and the pads needed below it, as
@@ -336,7 +388,9 @@ proc plan_net { net } {
         continue
       }
       lassign [plan_net $output] latest pads
-      lappend children [list [list $iterm] $latest $pads]
+      if { $latest > -1e9 } {
+        lappend children [list [list $iterm] $latest $pads]
+      }
     } elseif { [$master isSequential] || [$master isBlock] } {
       lappend direct $iterm
     }
@@ -386,6 +440,9 @@ pad [root_loads] 1
 estimate_parasitics -placement
 set step [expr { [lindex [plan_net $root_net] 0] - $before }]
 puts [format "Delay buffer: %.1f ps at SS" $step]
+if { $step < 5 } {
+  error "a delay buffer delays the register tree by [format %.1f $step] ps, too little to pad with"
+}
 
 set inserted 1
 for { set round 0 } { $round < $cts_pad_rounds } { incr round } {
@@ -456,9 +513,7 @@ report_balance $out/reports/cts_balance_built.txt
 
 # Time the ports from the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_constraints placement
 report_clock_stage cts_built
 
 # Repair setup, then hold without losing setup

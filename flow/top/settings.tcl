@@ -214,12 +214,14 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 # detailed router, the platform's value
 set grt_adjustment 0.25
 
-# The router's top layer: M8 and M9 carry only the supply (Requirements,
-# item 6)
-set route_top_layer M7
+# Slew margin (%) of the repair on the global routes, as in the tile, where
+# extracted wires gave slews up to 15% over the kit's limit behind fanout
+# buffers that the estimate had passed
+set route_slew_margin 20
 
 # Final
 
-# Plain fill cells only: decap cells added after routing can break spacing
-# to the wires
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fill cells only, since decap cells added after routing can break
+# spacing to the wires; of every Vt flavour, since a filler must match the
+# implant of its neighbours
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,7 +1,7 @@
 # Implementation flow, one target for each stage of a level
 #
 #   make LEVEL=proj_tile synth | floorplan | scan | pdn | place | stitch | cts
-#                        | route | final | gds | views
+#                        | grt | route | final | gds | views
 #
 # A stage runs again only when the content of its inputs changes: its
 # scripts, settings, RTL, constraints, the checkpoint before it, the thread
@@ -67,7 +67,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: kit synth floorplan scan pdn place stitch cts route final gds views
+.PHONY: kit synth floorplan scan pdn place stitch cts grt route final gds views
 
 # Unpack the Liberty files; the stamp is the hash of the packed originals
 kit:
@@ -105,8 +105,11 @@ stitch: place
 cts: stitch
 	$(call run_stage,cts,$(FLOW_SCRIPTS)/cts.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(LEVEL_BUILD)/4_stitch.odb,$(LEVEL_BUILD)/4_cts.odb,$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl,$(OPENROAD_VERSION))
 
-route: cts
-	$(call run_stage,route,$(FLOW_SCRIPTS)/route.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(LEVEL_BUILD)/4_cts.odb,$(LEVEL_BUILD)/5_route.odb,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(OPENROAD_VERSION))
+grt: cts
+	$(call run_stage,grt,$(FLOW_SCRIPTS)/grt.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(LEVEL_BUILD)/4_cts.odb,$(LEVEL_BUILD)/5_grt.odb,$(OPENROAD) $(FLOW_SCRIPTS)/grt.tcl,$(OPENROAD_VERSION))
+
+route: grt
+	$(call run_stage,route,$(FLOW_SCRIPTS)/route.tcl $(OPENROAD_COMMON) $(LEVEL_BUILD)/5_grt.odb,$(LEVEL_BUILD)/5_route.odb,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(OPENROAD_VERSION))
 
 final: route
 	$(call run_stage,final,$(FLOW_SCRIPTS)/final.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(LEVEL_BUILD)/5_route.odb,$(LEVEL_BUILD)/6_final.odb,$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl,$(OPENROAD_VERSION))

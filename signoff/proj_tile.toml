@@ -56,6 +56,18 @@ what = "constant_output"
 names = ["lnk_data[47]", "lnk_data[48]", "lnk_data[49]", "lnk_data[50]", "lnk_data[51]", "lnk_data[52]", "lnk_data[53]", "lnk_data[54]", "lnk_data[55]", "lnk_data[56]", "lnk_data[57]", "lnk_data[58]", "lnk_data[59]", "lnk_data[60]", "lnk_data[61]", "lnk_data[62]"]
 reason = "The link word's bits 62:47 are zero by the interface, so the tile ties these outputs low"
 
+# Bus slot bits 63:61 are zero (Interface, section Bus slot); slot 0's bits 62:61 carry a region packet's opcode
+[[allow]]
+what = "unread_input"
+names = ["bus_data[63]", "bus_data[125]", "bus_data[126]", "bus_data[127]", "bus_data[189]", "bus_data[190]", "bus_data[191]", "bus_data[253]", "bus_data[254]", "bus_data[255]"]
+reason = "A bus slot's bits 63:61 are zero by the interface; in slot 0, bits 62:61 hold the opcode of a region packet and bit 63 its flag, which bus_cfg already gives"
+
+# The list starts empty after the last list's eof, so no logic needs the frame's first cycle
+[[allow]]
+what = "unread_input"
+names = ["bus_sof"]
+reason = "A list starts empty after the previous list's eof (Interface, section Framing), so the tile's logic needs no sof; bus_sof runs down the pipeline only to the assertion that the list is empty at sof, which synthesis leaves out"
+
 [sim]
 models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
 

@@ -3,14 +3,16 @@ include = ["signoff/proj_top.limits.toml", "signoff/proj_top.sources.toml"]
 design = "designs/proj_top.json"
 patience = 4
 
-# Where the tile's views are read from; -D tile_views=FOLDER points the top at other views of the placed tile
+# Where the top's and the tile's results are read from; -D top_build=FOLDER
+# or -D tile_views=FOLDER points a run at another build of a level
 [vars]
+top_build = "build/proj_top"
 tile_views = "build/proj_tile"
 
 [files]
-synth = "build/proj_top/1_synth.v"
-odb = "build/proj_top/6_final.odb"
-gds = "build/proj_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 # Modes by case analysis on scan_en
 [[mode]]
@@ -62,7 +64,7 @@ reason = "Scan flops and chains are inserted and stitched in layout, and scan_ou
 [[macro]]
 name = "proj_tile"
 lef = "$tile_views/proj_tile.lef"
-gds = "build/proj_tile/6_final.gds"
+gds = "$tile_views/6_final.gds"
 lib = { slow = "$tile_views/proj_tile_ss.lib", typical = "$tile_views/proj_tile_tt.lib", fast = "$tile_views/proj_tile_ff.lib" }
 
 # The map SRAMs, with the project's own simulation model

@@ -478,6 +478,21 @@ for { set round 0 } { $round < $cts_pad_rounds } { incr round } {
     break
   }
 }
+
+# Bring the lane input registers to the tiles' flops, to the nearest whole
+# buffer. The rounds pad their branch only to the latest register below the
+# root, up to a buffer short of it, which left them 82 ps before the tiles'
+# flops in the first routed top, over the 47 ps that sign-off allows the
+# registers on port paths about their mean.
+set lane_need [expr { [mean [tile_arrivals]] - $port_register_lead_ps - [mean [lane_arrivals]] }]
+set lane_stages [expr { $lane_need > $cts_balance_tolerance_ps ? int(round($lane_need / $step)) : 0 }]
+if { $lane_stages > 0 } {
+  pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $lane_stages
+  estimate_parasitics -placement
+  incr inserted $lane_stages
+}
+puts [format "Lane input registers: %.1f ps before the tiles' flops less the lead; %d delay buffers" \
+  $lane_need $lane_stages]
 puts "Inserted $inserted delay buffers in the clock trees"
 
 # Legalise the delay buffers, which stand where their loads are

@@ -1,7 +1,7 @@
 # Projector top flow, one target for each stage
 #
 #   make top-synth | top-floorplan | top-scan | top-pdn | top-place
-#        | top-cts | top-route | top-final | top-gds
+#        | top-cts | top-grt | top-route | top-final | top-gds
 #
 # The stages run the shared scripts of flow/scripts with the top's settings
 # and steps from flow/top, and the top's own floorplan. The tile is read as
@@ -73,7 +73,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-kit top-synth top-floorplan top-scan top-pdn top-place top-cts top-route \
+.PHONY: top-kit top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route \
   top-final top-gds
 
 # Take the stamp of the unpacked Liberty from the kit target
@@ -99,8 +99,11 @@ top-place: top-pdn
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_DIR)/cts.tcl $(TOP_COMMON) $(TOP_BUILD)/4_place.odb,$(TOP_BUILD)/4_cts.odb,$(TOP_OPENROAD) $(TOP_DIR)/cts.tcl,$(TOP_OPENROAD_VERSION))
 
-top-route: top-cts
-	$(call top_stage,route,$(TOP_SCRIPTS)/route.tcl $(TOP_COMMON) $(TOP_BUILD)/4_cts.odb,$(TOP_BUILD)/5_route.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/route.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+top-grt: top-cts
+	$(call top_stage,grt,$(TOP_SCRIPTS)/grt.tcl $(TOP_COMMON) $(TOP_BUILD)/4_cts.odb,$(TOP_BUILD)/5_grt.odb,$(TOP_OPENROAD) $(TOP_SCRIPTS)/grt.tcl,$(TOP_OPENROAD_VERSION))
+
+top-route: top-grt
+	$(call top_stage,route,$(TOP_SCRIPTS)/route.tcl $(TOP_COMMON) $(TOP_BUILD)/5_grt.odb,$(TOP_BUILD)/5_route.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/route.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
 top-final: top-route
 	$(call top_stage,final,$(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb,$(TOP_BUILD)/6_final.odb,$(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,$(TOP_OPENROAD_VERSION))
@@ -109,7 +112,9 @@ top-final: top-route
 # run-time layer file that final.tcl writes names the kit's LEFs only, so a
 # copy of it also names the SRAM's and the tile's, with paths from the
 # DEF's folder. The SRAM has no layout in the kit, so its cells stay empty.
-TOP_GDS_INPUTS := $(KIT_GDS) $(TILE_BUILD)/6_final.gds
+# TOP_TILE_GDS streams the top with another routed tile of the same abstract
+TOP_TILE_GDS ?= $(TILE_BUILD)/6_final.gds
+TOP_GDS_INPUTS := $(KIT_GDS) $(TOP_TILE_GDS)
 TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(TILE_LEF)
 
 $(TOP_BUILD)/klayout_top.lyt: $(TOP_BUILD)/klayout.lyt $(TOP_MACRO_LEFS)

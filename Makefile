@@ -5,7 +5,10 @@
 #                    flow through placement, early sign-off of both levels
 #   make LEVEL=proj_tile place, make top-place
 #                    each level through placement
-#   make signoff     every level through its whole sign-off run
+#   make signoff     the whole sign-off run of each level, recorded in runs/signoff.csv
+#   make results     every result from committed files: both levels to GDS and
+#                    views, both sign-off runs, the final scan flush and the
+#                    checks across the hierarchy
 
 SHELL := /bin/bash
 PYTHON ?= python3
@@ -13,16 +16,18 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff_runs
 export TMPDIR ?= /tmp
 
-.PHONY: help test model-test cases cases-check ci place signoff-quick signoff-early
+.PHONY: help test model-test cases cases-check ci place signoff-quick signoff-early signoff \
+  signoff-tile signoff-top results
 
 help:
-	@sed -n '3,8p' Makefile
+	@sed -n '3,11p' Makefile
 
 include tb/bench.mk
 include flow/flow.mk
 include flow/top/top.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/hier.mk
 
 test: model-test cases-check bench
 
@@ -56,3 +61,24 @@ ci: test signoff-quick
 	$(MAKE) check-floorplan-tile vt-mix-tile
 	$(MAKE) top-synth
 	$(MAKE) signoff-early
+
+# Whole sign-off runs, in the default folders build/signoff/NAME that the
+# checks across the hierarchy read; each run's figures go to runs/signoff.csv
+SIGNOFF_CORES ?= 8
+
+signoff: signoff-tile signoff-top
+
+signoff-tile:
+	$(SIGNOFF) run signoff/proj_tile.toml -j $(SIGNOFF_CORES) --record
+
+signoff-top:
+	$(SIGNOFF) run signoff/proj_top.toml -j $(SIGNOFF_CORES) --record
+
+# Every result from committed files, in order; each stage is skipped when
+# the content of its inputs is unchanged
+results:
+	$(MAKE) LEVEL=proj_tile gds views
+	$(MAKE) top-gds
+	$(MAKE) signoff
+	$(MAKE) scan-flush-tile scan-flush-top SCAN_STAGE=6_final
+	$(MAKE) flat-timing clock-report power-ratio ir-sum

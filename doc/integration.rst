@@ -117,6 +117,42 @@ The static IR drop of 3% per rail is judged with the block fed from a flip-chip 
 
 Each of the eight map SRAMs is taken as 3 mW, 24 mW in all. The standard-cell power is reported for the workload run at TT. At idle, with static configuration and no tracks, it must stay within 15% of full load. Idle holds whether empty events keep arriving every 32 cycles or no frames arrive at all.
 
+Checks across the hierarchy
+---------------------------
+
+Sign-off judges each level on its own, with the tile as a timing view in the top. Four of the project's own checks judge the top with its sixteen tiles flat. Each prints a table and ends with a line ``NAME: PASS`` or ``NAME: FAIL``, and make fails with it. A missing input, a line that the script does not understand, a net without parasitics or a cell pin without activity fails the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 34 20
+
+   * - Target
+     - Reads
+     - Does
+     - Passes when
+   * - ``flat-timing``
+     - both netlists and their parasitics, the tile's in each of the 16 instances, with ``constraints/proj_top.func.sdc`` and ``proj_top.shift.sdc``
+     - times the flat design at SS and FF in each mode, one session each, and reports the worst setup and hold paths and the worst paths through the tile pins (bus and reset into the tiles, links and scan out of them)
+     - every slack is at least 0
+   * - ``clock-report``
+     - the same views, with the ``func`` constraints and propagated clocks
+     - takes the clock arrival of every register at SS, TT and FF, and prints the insertion delay (least, mean, largest) and the skew of the top's own flops, of each tile's flops and of all of them
+     - the port registers, the top's bus stages and every tile flop arrive within 5% of the period of the port registers' mean (Specification, section Clock plan)
+   * - ``power-ratio``
+     - the same views at TT and SS, and the activity of the top bench's ``workload`` and ``idle`` runs on the netlists
+     - sums the power of the standard cells, the map SRAMs left out, and splits it into clock tree, registers and logic, and into top and tiles, with the leakage at TT and SS
+     - idle power is at most 15% of full load at TT (Requirements, item 5)
+   * - ``ir-sum``
+     - the ``report.json`` of each level's sign-off run
+     - adds the tile's and the top's worst static drop on each rail, and shows each against its share of 0.6% and 2.4%
+     - the sum is at most 3% on each rail
+
+``HIER_SOURCE`` selects the views of both levels, and ``HIER_TILE_SOURCE`` or ``HIER_TOP_SOURCE`` those of one level. With ``signoff`` (the default) a check reads a sign-off folder (``layout/final.v`` and ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``), which ``HIER_SIGNOFF_TILE`` and ``HIER_SIGNOFF_TOP`` name. With ``flow`` it reads ``6_final.v`` and ``6_final.spef`` from ``HIER_TILE_BUILD`` or ``HIER_TOP_BUILD`` (``build/proj_tile`` and ``build/proj_top`` by default), the same SPEF at every corner. With ``placed`` it reads the database ``HIER_ESTIMATE_STAGE.odb`` there (``4_place`` by default, ``4_cts`` once the tree is built) and estimates the parasitics from the placement. Every figure from such a run is an estimate, and the checks say so in their last line. ``ir-sum`` reads the files that ``IR_TILE_REPORT`` and ``IR_TOP_REPORT`` name.
+
+The activity takes two steps, because one simulation of both netlists took 73 minutes and 14 GB to build on three threads. First the top bench runs on the top's netlist with the tiles' RTL (``HIER_RTL``), and it must pass. A recorder in every tile writes that tile's inputs, its clock pulses and its link outputs in each cycle. Then the tile's netlist replays each of the sixteen recordings, and its link outputs must equal the recorded ones from the second edge of reset on. The top's activity comes from the first step, and each tile's from its own replay. Because the recording comes from the RTL, the top's cells that load a tile's ``scan_out`` see it held low, and glitches are not simulated.
+
+The checks run at most ``HIER_THREADS`` sessions at once (2 by default), with one thread each. A flat session of the sixteen tiles and the top (438,000 cells) took 17 to 20 minutes and up to 9 GB on one thread, a clock report 8 to 13 minutes, and the power at TT 39 minutes and 10 GB. The two simulation builds took 16 minutes each on one thread, and the simulations 4 minutes together. Reports go to ``build/hier/RUN/reports``, where RUN is the source, or ``tile_SOURCE-top_SOURCE`` for a mix.
+
 Open items
 ----------
 

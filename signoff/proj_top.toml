@@ -198,3 +198,13 @@ build = "FAULT=rvt openroad -no_init -exit tests/faults/damage_top.tcl"
 command = "make vt-mix-top"
 says = "FAIL  RVT"
 needs = ["build/proj_top/4_place.odb"]
+
+# Own checks across the hierarchy. The IR sum's fault runs on the test
+# reports of tests/cases/hier; the faults of the flat timing, clock and
+# power checks join once those checks pass on the clean views, since a
+# fault must fail a check that passes without it.
+[[fault]]
+name = "hier_ir_over"
+build = "tclsh tests/faults/hier_ir_over.tcl"
+command = "make ir-sum IR_TILE_REPORT=tests/cases/hier/ir_tile.json IR_TOP_REPORT=tests/cases/hier/ir_top.json"
+says = "FAIL  VDD"

@@ -119,6 +119,12 @@ puts "Took [llength $sram_clocks] SRAM clock pins and [llength $root_pins] root 
 # quarter and eighth, and one at each column for its two root gates. Its
 # driver joins the port buffer after the register tree is built, so that the
 # tree builder never sees it.
+#
+# Every segment is repeated at equal spacing, so that the tree's delay,
+# like the padded register tree's, lies in cells. With buffers only at the
+# branch points, the long wires of the first routed top took 48 to 112 ps
+# a stage at FF, barely less than at SS, so the tiles' clock lagged the
+# registers at FF by the difference and their inputs failed hold.
 set tile_low {}
 set tile_high {}
 foreach tile $tiles {
@@ -137,8 +143,8 @@ foreach tile $tiles gate_pin $root_pins {
 }
 set tree_buffers 0
 proc tree_buffer { x input_net } {
-  global block cts_root_buffer spine_middle tree_buffers kit_buffer
-  set master [[ord::get_db] findMaster $cts_root_buffer]
+  global block root_gate_tree_buffer spine_middle tree_buffers kit_buffer
+  set master [[ord::get_db] findMaster $root_gate_tree_buffer]
   set inst [odb::dbInst_create $block $master root_gate_tree_$tree_buffers]
   set net [odb::dbNet_create $block root_gate_tree_net_$tree_buffers]
   incr tree_buffers
@@ -151,11 +157,25 @@ proc tree_buffer { x input_net } {
   [$inst findITerm [lindex $kit_buffer 2]] connect $net
   return $inst
 }
-proc tree_branch { columns input_net } {
+
+# Repeat the wire from x_from to x_to in equal steps of at most the
+# repeater spacing; returns the net that reaches x_to
+proc tree_repeaters { x_from x_to input_net } {
+  global root_gate_repeater_step
+  set length [expr { abs($x_to - $x_from) }]
+  set segments [expr { max(1, int(ceil($length / double([ord::microns_to_dbu $root_gate_repeater_step])))) }]
+  set net $input_net
+  for { set index 1 } { $index < $segments } { incr index } {
+    set x [expr { $x_from + ($x_to - $x_from) * $index / double($segments) }]
+    set net [[[tree_buffer $x $net] getFirstOutput] getNet]
+  }
+  return $net
+}
+proc tree_branch { columns input_net x_from } {
   global column_pins
   set x [expr { ([lindex $columns 0] + [lindex $columns end]) / 2 }]
-  set net [[tree_buffer $x $input_net] getFirstOutput]
-  set net [$net getNet]
+  set net [tree_repeaters $x_from $x $input_net]
+  set net [[[tree_buffer $x $net] getFirstOutput] getNet]
   if { [llength $columns] == 1 } {
     foreach iterm [dict get $column_pins [lindex $columns 0]] {
       $iterm connect $net
@@ -163,19 +183,14 @@ proc tree_branch { columns input_net } {
     return
   }
   set half [expr { [llength $columns] / 2 }]
-  tree_branch [lrange $columns 0 [expr { $half - 1 }]] $net
-  tree_branch [lrange $columns $half end] $net
+  tree_branch [lrange $columns 0 [expr { $half - 1 }]] $net $x
+  tree_branch [lrange $columns $half end] $net $x
 }
 set columns [lsort -integer [dict keys $column_pins]]
 lassign [$port_buffer getLocation] x y
-set root_gate_buffer [tree_buffer [expr { $x + [[$port_buffer getMaster] getWidth] / 2 }] NULL]
-set trunk_net [[$root_gate_buffer getFirstOutput] getNet]
-set middle [expr { ([lindex $columns 0] + [lindex $columns end]) / 2 }]
-set step [ord::microns_to_dbu $root_gate_trunk_step]
-for { set trunk_x [expr { $x + $step }] } { $trunk_x < $middle - $step / 2 } { incr trunk_x $step } {
-  set trunk_net [[[tree_buffer $trunk_x $trunk_net] getFirstOutput] getNet]
-}
-tree_branch $columns $trunk_net
+set driver_x [expr { $x + [[$port_buffer getMaster] getWidth] / 2 }]
+set root_gate_buffer [tree_buffer $driver_x NULL]
+tree_branch $columns [[$root_gate_buffer getFirstOutput] getNet] $driver_x
 detailed_placement
 puts "Built the root gates' tree of $tree_buffers buffers over [llength $columns] columns"
 
@@ -292,19 +307,37 @@ foreach iterm $sram_clocks {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Arrivals at SS (ps): the lane input registers and each tile's flops, the
-# clock at the tile pin plus the tile's own insertion delay
+# Clock arrivals (ps) at a corner: the lane input registers and each tile's
+# flops, the clock at the tile pin plus the tile's own insertion delay.
+# get_property gives the latest arrival over all corners, so the arrival
+# of one corner is read from the pin's paths of that corner's scene.
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
-proc lane_arrivals { } {
-  global lane_registers
-  return [lmap name $lane_registers { get_property [get_pins $name/CLK] arrival_max_rise }]
+proc clock_arrival { pin corner } {
+  get_property $pin arrival_max_rise
+  set iterator [[lindex [$pin vertices] 0] path_iterator rise max]
+  set value ""
+  while { [$iterator has_next] } {
+    set path [$iterator next]
+    if { [lindex [$path tag] 1] == $corner } {
+      set value [expr { 1e12 * [$path arrival] }]
+    }
+  }
+  $iterator finish
+  if { $value == "" } {
+    error "no clock arrival at [get_full_name $pin] at $corner"
+  }
+  return $value
 }
-proc tile_arrivals { } {
+proc lane_arrivals { { corner SS } } {
+  global lane_registers
+  return [lmap name $lane_registers { clock_arrival [get_pins $name/CLK] $corner }]
+}
+proc tile_arrivals { { corner SS } } {
   global tiles clock_port tile_insertion_ps
   return [lmap tile $tiles {
-    expr { [get_property [get_pins [$tile getName]/$clock_port] arrival_max_rise] + $tile_insertion_ps }
+    expr { [clock_arrival [get_pins [$tile getName]/$clock_port] $corner] + $tile_insertion_ps($corner) }
   }]
 }
 
@@ -332,8 +365,10 @@ proc tile_insertion { corner } {
   }
   return [expr { $scale * ($value(min) + $value(max)) / 2 }]
 }
-set tile_insertion_ps [tile_insertion SS]
-puts [format "Tile insertion delay at SS from its view: %.1f ps" $tile_insertion_ps]
+foreach corner $kit_corners {
+  set tile_insertion_ps($corner) [tile_insertion $corner]
+  puts [format "Tile insertion delay at %s from its view: %.1f ps" $corner $tile_insertion_ps($corner)]
+}
 
 # Pad the register tree to a common target, top-down: every net of the tree
 # below the port buffer, through buffers and clock gates, is a node whose
@@ -416,6 +451,10 @@ proc plan_net { net } {
   return [list $latest $pads]
 }
 
+# The nets take a name of their own: insert_buffer numbers buffer and net
+# from one count, so a shared name gave 79 nets an instance's name, and
+# OpenSTA's SPEF reader then dropped their resistors in the flat timing of
+# an earlier clock-tree database of the top
 proc pad { pins count } {
   global cts_delay_buffer
   lassign [center [lindex $pins 0]] x y
@@ -423,7 +462,7 @@ proc pad { pins count } {
     insert_buffer -buffer_cell $cts_delay_buffer -net [get_nets [[[lindex $pins 0] getNet] getName]] \
       -load_pins [lmap iterm $pins { get_pins [pin_name $iterm] }] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_delay -net_name clock_delay
+      -buffer_name clock_delay -net_name clock_delay_net
   }
 }
 
@@ -434,20 +473,69 @@ proc root_loads { } {
   }]
 }
 
-# Delay of one buffer of the chains at SS, from a first one at the root
-set before [lindex [plan_net $root_net] 0]
+# Delay of one buffer of the chains at every corner, from a first one at
+# the root, which moves every register alike
+foreach corner $kit_corners {
+  set before($corner) [mean [lane_arrivals $corner]]
+}
 pad [root_loads] 1
 estimate_parasitics -placement
-set step [expr { [lindex [plan_net $root_net] 0] - $before }]
-puts [format "Delay buffer: %.1f ps at SS" $step]
+foreach corner $kit_corners {
+  set buffer_delay($corner) [expr { [mean [lane_arrivals $corner]] - $before($corner) }]
+  puts [format "Delay buffer: %.1f ps at %s" $buffer_delay($corner) $corner]
+}
+set step $buffer_delay(SS)
 if { $step < 5 } {
   error "a delay buffer delays the register tree by [format %.1f $step] ps, too little to pad with"
+}
+
+# Whole buffers that come nearest a delay given at every corner (ps): the
+# count whose worst corner is least off, so that a tree whose delay shrinks
+# less from SS to FF than a buffer's is balanced between the corners, not
+# at SS alone
+proc whole_buffers { need } {
+  global buffer_delay kit_corners
+  set middle [expr { int(round([dict get $need SS] / $buffer_delay(SS))) }]
+  set best ""
+  for { set count [expr { $middle - 2 }] } { $count <= $middle + 2 } { incr count } {
+    set error [tcl::mathfunc::max {*}[lmap corner $kit_corners {
+      expr { abs([dict get $need $corner] - $count * $buffer_delay($corner)) }
+    }]]
+    if { $best == "" || $error < [lindex $best 1] } {
+      set best [list $count $error]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Latest arrival at every corner among the registers below the root, the
+# lane input registers apart, which are padded on their own below
+proc latest_registers { } {
+  global port_register kit_corners
+  set latest [dict create]
+  foreach corner $kit_corners {
+    dict set latest $corner -1e9
+  }
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    if { [info exists port_register([get_full_name [get_cells -of_objects $pin]])]
+         || [get_property $pin arrival_max_rise] == "" } {
+      continue
+    }
+    foreach corner $kit_corners {
+      dict set latest $corner [expr { max([dict get $latest $corner], [clock_arrival $pin $corner]) }]
+    }
+  }
+  return $latest
 }
 
 set inserted 1
 for { set round 0 } { $round < $cts_pad_rounds } { incr round } {
   lassign [plan_net $root_net] latest pads
   set tile_mean [mean [tile_arrivals]]
+  set root_need [dict create]
+  dict for { corner value } [latest_registers] {
+    dict set root_need $corner [expr { [mean [tile_arrivals $corner]] - $value }]
+  }
   set count 0
   foreach item $pads {
     lassign $item pins need
@@ -458,22 +546,20 @@ for { set round 0 } { $round < $cts_pad_rounds } { incr round } {
     }
   }
 
-  # The two trees' roots take the nearest whole number of buffers, since
-  # every register moves with the first and every tile with the second
-  set roots [list [list [root_loads] [expr { $tile_mean - $latest }]] \
-    [list [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { $latest - $tile_mean }]]]
-  foreach item $roots {
-    lassign $item pins need
-    if { $need > $cts_balance_tolerance_ps } {
-      set stages [expr { int(round($need / $step)) }]
-      pad $pins $stages
-      incr count $stages
-    }
+  # The two trees' roots take the whole number of buffers nearest at every
+  # corner, since every register moves with the first and every tile with
+  # the second
+  set stages [whole_buffers $root_need]
+  if { $stages > 0 } {
+    pad [root_loads] $stages
+  } elseif { $stages < 0 } {
+    pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$stages }]
   }
+  incr count [expr { abs($stages) }]
   estimate_parasitics -placement
   incr inserted $count
-  puts [format "Round %d: latest register %.1f ps, tile flops %.1f ps at SS; %d delay buffers" \
-    $round $latest $tile_mean $count]
+  puts [format "Round %d: latest register %.1f ps, tile flops %.1f ps at SS; tiles after the latest register by %s; %d delay buffers" \
+    $round $latest $tile_mean [join [lmap { corner value } $root_need { format "%.1f ps at %s" $value $corner }] ", "] $count]
   if { $count == 0 } {
     break
   }
@@ -484,43 +570,93 @@ for { set round 0 } { $round < $cts_pad_rounds } { incr round } {
 # root, up to a buffer short of it, which left them 82 ps before the tiles'
 # flops in the first routed top, over the 47 ps that sign-off allows the
 # registers on port paths about their mean.
-set lane_need [expr { [mean [tile_arrivals]] - $port_register_lead_ps - [mean [lane_arrivals]] }]
-set lane_stages [expr { $lane_need > $cts_balance_tolerance_ps ? int(round($lane_need / $step)) : 0 }]
+set lane_need [dict create]
+foreach corner $kit_corners {
+  dict set lane_need $corner [expr { [mean [tile_arrivals $corner]] - $port_register_lead_ps - [mean [lane_arrivals $corner]] }]
+}
+set lane_stages [expr { max(0, [whole_buffers $lane_need]) }]
 if { $lane_stages > 0 } {
   pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $lane_stages
   estimate_parasitics -placement
   incr inserted $lane_stages
 }
-puts [format "Lane input registers: %.1f ps before the tiles' flops less the lead; %d delay buffers" \
-  $lane_need $lane_stages]
+puts [format "Lane input registers: before the tiles' flops less the lead by %s; %d delay buffers" \
+  [join [lmap { corner value } $lane_need { format "%.1f ps at %s" $value $corner }] ", "] $lane_stages]
 puts "Inserted $inserted delay buffers in the clock trees"
 
 # Legalise the delay buffers, which stand where their loads are
 detailed_placement
 estimate_parasitics -placement
 
-# Report the balance at SS
-proc report_balance { file } {
+# Top registers that feed the tiles' bus inputs through logic and repeaters
+proc bus_stage_registers { } {
   global tiles
-  set lanes [lane_arrivals]
-  set tile_values [tile_arrivals]
-  set port_mean [mean [concat $lanes $tile_values]]
-  set report [open $file w]
-  puts $report "Clock arrival at SS (ps), tiles with their own insertion delay of [format %.1f $::tile_insertion_ps] ps"
-  puts $report [format "  lane input registers: %d, least %.1f, mean %.1f, most %.1f" [llength $lanes] \
-    [tcl::mathfunc::min {*}$lanes] [mean $lanes] [tcl::mathfunc::max {*}$lanes]]
-  set registers [lmap pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
-    get_property $pin arrival_max_rise
-  }]
-  puts $report [format "  all registers: %d, least %.1f, mean %.1f, most %.1f" [llength $registers] \
-    [tcl::mathfunc::min {*}$registers] [mean $registers] [tcl::mathfunc::max {*}$registers]]
-  foreach tile $tiles value $tile_values {
-    puts $report [format "  %-10s flops at %.1f" [$tile getName] $value]
+  set registers {}
+  set seen [dict create]
+  set nets {}
+  foreach tile $tiles {
+    foreach iterm [$tile getITerms] {
+      if { [$iterm isInputSignal] && [string match bus_* [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
   }
-  set spread [expr { max([tcl::mathfunc::max {*}$lanes {*}$tile_values] - $port_mean,
-                          $port_mean - [tcl::mathfunc::min {*}$lanes {*}$tile_values]) }]
-  puts $report [format "  mean at the port registers %.1f; farthest from it by %.1f ps (limit 5%% of the period, 47 ps)" \
-    $port_mean $spread]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if { $driver == "NULL" || [[$driver getMaster] isBlock] } {
+      continue
+    }
+    if { [[$driver getMaster] isSequential] } {
+      lappend registers [$driver getName]
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Report the balance at every corner
+proc report_balance { file } {
+  global tiles kit_corners tile_insertion_ps
+  set bus_registers [bus_stage_registers]
+  set clock_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"]
+  set report [open $file w]
+  foreach corner $kit_corners {
+    set lanes [lane_arrivals $corner]
+    set tile_values [tile_arrivals $corner]
+    set port_mean [mean [concat $lanes $tile_values]]
+    puts $report [format "Clock arrival at %s (ps), tiles with their own insertion delay of %.1f ps" \
+      $corner $tile_insertion_ps($corner)]
+    puts $report [format "  lane input registers: %d, least %.1f, mean %.1f, most %.1f" [llength $lanes] \
+      [tcl::mathfunc::min {*}$lanes] [mean $lanes] [tcl::mathfunc::max {*}$lanes]]
+    set bus [lmap name $bus_registers { clock_arrival [get_pins $name/CLK] $corner }]
+    puts $report [format "  bus-stage registers: %d, least %.1f, mean %.1f, most %.1f; tiles' flops %.1f after their mean" \
+      [llength $bus] [tcl::mathfunc::min {*}$bus] [mean $bus] [tcl::mathfunc::max {*}$bus] \
+      [expr { [mean $tile_values] - [mean $bus] }]]
+    set registers [lmap pin $clock_pins {
+      set value [get_property $pin arrival_max_rise]
+      expr { $value == "" ? [continue] : [clock_arrival $pin $corner] }
+    }]
+    puts $report [format "  all registers: %d, least %.1f, mean %.1f, most %.1f" [llength $registers] \
+      [tcl::mathfunc::min {*}$registers] [mean $registers] [tcl::mathfunc::max {*}$registers]]
+    foreach tile $tiles value $tile_values {
+      puts $report [format "  %-10s flops at %.1f" [$tile getName] $value]
+    }
+    set spread [expr { max([tcl::mathfunc::max {*}$lanes {*}$tile_values] - $port_mean,
+                            $port_mean - [tcl::mathfunc::min {*}$lanes {*}$tile_values]) }]
+    puts $report [format "  mean at the port registers %.1f at %s; farthest from it by %.1f ps (limit 5%% of the period, 47 ps)" \
+      $port_mean $corner $spread]
+  }
   close $report
   puts [read [open $file]]
 }

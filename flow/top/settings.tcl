@@ -181,10 +181,16 @@ set sram_clock_pin clk
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 
-# Repeaters along the trunk of the root gates' tree, from the west edge to
-# the middle of the columns, at this spacing (um), about the length that a
-# BUFx12 drives on M6 in 30 ps at SS
-set root_gate_trunk_step 120
+# The root gates' tree is repeated at most this far apart (um) along its
+# trunk and every branch, so that its delay lies in cells and scales across
+# corners like the padded register tree. With buffers 120 um apart on the
+# trunk and at the branch points alone, the long wires shrank little from
+# SS to FF and the tiles' clock lagged at FF. At 60 um the tree took 160 ps
+# more at SS, and the registers' pads with it, which cost hold at FF.
+set root_gate_repeater_step 100
+
+# Buffer of the root gates' tree, the register tree's root buffer
+set root_gate_tree_buffer $cts_root_buffer
 
 # The delays that balance the register tree and align it with the tiles'
 # flops are chains of an RVT clock buffer, so that they track the tile's

@@ -1,0 +1,151 @@
+First full pass
+===============
+
+Both levels were taken through scan, clock tree, routing, final extraction and GDS with the project's flow at the mission clock of 941 ps, and through ``signoff run``. Figures are at SS (0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty for setup, and at FF and TT with 8 ps of hold uncertainty for hold, unless a line says otherwise. Each figure names its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+   * - tile-route-3
+     - The tile of the list-hold RTL (commit 3561751), flow of commit 535ed43 (``make LEVEL=proj_tile gds views``, 8 threads). Its detailed route was first killed by the kernel's OOM killer (below) and restarted from ``5_grt.odb``.
+   * - tile-signoff-3
+     - ``signoff run signoff/proj_tile.toml -j 6 --record`` on tile-route-3 (commit 535ed43).
+   * - top-route-1
+     - The top of commit cd0eef5's RTL, flow of commit 242da84 (clock tree before the lane pad and the repeated H-tree; global and detailed routing in one stage), 4 threads, route 6 threads, read against the views of the tile before the list hold (tile-route-2, outline 80.514 x 81 um). Its 37 pad nets were renamed by ``flow/top/rename_delay_nets.tcl`` on the routed database, then ``final.tcl`` ran. Run outside make, since its clock-tree stamp predates the lane pad.
+   * - top-signoff-1
+     - ``signoff run signoff/proj_top.toml -D tile_views=TILE-ROUTE-2 -j 4 --record`` on top-route-1; top-signoff-1p is the same with ``--only`` the layout and timing groups.
+   * - top-cts-check, top-cts-corner
+     - The clock-tree stage of commits 535ed43 and 7560f54 run alone on top-route-1's placement, estimated wires.
+   * - top-grt-2
+     - The top of commit 7560f54 (repeated H-tree, balance at three corners) on the views of tile-route-3, to global routing, 3 threads.
+
+Tile (tile-route-3, tile-signoff-3)
+-----------------------------------
+
+``signoff run`` of the tile ends in SIGNOFF PASS: 28 checks pass, and frozen, macros, antenna, rebuilt, levels and record have nothing to judge (tile-signoff-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst setup slack, func, SS
+     - +12.1 ps, ``u_presort.new_data_q[71]_reg`` to ``u_out_buf.buf_data_q[149]_reg``
+     - tile-signoff-3
+   * - Worst hold slack, FF / TT / SS
+     - +10.8 / +14.9 / +26.2 ps, ``bus_data[216]`` to ``u_tile_in.data_q[216]_reg``
+     - tile-signoff-3
+   * - Shift mode (100 MHz), setup at SS
+     - +5,618 ps
+     - tile-signoff-3
+   * - Cells (taps and fill left out)
+     - 26,555; 25,261 after synthesis
+     - tile-route-3, tile-signoff-3
+   * - Utilisation
+     - 52.0% at placement (the project's check: 51% to 53%), 56.5% after the tree and repairs
+     - tile-route-3
+   * - Vt mix
+     - RVT 76.5%, LVT 22.1%, SLVT 1.4% (``make vt-mix-tile CHECK_STAGE=6_final``)
+     - tile-route-3
+   * - Clock
+     - insertion 333 ps at SS (232 TT, 174 FF), skew 32 ps, port registers within 16.2 ps of their mean (limit 47 ps), clock slew 39 ps
+     - tile-signoff-3
+   * - Scan
+     - 2 chains of 1,459 flops; the project's flush on the final database passes both chains (``make scan-flush-tile SCAN_STAGE=6_final``)
+     - tile-route-3
+   * - Hold buffers
+     - 1,047 inserted after the tree, 33 more on global routes
+     - tile-route-3
+   * - Power, workload, TT
+     - 9.81 mW (clock 2.64, leakage 0.013)
+     - tile-signoff-3
+   * - Static IR drop
+     - 0.130% on VDD, 0.107% on VSS (goal 0.6%)
+     - tile-signoff-3
+   * - DRC
+     - 0 violations; 14,420 markers in 11 rules that stock blocks break too, not judged
+     - tile-signoff-3
+   * - Routing
+     - global route overflow 0 (M2 53.3%, M3 46.4%, M4 16.7%, M5 6.6%); detailed route 0 violations after 60 minutes on 8 threads
+     - tile-route-3
+
+Worst setup paths at SS after extraction (tile-route-3, ``reports/final_summary.txt``; slack ps, arrival ps, cells)::
+
+     12.1  1189.8  24  u_presort.new_data_q[71]_reg/QN -> u_out_buf.buf_data_q[149]_reg/D
+     16.3  1186.4  24  u_presort.new_data_q[71]_reg/QN -> u_out_buf.buf_data_q[151]_reg/D
+     17.3  1184.9  23  u_presort.new_data_q[71]_reg/QN -> u_out_buf.buf_data_q[384]_reg/D
+
+Setup read +12.5 ps on global routes and +12.1 ps extracted; hold at FF +15.0 and +11.0 ps. The list-insertion loop is no longer the worst path: the merge of a presorted group into the output buffer is.
+
+The OOM kill
+~~~~~~~~~~~~
+
+The first detailed route of tile-route-3 reached 11 violations and was killed in its last pass, with openroad at 20.1 GB beside the top's route (16 GB) and a flat-timing session (10 GB) on the 47 GB machine (kernel log: ``Out of memory: Killed process 3896 (openroad.bin) ... anon-rss:20144984kB``). The route stage was split into ``grt`` (to ``5_grt.odb``) and ``route`` (from it), and the detailed route ran again alone from the saved global routes: 0 violations, peak 17.5 GB. Keep the tile's detailed route and the top's from running at the same time as the flat checks.
+
+Top (top-route-1)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst setup slack, SS, flow's extraction
+     - -5.6 ps, ``g_lane[0].u_lane_in.data_q[60]_reg`` to ``u_evt_ctrl.window_q[6]_reg`` (29 cells)
+     - top-route-1
+   * - Worst hold slack, FF / TT / SS, flow's extraction
+     - -69.7 ps (total -9,496 ps) / -68.7 / -57.2 ps
+     - top-route-1
+   * - Cells
+     - 18,198 (taps and fill left out)
+     - top-route-1
+   * - Vt mix
+     - RVT 70.1%, LVT 29.8%, SLVT 0.1%
+     - top-route-1
+   * - Routing
+     - global route overflow 0 (M2 9.5%, M3 3.6%, M4 7.2%, M5 12.4%, M6 4.4%, M7 0.04%); detailed route 6,774, 771, 394, then 0 violations, 2 h 12 min on 6 threads, peak 16.2 GB
+     - top-route-1
+
+Worst hold path at FF (top-route-1, ``reports/final_hold.txt``)::
+
+  u_bus_pipe.g_column[7].rst_n_q_reg (clock 413.6 ps) -> u_tile_4/rst_n
+  u_tile_4/clk at 452.5 ps through root_gate_tree_1 .. _13:
+    70.5  53.6  70.4  112.4  54.2  27.5 ps a stage
+  slack -69.7 ps
+
+The root gates' H-tree had buffers only at its branch points, so its stages are long wires whose delay hardly shrinks from SS to FF, while the register tree is padded with buffers, whose delay does. Balanced at SS, the tiles' clocks arrive late at FF, and every path from the top into a tile needs more hold delay at FF than the repair on global routes could add (RSZ-0064 after 17 buffers, -43.7 ps at FF). Commit 7560f54 repeats the H-tree at most every 100 um and balances the roots at SS, TT and FF; top-grt-2 measures it on global routes.
+
+The top was built around the tile before the list hold. The tile's outline then was 80.514 x 81 um; tile-route-3's is 80.244 x 80.73 um, and its pins moved, so top-route-1 cannot take tile-route-3 in place. Its sign-off reads the older tile's views, LEF and GDS, and the check ``levels`` fails, since no tile sign-off run of that GDS and the present RTL exists. The top is redone around tile-route-3 in the next pass.
+
+Top clock-tree stage alone (estimated wires)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-1's stage
+     - top-cts-check (lane pad)
+     - top-cts-corner (repeated H-tree)
+   * - Port registers from their mean, SS / TT / FF
+     - 81.2 ps at SS
+     - 23.1 / 22.8 / 24.6 ps
+     - 16.2 / 12.5 / 13.1 ps
+   * - Tiles' flops after the bus-stage registers' mean, SS / TT / FF
+     -
+     - 42.7 / 45.4 / 47.7 ps
+     - 35.2 / 34.2 / 35.1 ps
+   * - Setup at SS after the stage
+     - +7.1 ps
+     - +0.9 ps
+     - +0.1 ps
+   * - Hold at FF after the stage
+     - -8.2 ps
+     - -12.6 ps
+     - -14.4 ps
+
+The limit on the port registers is 5% of the period, 47 ps, at every corner. Hold after the stage stops at ``trk3_data[33]`` into its lane register (RSZ-0064) in both later runs.

@@ -569,6 +569,19 @@ module proj_top_tb;
     finish_run();
   end
 
+  // Assertions in the design start once the first reset at the pins has reached every tile: RESET_REACH edges
+  // after the first edge with rst_n low, and one edge more, so that no tile's rst_n changes at the edge that starts
+  // them. Before that, at power-up, the top's reset pipeline may hold a tile's rst_n high while the tile's registers
+  // hold their random initial values, which failed the tile's a_slot_one_hot at time 0 in the gate-level runs of
+  // sign-off (top-signoff-1, initial values seed1 to seed3 and ones).
+  initial begin : assertions_after_reset
+    $assertoff;
+    wait (clock_on);
+    do @(posedge clk); while (rst_n);
+    repeat (RESET_REACH + 1) @(posedge clk);
+    $asserton;
+  end
+
   // time limit, independent of the stimulus
   initial begin : time_limit
     wait (clock_on);

@@ -60,6 +60,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "Scan flops and chains are inserted and stitched in layout, and scan_out is tied low in the RTL until then"
 
+# Lane word bits that no logic needs on lanes 1 to 3 (Interface, sections Lane word and Projection)
+[[allow]]
+what = "unread_input"
+names = ["trk1_data[40]", "trk1_data[41]", "trk1_data[42]", "trk1_data[43]", "trk1_data[44]", "trk1_data[45]", "trk1_data[54]", "trk1_data[55]", "trk1_data[56]", "trk1_data[57]", "trk1_data[58]", "trk1_data[59]", "trk1_data[60]", "trk1_data[61]", "trk1_data[62]", "trk2_data[40]", "trk2_data[41]", "trk2_data[42]", "trk2_data[43]", "trk2_data[44]", "trk2_data[45]", "trk2_data[54]", "trk2_data[55]", "trk2_data[56]", "trk2_data[57]", "trk2_data[58]", "trk2_data[59]", "trk2_data[60]", "trk2_data[61]", "trk2_data[62]", "trk3_data[40]", "trk3_data[41]", "trk3_data[42]", "trk3_data[43]", "trk3_data[44]", "trk3_data[45]", "trk3_data[54]", "trk3_data[55]", "trk3_data[56]", "trk3_data[57]", "trk3_data[58]", "trk3_data[59]", "trk3_data[60]", "trk3_data[61]", "trk3_data[62]"]
+reason = "A track's eta map entry takes only z0[9:6] (bits 49:46), and bits 62:54 are reserved; lane 0 reads these bits as a configuration word's data, address, target and opcode, but configuration words come on lane 0 alone, so lanes 1 to 3 leave z0[5:0] and the reserved bits unread"
+
 # The hardened tile, with the views that its own flow writes
 [[macro]]
 name = "proj_tile"

@@ -180,7 +180,10 @@ $(POWER_BUILD)/tile/obj/Vpower_replay: $(POWER_TILE_SOURCES)
 	$(call power_build,power_replay,$(POWER_BUILD)/tile,$^)
 
 # A run of the bench passes on the top's netlist and leaves the top's
-# activity and each tile's recording
+# activity and each tile's recording. The activity is kept, since make
+# otherwise deletes it as an intermediate of tiles.done before the power
+# sessions read it (first power-ratio run on the final views).
+.PRECIOUS: $(POWER_BUILD)/%/top.saif
 $(POWER_BUILD)/%/top.saif: $(POWER_BUILD)/top/obj/Vpower_dump
 	@echo "power: run $* on the top's netlist, log in $(POWER_BUILD)/$*/top.log"
 	@rm -rf $(@D)

@@ -50,25 +50,25 @@ Each row gives the failing case, its severity, the fix as the Specification now 
      - medium
      - SRAM pairs at least 40 um apart, straps and via arrays over spine and tiles, bumps fed as 16 um pads, and the 3% split between the levels (sections Floorplan, Power grid and IR drop).
      - signoff ir on the first top floorplan, and the project's IR sum script
-     - open: signoff ir not run yet; OpenROAD's own analysis of an early top placement estimated 1.62% on VDD and 1.04% on VSS
+     - pass: signoff ir on the routed top with bumps at 50 um, 1.53% on VDD and 1.18% on VSS against the top's 2.4% (run top-ir, on top-route-1); with the tile's 0.130% and 0.107% (tile-signoff-3) the IR sum reads 1.66% and 1.28% against 3% (make ir-sum); the SRAMs' and tiles' power is what their Liberty states, so these are estimates
    * - DR7
      - An outline sized at 52% of synthesis area reads 57 to 59% after scan insertion and placement.
      - medium
      - The outline is sized from the placed, scan-inserted area, and the list holds only the link word's fields (section Sizes and margins).
      - utilisation script at placement of the RTL-freeze run
-     - pass at placement: 51.7% (tile-place-1) and 51.9% (tile-place-2); the RTL-freeze run is still to come
+     - pass: 52.0% at placement of the RTL-freeze run (tile-route-3, RTL of commit 3561751); 56.5% after the clock tree and repairs
    * - DR8
      - With empty events every 32 cycles and only a root gate, each tile's whole tree runs 21 of every 32 cycles, an estimated 20% of full load against 15%.
      - medium
      - Stage gates high in the tile's tree, so an empty frame clocks only the link register and its counter (section Clock gating).
      - idle run through the flat power script on the final netlists
-     - open: not measured
+     - pass, by 0.6 points: idle 8.175 mW over full load 56.837 mW at TT, 14.4% (make power-ratio on tile-signoff-3 in each tile of top-route-1, standard cells only, SRAMs left out); the clock tree is 55.9% of idle power, and the top's own tree idles at 79.0% of its full-load power
    * - DR9
      - 1,072 link outputs and the tile scan ports go from tile pins straight to die-edge ports, with no rows or grid at the edge for port buffers.
      - medium
      - Powered, tapped bands of rows 10 um deep along the north, south and west edges hold every port buffer (section Floorplan).
      - signoff electrical and grid at the top
-     - open: every top port meets one cell in its band (top-place-2, make check-floorplan-top); signoff electrical and grid not run
+     - open: grid passes at the top (top-signoff-1p); electrical fails on 6 signal pins up to 364 ps against the 320 ps slew limit at SS, none of them a port buffer (top-signoff-1p); every top port meets one cell in its band (top-place-2, make check-floorplan-top)
    * - R1
      - Configuration sent after reset and before the first event is discarded, because each lane dropped every word until the first ``sof``. Maps and bounds written then never take effect.
      - high

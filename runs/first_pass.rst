@@ -121,6 +121,47 @@ The root gates' H-tree had buffers only at its branch points, so its stages are 
 
 The top was built around the tile before the list hold. The tile's outline then was 80.514 x 81 um; tile-route-3's is 80.244 x 80.73 um, and its pins moved, so top-route-1 cannot take tile-route-3 in place. Its sign-off reads the older tile's views, LEF and GDS, and the check ``levels`` fails, since no tile sign-off run of that GDS and the present RTL exists. The top is redone around tile-route-3 in the next pass.
 
+Top sign-off (top-signoff-1p)
+-----------------------------
+
+``signoff run`` of top-route-1 with the layout and timing groups (top-signoff-1p, 62 minutes with ``-j 6``; most of it in the grid and IR sessions, which read 1.8 million fill cells). Setup and hold are timed with the tile's Liberty views, not flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, macros, grid, routing, parasitics, corners
+     - pass: 0 of 19,613 signal nets open, 0 shorts, 0 router violations, 434,559 um of wire (M2 118,165, M5 124,427, M6 51,317 um)
+   * - slack, setup
+     - fail: -5.6 ps at SS on one endpoint, ``g_lane[0].u_lane_in.data_q[60]_reg`` to ``u_evt_ctrl.window_q[6]_reg``
+   * - slack, hold
+     - fail: -69.7 ps at FF on 566 of 9,414 endpoints (total -9.68 ns), -68.7 ps at TT on 122, -57.2 ps at SS on 4, worst ``u_bus_pipe.g_column[7].rst_n_q_reg`` to ``u_tile_4/rst_n``; the same in ``shift``
+   * - clocks
+     - fail: clock slew 90.6 ps at TT on 18 of 2,474 pins against 60 ps, the bus stages' gated leaves (``u_bus_pipe.g_tile[2].g_b0.valid_q[2]_reg``); port registers 55.3 ps (TT) and 60.5 ps (FF) from their mean against 47 ps, ``u_evt_ctrl.stat_err_q[0]_reg`` on 4 and 5 of 230; insertion 808 ps at SS, skew 132 ps
+   * - electrical
+     - fail: 6 signal pins over the 320 ps slew limit at SS, worst ``_10496_/Y`` at 364 ps
+   * - ir
+     - error: the feed points had been written for the planned 790 x 260 um die and two lay on no strap. Written again from the routed grid (commit adbaab3), ``signoff run --only ir`` passes (run top-ir): 1.53% on VDD at ``u_map_eta_1.u_sram``, 1.18% on VSS, against the top's 2.4%
+
+Checks run alone after fixes (``--only``, each in its own folder):
+
+- top-structure: structure passes once the 45 unread lane bits are listed (commit adbaab3).
+- top-gatesim: gatesim passes 22 of 22 items with the bench that starts assertions after the first reset (commit f679d16); top-signoff-1 had failed 88 runs at time 0.
+- top-ir: as above.
+
+Across the hierarchy (final views)
+----------------------------------
+
+These runs put tile-route-3's netlist and sign-off parasitics (tile-signoff-3) into each of the sixteen instances of top-route-1, with the flow's extraction of the top (``HIER_TILE_SOURCE=signoff HIER_TOP_SOURCE=flow``). top-route-1 was routed to the older tile's pins, so the wires at the tile boundary are those of the older outline.
+
+- IR sum (``make ir-sum`` on tile-signoff-3 and top-ir): 1.661% on VDD (11.6 mV) and 1.284% on VSS, against 3%: pass.
+- Flat timing, func, SS (443,086 cells, 901 s): setup -222.4 ps (264 endpoints), hold -85.3 ps (271 endpoints). By crossing, setup / hold in ps: bus into tiles -51.8 / -85.3, reset into tiles +184.9 / -81.5, links to ports +269.7 / +120.8, scan into tiles -222.4 / +106.8, scan out of tiles +250.2 / +145.9. The worst setup path runs from ``scan_in[4]`` to the scan input of ``u_tile_2/u_out_buf.buf_data_q[147]_reg`` in func mode. Sign-off's func mode holds ``scan_en`` at 0 and reports no such path at the top, so whether the flat script should time scan inputs in func is open; the bus and reset crossings' hold misses agree with sign-off's (-57 to -70 ps).
+
+- Idle power (``make power-ratio``): the top bench's workload and idle runs passed on the top's netlist (384 and 256 lists, 0 mismatches) and all 32 replays on the tile's netlist matched. At TT, idle 8.175 mW over full load 56.837 mW is 14.4%, against 15%: pass. The clock tree is 55.9% of idle power; the top's own tree idles at 79.0% of its full-load power (2.122 of 2.685 mW), the tiles' trees at 19.0%. Leakage 0.250 mW at TT under the workload, 1.77 mW at SS with default activity (top 0.077, tiles 1.692).
+- Clock report at SS (``make clock-report-SS``): the tiles' clock pins arrive at 633 to 641 ps in columns 0 to 3 and 669 to 675 ps in columns 4 to 7, and each tile adds 308 ps of insertion with 32 ps of spread. The port registers lie up to 122.0 ps from their mean of 927.3 ps (``g_lane[0].u_lane_in.data_q[52]_reg``), and the bus and tile registers up to 193.7 ps (``u_bus_pipe.g_tile[7].g_b1.eof_q_reg``), against 47 ps: fail. This is top-route-1's tree, before the lane pad and the repeated H-tree.
+- Flat timing, shift, FF: setup +444.6 ps, hold -98.4 ps (bus into tiles), reset into tiles -74.6 ps. The func FF and shift SS sessions were killed by the OOM killer in the first attempt, beside the power session; func FF ran again alone (below).
+
 Top clock-tree stage alone (estimated wires)
 --------------------------------------------
 

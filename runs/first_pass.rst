@@ -160,6 +160,18 @@ These runs put tile-route-3's netlist and sign-off parasitics (tile-signoff-3) i
 
 - Idle power (``make power-ratio``): the top bench's workload and idle runs passed on the top's netlist (384 and 256 lists, 0 mismatches) and all 32 replays on the tile's netlist matched. At TT, idle 8.175 mW over full load 56.837 mW is 14.4%, against 15%: pass. The clock tree is 55.9% of idle power; the top's own tree idles at 79.0% of its full-load power (2.122 of 2.685 mW), the tiles' trees at 19.0%. Leakage 0.250 mW at TT under the workload, 1.77 mW at SS with default activity (top 0.077, tiles 1.692).
 - Clock report at SS (``make clock-report-SS``): the tiles' clock pins arrive at 633 to 641 ps in columns 0 to 3 and 669 to 675 ps in columns 4 to 7, and each tile adds 308 ps of insertion with 32 ps of spread. The port registers lie up to 122.0 ps from their mean of 927.3 ps (``g_lane[0].u_lane_in.data_q[52]_reg``), and the bus and tile registers up to 193.7 ps (``u_bus_pipe.g_tile[7].g_b1.eof_q_reg``), against 47 ps: fail. This is top-route-1's tree, before the lane pad and the repeated H-tree.
+- Clock insertion by level, from the clock report (``make clock-report-SS``, ``clock-report-FF``), least / mean / largest in ps:
+
+  ============  =======================  =======================
+  Group         SS                       FF
+  ============  =======================  =======================
+  top's own     733.6 / 807.9 / 865.3    416.4 / 445.5 / 511.6
+  bus stages    (in top's own)           416.9 / 443.6 / 492.5
+  tiles' flops  924.9 / 963.1 / 999.2    539.4 / 570.5 / 599.5
+  all           733.6 / 955.3 / 999.2    416.4 / 564.2 / 599.5
+  ============  =======================  =======================
+
+  Each tile adds 308 ps at SS (163.6 ps at FF) with 32.3 ps (17.2 ps) of spread inside it. The tiles' flops arrive 155 ps after the top's own registers at SS and 125 ps at FF, where the clock-tree stage's estimate at SS had the top's registers at a mean of 878.8 ps and the tiles' flops at 933.0 ps, 54 ps apart. The estimate takes clock wires at M5's resistance, while the root gates' tree was routed on M6 and M7 and its long segments unrepeated. The next pass balances again on global routes, not only at the tree stage.
 - Flat timing, shift, FF: setup +444.6 ps, hold -98.4 ps (bus into tiles), reset into tiles -74.6 ps. The func FF and shift SS sessions were killed by the OOM killer in the first attempt, beside the power session; func FF ran again alone (below).
 
 Top clock-tree stage alone (estimated wires)
@@ -190,3 +202,37 @@ Top clock-tree stage alone (estimated wires)
      - -14.4 ps
 
 The limit on the port registers is 5% of the period, 47 ps, at every corner. Hold after the stage stops at ``trk3_data[33]`` into its lane register (RSZ-0064) in both later runs.
+
+Failing checks by class
+-----------------------
+
+Tile: none. ``signoff run`` passes every check (tile-signoff-3).
+
+Top, timing (top-signoff-1p, rows in signoff/pending):
+
+1. Hold: -69.7 ps at FF on 566 of 9,414 endpoints, -68.7 ps at TT on 122, -57.2 ps at SS on 4; func and shift alike. Tile inputs from the bus stages and the tiles' ``rst_n``.
+2. Setup: -5.6 ps at SS on one endpoint.
+3. Flat timing across the hierarchy (own check): setup -222.4 ps at SS in func on scan inputs into tile scan flops (open whether func should time them), hold -85.3 ps at SS and -98.4 ps at FF in shift on the bus into the tiles.
+
+Top, clock (top-signoff-1p and the clock report):
+
+4. Clock slew 90.6 ps at TT on 18 gated bus-stage pins, against 60 ps.
+5. Port registers 55.3 ps (TT) and 60.5 ps (FF) from their mean, against 47 ps (sign-off, the top's own registers); with the tiles' flops counted, 122.0 ps at SS and 86.6 ps at FF (own clock report).
+
+Top, electrical:
+
+6. Slew over 320 ps at SS on 6 signal pins, worst 364 ps.
+
+Top, levels:
+
+7. levels: top-route-1 holds the tile before the list hold. Rebuilding the top around tile-route-3 closes it.
+
+Fixed after top-signoff-1 and passing alone: structure (top-structure), gatesim (top-gatesim), ir (top-ir).
+
+Not run or not done in this pass:
+
+- The whole top run (top-signoff-1, ``-j 4``) had not finished its timing, DRC, SDC and fault groups when this record was written; its checks up to then are in runs/signoff.csv only if it finished.
+- Flat timing in shift at SS, and the clock report at TT: killed by the OOM killer beside the power session, not repeated.
+- The faults of the flat timing (seen to fail once outside sign-off), the clock report and the power ratio are not in sign-off, since their checks do not yet pass on the clean views.
+- No lock-up latch is inserted where a chain changes clock branch: the tile's 1,027 hold buffers on shift paths (tile-route-2) stand in for them, and the shift-mode hold passes at every corner in the tile (+10.8 ps at FF).
+- top-grt-2 (the repeated H-tree, around tile-route-3) stopped at global routing: -50.8 ps setup and -43.0 ps hold at FF after repair, overflow 0.

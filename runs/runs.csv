@@ -9,3 +9,5 @@ tile-route-3,2026-12-21,535ed43,proj_tile,final,12.1,0.0,10.8,0,0,26555,56.5,SS 
 top-cts-check,2026-12-21,535ed43,proj_top,cts,0.9,0.0,-12.6,,,,,clock-tree stage alone on top-route-1's placement; estimated wires; port registers 23.1 ps from their mean at SS
 top-cts-corner,2026-12-21,7560f54,proj_top,cts,0.1,0.0,-14.4,,,,,clock-tree stage alone on top-route-1's placement; estimated wires; port registers 16.2/12.5/13.1 ps from their mean at SS/TT/FF
 top-route-1,2026-12-21,242da84,proj_top,final,-5.6,-5.6,-69.7,0,0,18198,,flow's extraction; views of the tile before the list hold; see runs/first_pass.rst
+top-grt-2,2026-12-21,7560f54,proj_top,grt,-50.8,-230.8,-43.0,0,,,,repeated H-tree balanced at three corners; views of tile-route-3; stopped at global routing; hold repair stopped with RSZ-0064
+top-signoff-1p,2026-12-21,adbaab3,proj_top,signoff,-5.6,-5.6,-69.7,0,0,18198,,signoff --only layout and timing groups on top-route-1 with tile-route-2's views; 566 hold endpoints at FF; see runs/first_pass.rst

@@ -16,8 +16,8 @@ The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PAS
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +12.1 ps worst setup slack, extracted; top -5.6 ps (flow's extraction) | tile-signoff-3, top-route-1 |
-| Hold at FF and every corner | met | tile +10.8 ps at FF; top -69.7 ps at FF, -57.2 ps at SS (flow's extraction) | tile-signoff-3, top-route-1 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +12.1 ps worst setup slack; top -5.6 ps | tile-signoff-3, top-signoff-1p |
+| Hold at FF and every corner | met | tile +10.8 ps at FF; top -69.7 ps at FF on 566 endpoints, -57.2 ps at SS | tile-signoff-3, top-signoff-1p |
 | Latency, last track to first list word | at most 15 cycles | 11 cycles in full load; at most 15 with a held list | bench workload, every bench run |
 | Event interval on a link | 32 cycles | 32 cycles | bench workload |
 | Tile size | about 24,000 cells | 26,555 routed cells (25,261 after synthesis) at LIST_DEPTH 22 | tile-route-3 |
@@ -31,9 +31,11 @@ The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PAS
 | Leakage, standard cells | none set | 0.250 mW at TT (workload), 1.77 mW at SS (default activity), whole block | make power-ratio |
 | SIGNOFF PASS, tile and top | required | tile SIGNOFF PASS; top not signed off | tile-signoff-3, top-signoff-1 |
 
-Closed: the tile's whole sign-off; both levels routed with no global-route overflow and no detailed-route violation; the tile's scan flush on its final database; the checks across the hierarchy (flat timing, clock report, idle power ratio, IR sum) written and run on estimates.
+Closed: the tile's whole sign-off; both levels routed with no global-route overflow and no detailed-route violation, and streamed to GDS; the tile's scan flush on its final database; the top's grid, routing, placement and static IR drop in sign-off; the idle power ratio and the IR sum on the final views.
 
-Open: the top around the signed-off tile, with its clock tree balanced at FF (the repeated H-tree of commit 7560f54 still reads -43.0 ps of hold at FF on global routes, top-grt-2); the top's sign-off; flat timing, the clock report and the IR sum on both final levels. runs/first_pass.rst lists every failing check by class.
+Open (rows in signoff/pending, classes in runs/first_pass.rst): the top's hold at every corner and 5.6 ps of setup; its clock slew on gated bus stages, and port registers up to 60.5 ps from their mean; 6 signal pins over the slew limit; the top rebuilt around the signed-off tile (levels), with its clock balanced on routed wires (the repeated H-tree of commit 7560f54 still reads -43.0 ps of hold at FF on global routes, top-grt-2); flat timing across the hierarchy (hold -85.3 ps at SS); the faults of the flat timing, clock report and power ratio in sign-off.
+
+The figures in this section come from the runs that they name: tile-route-3 and tile-signoff-3 on the flow of commit 535ed43, top-route-1 on the flow of commit 242da84 with the tile before the list hold, and the top's sign-off checks on the configuration of commit adbaab3.
 
 ## Build and test
 

@@ -172,7 +172,8 @@ These runs put tile-route-3's netlist and sign-off parasitics (tile-signoff-3) i
   ============  =======================  =======================
 
   Each tile adds 308 ps at SS (163.6 ps at FF) with 32.3 ps (17.2 ps) of spread inside it. The tiles' flops arrive 155 ps after the top's own registers at SS and 125 ps at FF, where the clock-tree stage's estimate at SS had the top's registers at a mean of 878.8 ps and the tiles' flops at 933.0 ps, 54 ps apart. The estimate takes clock wires at M5's resistance, while the root gates' tree was routed on M6 and M7 and its long segments unrepeated. The next pass balances again on global routes, not only at the tree stage.
-- Flat timing, shift, FF: setup +444.6 ps, hold -98.4 ps (bus into tiles), reset into tiles -74.6 ps. The func FF and shift SS sessions were killed by the OOM killer in the first attempt, beside the power session; func FF ran again alone (below).
+- Flat timing, func, FF (run again alone, 1,057 s): setup +115.0 ps, hold -98.4 ps on 1,097 endpoints (total -28.1 ns). By crossing, setup / hold in ps: bus into tiles +380.4 / -98.4, reset into tiles +466.3 / -74.6, links to ports +371.6 / +47.5, scan into tiles +115.0 / +43.5, scan out of tiles +360.4 / +57.4. Flat hold at FF is 28.7 ps worse than sign-off's, which times the tiles by their views (-69.7 ps).
+- Flat timing, shift, FF: setup +444.6 ps, hold -98.4 ps on the same bus paths. The func FF and shift SS sessions were killed by the OOM killer in the first attempt, beside the power session; func FF ran again alone, shift SS did not.
 
 Top clock-tree stage alone (estimated wires)
 --------------------------------------------
@@ -212,7 +213,7 @@ Top, timing (top-signoff-1p, rows in signoff/pending):
 
 1. Hold: -69.7 ps at FF on 566 of 9,414 endpoints, -68.7 ps at TT on 122, -57.2 ps at SS on 4; func and shift alike. Tile inputs from the bus stages and the tiles' ``rst_n``.
 2. Setup: -5.6 ps at SS on one endpoint.
-3. Flat timing across the hierarchy (own check): setup -222.4 ps at SS in func on scan inputs into tile scan flops (open whether func should time them), hold -85.3 ps at SS and -98.4 ps at FF in shift on the bus into the tiles.
+3. Flat timing across the hierarchy (own check): setup -222.4 ps at SS in func on scan inputs into tile scan flops (open whether func should time them); hold -85.3 ps at SS and -98.4 ps at FF (1,097 endpoints) in func on the bus and reset into the tiles.
 
 Top, clock (top-signoff-1p and the clock report):
 

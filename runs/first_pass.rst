@@ -218,7 +218,7 @@ Top, timing (top-signoff-1p, rows in signoff/pending):
 Top, clock (top-signoff-1p and the clock report):
 
 4. Clock slew 90.6 ps at TT on 18 gated bus-stage pins, against 60 ps.
-5. Port registers 55.3 ps (TT) and 60.5 ps (FF) from their mean, against 47 ps (sign-off, the top's own registers); with the tiles' flops counted, 122.0 ps at SS and 86.6 ps at FF (own clock report).
+5. Port registers 55.3 ps (TT) and 60.5 ps (FF) from their mean, against 47 ps (sign-off, the top's own registers); with the tiles' flops counted, 122.0 ps at SS, 100.9 ps at TT and 86.6 ps at FF, and the bus and tile registers 193.7, 150.9 and 131.3 ps (own clock report).
 
 Top, electrical:
 
@@ -232,8 +232,8 @@ Fixed after top-signoff-1 and passing alone: structure (top-structure), gatesim 
 
 Not run or not done in this pass:
 
-- The whole top run (top-signoff-1, ``-j 4``) had not finished its timing, DRC, SDC and fault groups when this record was written; its checks up to then are in runs/signoff.csv only if it finished.
-- Flat timing in shift at SS, and the clock report at TT: killed by the OOM killer beside the power session, not repeated.
+- The whole top run (top-signoff-1, ``-j 4``, configuration of commit 535ed43 with tile-route-2's views) had not ended when this record was written, 96 minutes in: drc, levels, goals, faults and record were still to come, so its figures are not in runs/signoff.csv. Its checks until then: lock, design, size, equiv, bench, coverage, rtl, placement, crossings, mutants, lvs, grid, power, macros, parasitics, corners, exceptions, constrained, sdc and routing pass; structure, gatesim and ir failed and pass alone once fixed (above); electrical, slack and clocks fail as in top-signoff-1p. DRC of the top has not been judged.
+- The clock report at TT and the flat timing in shift at SS were killed by the OOM killer beside the power session in the first attempt and ran again alone at the end; the clock report at TT is given above, and the shift SS session had not ended when this record was written.
 - The faults of the flat timing (seen to fail once outside sign-off), the clock report and the power ratio are not in sign-off, since their checks do not yet pass on the clean views.
 - No lock-up latch is inserted where a chain changes clock branch: the tile's 1,027 hold buffers on shift paths (tile-route-2) stand in for them, and the shift-mode hold passes at every corner in the tile (+10.8 ps at FF).
 - top-grt-2 (the repeated H-tree, around tile-route-3) stopped at global routing: -50.8 ps setup and -43.0 ps hold at FF after repair, overflow 0.

@@ -33,7 +33,7 @@ The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PAS
 
 Closed: the tile's whole sign-off; both levels routed with no global-route overflow and no detailed-route violation, and streamed to GDS; the tile's scan flush on its final database; the top's grid, routing, placement and static IR drop in sign-off; the idle power ratio and the IR sum on the final views.
 
-Open (rows in signoff/pending, classes in runs/first_pass.rst): the top's hold at every corner and 5.6 ps of setup; its clock slew on gated bus stages, and port registers up to 60.5 ps from their mean; 6 signal pins over the slew limit; the top rebuilt around the signed-off tile (levels), with its clock balanced on routed wires (the repeated H-tree of commit 7560f54 still reads -43.0 ps of hold at FF on global routes, top-grt-2); flat timing across the hierarchy (hold -98.4 ps at FF on 1,097 endpoints, -85.3 ps at SS); the faults of the flat timing, clock report and power ratio in sign-off.
+Open (rows in signoff/pending, classes in runs/first_pass.rst): the top's hold at every corner and 5.6 ps of setup; its clock slew on gated bus stages, and port registers up to 60.5 ps from their mean; 6 signal pins over the slew limit; the top rebuilt around the signed-off tile (levels), with its clock balanced on routed wires (the repeated H-tree of commit 7560f54 still reads -43.0 ps of hold at FF on global routes, top-grt-2); flat timing across the hierarchy (hold -98.4 ps at FF on 1,097 endpoints, -85.3 ps at SS); the faults of the flat timing, clock report and power ratio in sign-off; the top's DRC, which no finished run has judged.
 
 The figures in this section come from the runs that they name: tile-route-3 and tile-signoff-3 on the flow of commit 535ed43, top-route-1 on the flow of commit 242da84 with the tile before the list hold, and the top's sign-off checks on the configuration of commit adbaab3.
 

@@ -233,7 +233,8 @@ Fixed after top-signoff-1 and passing alone: structure (top-structure), gatesim 
 Not run or not done in this pass:
 
 - The whole top run (top-signoff-1, ``-j 4``, configuration of commit 535ed43 with tile-route-2's views) had not ended when this record was written, 96 minutes in: drc, levels, goals, faults and record were still to come, so its figures are not in runs/signoff.csv. Its checks until then: lock, design, size, equiv, bench, coverage, rtl, placement, crossings, mutants, lvs, grid, power, macros, parasitics, corners, exceptions, constrained, sdc and routing pass; structure, gatesim and ir failed and pass alone once fixed (above); electrical, slack and clocks fail as in top-signoff-1p. DRC of the top has not been judged.
-- The clock report at TT and the flat timing in shift at SS were killed by the OOM killer beside the power session in the first attempt and ran again alone at the end; the clock report at TT is given above, and the shift SS session had not ended when this record was written.
+- The clock report at TT and the flat timing in shift at SS were killed by the OOM killer beside the power session in the first attempt and ran again alone at the end; the clock report at TT is given above, and flat timing in shift at SS reads setup +425.9 ps and hold -85.3 ps (bus into tiles; 1,087 s).
 - The faults of the flat timing (seen to fail once outside sign-off), the clock report and the power ratio are not in sign-off, since their checks do not yet pass on the clean views.
 - No lock-up latch is inserted where a chain changes clock branch: the tile's 1,027 hold buffers on shift paths (tile-route-2) stand in for them, and the shift-mode hold passes at every corner in the tile (+10.8 ps at FF).
 - top-grt-2 (the repeated H-tree, around tile-route-3) stopped at global routing: -50.8 ps setup and -43.0 ps hold at FF after repair, overflow 0.
+- ``duplicates`` finds the tile's port list repeated in scripts/power_probe.sv and scripts/power_replay.sv (against rtl/tile/proj_tile.sv and the benches); not factored yet.

@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 80.244 x 80.730 um, which places the scan-inserted
+# tile at 52% of its core (Requirements, item 5)
+[[goal]]
+figure = "die_area_um2"
+max = 6480

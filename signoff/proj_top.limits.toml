@@ -54,3 +54,9 @@ max = 15
 [[goal]]
 figure = "bench_event_interval_cycles"   # from 'FIGURE event_interval_cycles N' of the workload run
 max = 32
+
+# Outline at RTL freeze: two rows of eight tiles of 80.244 x 80.730 um with
+# channels under 12 um, the 60 um spine and the port bands, 732.1 x 248.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 182000

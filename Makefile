@@ -6,6 +6,7 @@
 #   make LEVEL=proj_tile place, make top-place
 #                    each level through placement
 #   make signoff     the whole sign-off run of each level, recorded in runs/signoff.csv
+#   make handoff     hand-off views of both levels in build/handoff (after results)
 #   make results     every result from committed files: both levels to GDS and
 #                    views, both sign-off runs, the final scan flush and the
 #                    checks across the hierarchy
@@ -28,6 +29,7 @@ include flow/top/top.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/hier.mk
+include scripts/handoff.mk
 
 test: model-test cases-check bench
 

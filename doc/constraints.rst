@@ -150,9 +150,9 @@ The top's own budgets close with room to spare. For ``trk*``, 443 ps remain afte
 Tile port budgets
 -----------------
 
-The tile is hardened once and placed sixteen times, so its port budgets come from its worst place in the top's floorplan (Architecture, section Floorplan). Two rows of eight tiles, each about 85 um wide with channels of at most 12 um, face a spine about 60 um tall. Bus stage B0 stands after the lanes and feeds columns 0 to 3. Stage B1 stands at mid-spine and feeds columns 4 to 7. A tile takes the bus into an input register at its spine-edge pins. It sends its link from a register at its outer edge, through a port buffer in the band of rows about 10 um deep at the die edge.
+The tile is hardened once and placed sixteen times, so its port budgets come from its worst place in the top's floorplan (Specification, section Floorplan). Two rows of eight tiles, each about 85 um wide with channels of at most 12 um, face a spine about 60 um tall. Bus stage B0 stands after the lanes and feeds columns 0 to 3. Stage B1 stands at mid-spine and feeds columns 4 to 7. A tile takes the bus into an input register at its spine-edge pins. It sends its link from a register at its outer edge, through a port buffer in the band of rows about 10 um deep at the die edge.
 
-Each budget is split so that both sides keep a margin of about 100 ps. Both levels count from the mean clock arrival at their own registers. The top's clock tree is built so that the tiles' internal flops and the top's flops arrive together, within 5% of the period of the mean (Architecture, section Floorplan), so the budgets of the two levels add across the boundary.
+Each budget is split so that both sides keep a margin of about 100 ps. Both levels count from the mean clock arrival at their own registers. The top's clock tree is built so that the tiles' internal flops and the top's flops arrive together, within 5% of the period of the mean (Specification, section Clock plan), so the budgets of the two levels add across the boundary.
 
 Assumptions
 ~~~~~~~~~~~
@@ -357,7 +357,7 @@ The top's ``[vars]`` entry ``tile_views`` names the folder of the tile's Liberty
 Bump feed points
 ~~~~~~~~~~~~~~~~
 
-The top's supplies are fed at a flip-chip bump array (Architecture, section Power). Each rail has a bump on a 50 um pitch, VDD from (25, 25) um and VSS from (50, 50) um, so that the two rails form a checkerboard. Each bump is a 16 um pad on the M9 straps of its rail under it, and every strap under a pad gets a feed point every 2 um along its length inside the pad. On the planned 790 x 260 um die this gives 80 VDD bumps, 75 VSS bumps and 1,240 points.
+The top's supplies are fed at a flip-chip bump array (Specification, section Power grid and IR drop). Each rail has a bump on a 50 um pitch, VDD from (25, 25) um and VSS from (50, 50) um, so that the two rails form a checkerboard. Each bump is a 16 um pad on the M9 straps of its rail under it, and every strap under a pad gets a feed point every 2 um along its length inside the pad. On the planned 790 x 260 um die this gives 80 VDD bumps, 75 VSS bumps and 1,240 points.
 
 ``signoff/bump_sources.tcl`` writes the list. Under ``tclsh`` it takes the planned die and one strap of the rail under each bump column, which the top's grid must then provide. Once the top's grid exists, run it in OpenROAD with ``ODB`` set to that database, and it takes the die and the straps from there:
 

@@ -15,11 +15,11 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set utilisation_target_pct 52.0
 set utilisation_tolerance_pct 1.0
 
-# Chains hold at most 3,000 flops (Architecture, section Ports)
+# Chains hold at most 3,000 flops (Specification, section Modes and scan)
 set chain_max_flops 3000
 
-# Tile pins on M5, clk at the middle of the spine edge (Architecture,
-# section Floorplan); "at the middle" is taken as within 2 um
+# Tile pins on M5, clk at the middle of the spine edge (Specification,
+# section Pins); "at the middle" is taken as within 2 um
 set tile_pin_layer M5
 set clock_middle_tolerance_um 2.0
 
@@ -27,20 +27,20 @@ set clock_middle_tolerance_um 2.0
 array set top_routing_layer {proj_tile M5 proj_top M7}
 
 # Channels between tiles (Requirements, item 5), tile rows against the
-# spine, SRAM pairs and the channel at each SRAM pin edge (Architecture,
-# section Floorplan)
+# spine, SRAM pairs and the channel at each SRAM pin edge (Specification,
+# sections Die and rows and Spine)
 set channel_max_um 12.0
 set spine_gap_max_um 2.0
 set sram_pair_gap_min_um 40.0
 set sram_pin_channel_min_um 5.0
 
-# Port buffers in bands about 10 um deep (Architecture, section Ports);
-# half a micron more lets a band snap up to whole rows
+# Port buffers in bands about 10 um deep (Specification, section
+# Port-buffer bands); half a micron more lets a band snap up to whole rows
 set port_band_um 10.5
 
 # Orientations that the top floorplan gives: north tiles R0 and south tiles
-# MX (Architecture, section Floorplan), phi SRAMs R0 with pins west and eta
-# SRAMs MY with pins east, back to back
+# MX (Specification, section Die and rows), phi SRAMs R0 with pins west and
+# eta SRAMs MY with pins east, back to back (section Spine)
 set north_tile_orient R0
 set south_tile_orient MX
 array set sram_orient {phi R0 eta MY}
@@ -1023,7 +1023,7 @@ proc check_top { } {
 
   # Lanes, clock, reset, status and the top's own scan ports enter at the
   # west edge; the link and scan chains of tile T at its outer edge, within
-  # its column (Architecture, section Ports)
+  # its column (Specification, section Pins)
   set tile_chain_bits [expr { $TILES * $TILE_SCAN_CHAINS }]
   item "pin sides" {
     set counts [dict create]

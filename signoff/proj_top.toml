@@ -81,7 +81,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [sim]
 models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
 
-# Bumps as feed points (Architecture, section Power); signoff/bump_sources.tcl writes the list
+# Bumps as feed points (Specification, section Power grid and IR drop); signoff/bump_sources.tcl writes the list
 [power]
 workload = "test=workload"
 

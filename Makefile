@@ -21,7 +21,7 @@ export TMPDIR ?= /tmp
   signoff-tile signoff-top results
 
 help:
-	@sed -n '3,11p' Makefile
+	@sed -n '3,12p' Makefile
 
 include tb/bench.mk
 include flow/flow.mk

@@ -306,8 +306,16 @@ Exceptions
      - top
      - flow only
      - ``scan_en`` changes only while the clock runs at the shift period, so its paths have ten functional cycles for setup. The hold check stays at the launching edge. Neither sign-off mode reads these lines.
+   * - ``set_multicycle_path -setup 10`` and ``-hold 9`` from ``scan_in*``
+     - top
+     - flow only
+     - The scan inputs reach only the scan flops' SI pins, which load only while ``scan_en`` is high, at the shift period. Timed in one functional cycle, a scan input's 470 ps budget left no room for the hold buffers that its path to a late-clocked flop needed (RSZ-0064 at global route, top-grt-2). The hold check stays at the launching edge. Neither sign-off mode reads these lines; ``shift`` times both checks at 10 ns.
+   * - ``set_false_path -setup -from scan_in*``
+     - top
+     - ``func``
+     - Case analysis holds ``scan_en`` low in ``func``, which deselects SI in every scan flop of the top and the tiles, so no setup check from a scan input can be true there. The hold check stays, as on every clocked port. Flat timing reads the same file, so flat timing and sign-off treat the mode alike; the flat run of the first pass, before this line, read -222.4 ps of setup on these paths at SS. Evidence: the top bench drives ``scan_in`` with a fixed pseudo-random sequence in every functional run, and the gate-level runs of sign-off compare every output with the model, so a scan flop that took SI in ``func`` would fail them.
 
-Neither sign-off mode has a multicycle path or a false path inside the clock. ``rst_n`` has no input delay, so sign-off takes it as asynchronous, and the top's configuration lists it as a crossing of scheme ``synchroniser`` in ``func``. Sign-off does not search ``shift`` for crossings. The bound of 470 ps is half the period, against about 100 ps for the port buffer and the wire to ``u_rst_sync`` at the west edge.
+Apart from the two ``scan_in`` lines, neither sign-off mode has a multicycle path or a false path inside the clock. ``rst_n`` has no input delay, so sign-off takes it as asynchronous, and the top's configuration lists it as a crossing of scheme ``synchroniser`` in ``func``. Sign-off does not search ``shift`` for crossings. The bound of 470 ps is half the period, against about 100 ps for the port buffer and the wire to ``u_rst_sync`` at the west edge.
 
 Sign-off configuration
 ----------------------

@@ -335,6 +335,13 @@ module proj_top_tb;
     return 1'b1;
   endfunction
 
+  // Noise on scan_in in every functional run: scan_en is low, so no scan flop may take it, and the gate-level runs
+  // show that the functional mode's setup false path from scan_in holds (Constraints, section Exceptions). A
+  // 64-bit linear congruential sequence, the same in every run.
+  localparam logic [63:0] NOISE_MUL = 64'd6364136223846793005;
+  localparam logic [63:0] NOISE_ADD = 64'd1442695040888963407;
+  logic [63:0] scan_noise = 64'd1;
+
   // drive the inputs of one cycle
   function automatic void apply(logic [STIM_W-1:0] entry);
     for (int l = 0; l < LANES; l++) begin
@@ -345,7 +352,8 @@ module proj_top_tb;
     end
     rst_n = entry[STIM_RST_BIT];
     scan_en = 1'b0;
-    scan_in = '0;
+    scan_noise = scan_noise * NOISE_MUL + NOISE_ADD;
+    scan_in = SCAN_PORTS'(scan_noise >> (64 - SCAN_PORTS));
   endfunction
 
   // collect the expected outputs of cycle c

@@ -76,6 +76,15 @@ if {$::constraint_mode eq "flow"} {
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
+# In the flow only: the scan inputs reach only the scan flops' SI pins, which load only while scan_en is high, in
+# shift at 10 ns; their setup gets the same ten functional cycles. Timed in one functional cycle, a scan input's
+# 470 ps budget left no room for the hold buffers that its path to a flop clocked late needs (RSZ-0064 at global
+# route, top-grt-2). The hold check stays at the launching edge, and the shift mode times both at 10 ns.
+if {$::constraint_mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports scan_in*]
+  set_multicycle_path -hold 9 -from [get_ports scan_in*]
+}
+
 # Reset
 # rst_n is asynchronous at the pin and meets only the two-flop synchroniser, so it has no input delay;
 # the bound keeps the pin's route short and the hold check, which no asynchronous edge can honour, is cut

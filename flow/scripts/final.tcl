@@ -1,6 +1,8 @@
 # Final database
 #
-# Reads 5_route.odb and the kit's views of every corner. Fills every free
+# Reads 5_route.odb, or the checkpoint that FINAL_INPUT names where a level
+# runs an ECO stage after routing, and the kit's views of every corner.
+# Fills every free
 # site, connects every supply pin, checks placement and the supply nets, and
 # writes 6_final.odb, 6_final.def and 6_final.v (without fill and taps)
 # before extraction, which drops the router's patches. Extracts parasitics
@@ -14,7 +16,11 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 read_libraries
-load_layout 5_route.odb
+if { [info exists ::env(FINAL_INPUT)] } {
+  load_layout $::env(FINAL_INPUT)
+} else {
+  load_layout 5_route.odb
+}
 
 # Fill, then join every cell to the supply nets
 filler_placement $fill_cells

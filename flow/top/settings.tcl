@@ -157,9 +157,14 @@ set scan_own_chains 2
 set clock_port_buffer BUFx16f_ASAP7_75t_R
 
 # The top routes signals on M2 to M7 and keeps M8 and M9 for the supply
-# (Requirements, item 6); the clock runs on M4 to M7 across the spine
+# (Requirements, item 6). The clock runs on M5 to M7, so that its long
+# horizontal wires along the spine lie on M6 (12 ohm/um) and not on M4
+# (20 ohm/um): on M4 to M7, global routing made the root gates' tree
+# 140 ps slower at SS than the tree stage's estimate and the tiles' flops
+# fell 40 ps behind the registers from SS to FF (top-grt-3), since wire
+# delay does not shrink at FF as the cells' does.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 
 # Clock wires are estimated as M6 (12 ohm/um), where the top's tree runs
 # along the spine

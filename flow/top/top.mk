@@ -1,7 +1,7 @@
 # Projector top flow, one target for each stage
 #
 #   make top-synth | top-floorplan | top-scan | top-pdn | top-place
-#        | top-cts | top-grt | top-route | top-final | top-gds
+#        | top-cts | top-grt | top-route | top-rcx | top-eco | top-final | top-gds
 #
 # The stages run the shared scripts of flow/scripts with the top's settings
 # and steps from flow/top, and the top's own floorplan. The tile is read as
@@ -74,7 +74,7 @@ define top_stage
 endef
 
 .PHONY: top-kit top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route \
-  top-final top-gds
+  top-rcx top-eco top-final top-gds
 
 # Take the stamp of the unpacked Liberty from the kit target
 top-kit: kit
@@ -97,16 +97,24 @@ top-place: top-pdn
 	$(call top_stage,place,$(TOP_SCRIPTS)/place.tcl $(TOP_DIR)/pre_global_place.tcl $(TOP_DIR)/post_place.tcl $(TOP_COMMON) $(TOP_BUILD)/3_pdn.odb,$(TOP_BUILD)/4_place.odb,$(TOP_OPENROAD) $(TOP_SCRIPTS)/place.tcl,$(TOP_OPENROAD_VERSION))
 
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_DIR)/cts.tcl $(TOP_COMMON) $(TOP_BUILD)/4_place.odb,$(TOP_BUILD)/4_cts.odb,$(TOP_OPENROAD) $(TOP_DIR)/cts.tcl,$(TOP_OPENROAD_VERSION))
+	$(call top_stage,cts,$(TOP_DIR)/cts.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_COMMON) $(TOP_BUILD)/4_place.odb,$(TOP_BUILD)/4_cts.odb,$(TOP_OPENROAD) $(TOP_DIR)/cts.tcl,$(TOP_OPENROAD_VERSION))
 
 top-grt: top-cts
-	$(call top_stage,grt,$(TOP_SCRIPTS)/grt.tcl $(TOP_COMMON) $(TOP_BUILD)/4_cts.odb,$(TOP_BUILD)/5_grt.odb,$(TOP_OPENROAD) $(TOP_SCRIPTS)/grt.tcl,$(TOP_OPENROAD_VERSION))
+	$(call top_stage,grt,$(TOP_DIR)/grt.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_COMMON) $(TOP_BUILD)/4_cts.odb,$(TOP_BUILD)/5_grt.odb,$(TOP_OPENROAD) $(TOP_DIR)/grt.tcl,$(TOP_OPENROAD_VERSION))
 
 top-route: top-grt
 	$(call top_stage,route,$(TOP_SCRIPTS)/route.tcl $(TOP_COMMON) $(TOP_BUILD)/5_grt.odb,$(TOP_BUILD)/5_route.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/route.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
-top-final: top-route
-	$(call top_stage,final,$(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb,$(TOP_BUILD)/6_final.odb,$(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,$(TOP_OPENROAD_VERSION))
+# Extraction of the routed top, then an ECO on the extracted wires: slew,
+# capacitance, setup and hold, with the changed nets routed again
+top-rcx: top-route
+	$(call top_stage,rcx,$(TOP_DIR)/rcx.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb,$(TOP_BUILD)/5_route.spef,$(TOP_OPENROAD) $(TOP_DIR)/rcx.tcl,$(TOP_OPENROAD_VERSION))
+
+top-eco: top-rcx
+	$(call top_stage,eco,$(TOP_DIR)/eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef,$(TOP_BUILD)/5_eco.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+
+top-final: top-eco
+	$(call top_stage,final,$(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco.odb,$(TOP_BUILD)/6_final.odb,env FINAL_INPUT=5_eco.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,$(TOP_OPENROAD_VERSION))
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS. The
 # run-time layer file that final.tcl writes names the kit's LEFs only, so a

@@ -1,0 +1,695 @@
+# Top clock balance: procedures shared by the clock-tree and global-route stages
+#
+# Reads nothing itself. Sourced by flow/top/cts.tcl, which builds the tree
+# and balances it on placement estimates, and by flow/top/grt.tcl, which
+# balances it again on global routes. Finds the tree's parts in the
+# database by the names that cts.tcl gives them, measures clock arrivals at
+# every corner (the lane input registers, the bus-stage registers that
+# launch into the tiles, and each tile's flops: the clock at the tile pin
+# plus the tile's own insertion delay from its view), and pads the register
+# tree and the root gates' tree with chains of delay buffers. Writes the
+# balance report that each stage names.
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# The clock port's buffer and the net that it drives
+proc find_port_buffer { } {
+  global block clock_port kit_buffer_pattern port_buffer root_net
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+  set root_net [output_net $port_buffer]
+  if { [llength [$port_net getITerms]] != 1 || ![regexp $kit_buffer_pattern [[$port_buffer getMaster] getName]] } {
+    error "the clock port has no port buffer"
+  }
+}
+
+# The tiles, in the database's order
+proc find_tiles { } {
+  global block tile_master tiles
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $tile_master } {
+      lappend tiles $inst
+    }
+  }
+}
+
+# The top's port registers, which the lane input registers' branch clocks:
+# each flop that a track port reaches through its port buffer, and each
+# flop that drives an output port through buffers alone (the error flags).
+# On the register tree, the error flags' registers arrived 55 to 60 ps
+# from the port registers' mean at TT and FF (top-signoff-1p), against
+# the 47 ps that sign-off allows.
+proc find_lane_registers { } {
+  global block lane_registers
+  set lane_registers {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getNet] == "NULL" } {
+      continue
+    }
+    if { [regexp {^trk[0-9]+_} [$bterm getName]] } {
+      foreach iterm [[$bterm getNet] getITerms] {
+        foreach load [[output_net [$iterm getInst]] getITerms] {
+          set flop [$load getInst]
+          if { [$load isInputSignal] && [[$flop getMaster] isSequential] } {
+            lappend lane_registers [$flop getName]
+          }
+        }
+      }
+    } elseif { [$bterm getIoType] == "OUTPUT" && ![string match scan_out* [$bterm getName]] } {
+      lappend lane_registers {*}[registers_behind [$bterm getNet]]
+    }
+  }
+  set lane_registers [lsort -unique $lane_registers]
+}
+
+# Lane input registers once the tree is built: the flops below the lane
+# input registers' buffer. Hold buffers that the tree stage's repair puts
+# between a port buffer and its register hide them from the ports.
+proc find_lane_registers_on_tree { } {
+  global lane_buffer lane_registers
+  set lane_registers [lsort -unique [flops_below [output_net $lane_buffer]]]
+  if { [llength $lane_registers] == 0 } {
+    error "no flops below [$lane_buffer getName]"
+  }
+}
+
+proc flops_below { net } {
+  global kit_buffer
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      continue
+    }
+    if { [$master isSequential] } {
+      lappend found [$inst getName]
+    } elseif { [is_tree_cell $inst] } {
+      set output [output_net $inst]
+      if { $output != "NULL" } {
+        lappend found {*}[flops_below $output]
+      }
+    }
+  }
+  return $found
+}
+
+# Registers that drive a net through buffers and inverters alone
+proc registers_behind { net } {
+  set driver [driver_of $net]
+  if { $driver == "NULL" || [[$driver getMaster] isBlock] } {
+    return {}
+  }
+  if { [[$driver getMaster] isSequential] } {
+    return [list [$driver getName]]
+  }
+  if { ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] } {
+    return {}
+  }
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      return [registers_behind [$iterm getNet]]
+    }
+  }
+  return {}
+}
+
+# Column registers, on a buffer of their own per column that cts.tcl
+# names column_clock_buffer_N, and the tiles that the column's tap of the
+# root gates' tree clocks through its root gates: column_info holds
+# {buffer registers tiles} for each column, column_register each name
+proc find_column_registers { } {
+  global block column_info column_register kit_buffer kit_icg clock_port
+  set column_info {}
+  array unset column_register
+  foreach inst [$block getInsts] {
+    if { ![string match column_clock_buffer_* [$inst getName]] } {
+      continue
+    }
+    set registers [lsort -unique [flops_below [output_net $inst]]]
+    # Up the chain of delay buffers to the column's tap
+    set net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
+    while { [string match clock_delay* [[driver_of $net] getName]] } {
+      set net [[[driver_of $net] findITerm [lindex $kit_buffer 1]] getNet]
+    }
+    set column_tiles {}
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if { [$iterm isInputSignal] && [$gate findITerm [lindex $kit_icg 3]] != "NULL" } {
+        foreach load [[$gate findITerm [lindex $kit_icg 3]] getNet] {
+          foreach tile_pin [$load getITerms] {
+            if { [[[$tile_pin getInst] getMaster] isBlock] } {
+              lappend column_tiles [$tile_pin getInst]
+            }
+          }
+        }
+      }
+    }
+    if { [llength $registers] == 0 || [llength $column_tiles] == 0 } {
+      error "[$inst getName] clocks no registers or shares its tap with no root gate"
+    }
+    foreach name $registers {
+      set column_register($name) 1
+    }
+    lappend column_info [list $inst $registers $column_tiles]
+  }
+  if { [llength $column_info] == 0 } {
+    error "the database has no column_clock_buffer cells, so its clock tree is not the top's"
+  }
+}
+
+# Bring each column's registers to its tiles' flops, to the nearest whole
+# buffer at every corner; returns the buffers added
+proc align_columns { update } {
+  global column_info kit_corners kit_buffer tile_insertion_ps clock_port
+  set inserted 0
+  foreach pass {1 2} {
+    set count 0
+    foreach column $column_info {
+      lassign $column buffer registers column_tiles
+      set need [dict create]
+      foreach corner $kit_corners {
+        set tile_mean [mean [lmap tile $column_tiles {
+          expr { [clock_arrival [get_pins [$tile getName]/$clock_port] $corner] + $tile_insertion_ps($corner) }
+        }]]
+        set register_mean [mean [lmap name $registers { clock_arrival [get_pins $name/CLK] $corner }]]
+        dict set need $corner [expr { $tile_mean - $register_mean }]
+      }
+      set stages [whole_buffers $need]
+      if { $stages > 0 } {
+        pad [list [$buffer findITerm [lindex $kit_buffer 1]]] $stages
+        incr count $stages
+      }
+      if { $pass == 2 || $stages > 0 } {
+        puts [format "%s: tiles' flops after its registers by %s; %d delay buffers" [$buffer getName] \
+          [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
+      }
+    }
+    if { $count == 0 } {
+      break
+    }
+    uplevel #0 $update
+    incr inserted $count
+  }
+  return $inserted
+}
+
+# The tree's own cells, which cts.tcl names: the root gates' tree's driver
+# and the lane input registers' buffer
+proc find_tree_roots { } {
+  global block root_gate_buffer lane_buffer
+  set root_gate_buffer [$block findInst root_gate_tree_0]
+  set lane_buffer [$block findInst lane_clock_buffer]
+  if { $root_gate_buffer == "NULL" || $lane_buffer == "NULL" } {
+    error "the database has no root_gate_tree_0 or lane_clock_buffer, so its clock tree is not the top's"
+  }
+}
+
+# Clock arrival (ps) at a corner. get_property gives the latest arrival
+# over all corners, so the arrival of one corner is read from the pin's
+# paths of that corner's scene.
+proc clock_arrival { pin corner } {
+  get_property $pin arrival_max_rise
+  set iterator [[lindex [$pin vertices] 0] path_iterator rise max]
+  set value ""
+  while { [$iterator has_next] } {
+    set path [$iterator next]
+    if { [lindex [$path tag] 1] == $corner } {
+      set value [expr { 1e12 * [$path arrival] }]
+    }
+  }
+  $iterator finish
+  if { $value == "" } {
+    error "no clock arrival at [get_full_name $pin] at $corner"
+  }
+  return $value
+}
+
+proc lane_arrivals { { corner SS } } {
+  global lane_registers
+  return [lmap name $lane_registers { clock_arrival [get_pins $name/CLK] $corner }]
+}
+
+proc tile_arrivals { { corner SS } } {
+  global tiles clock_port tile_insertion_ps
+  return [lmap tile $tiles {
+    expr { [clock_arrival [get_pins [$tile getName]/$clock_port] $corner] + $tile_insertion_ps($corner) }
+  }]
+}
+
+# The tile's own insertion delay at a corner (ps), from the clock tree path
+# arcs of its timing view: the middle of the least and the most, so that the
+# spread of the tile's flops lies evenly about the top's registers
+proc tile_insertion { corner } {
+  global tile_libs
+  if { ![dict exists $tile_libs $corner] } {
+    error "no timing view of the tile at $corner, so its insertion delay is unknown"
+  }
+  set file [open [dict get $tile_libs $corner]]
+  set text [read $file]
+  close $file
+  if { ![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit] } {
+    error "no time unit in [dict get $tile_libs $corner]"
+  }
+  set scale [expr { $unit == "ns" ? 1000.0 : 1.0 }]
+  foreach bound {min max} {
+    set pattern {timing_type\s*:\s*BOUND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)}
+    set pattern [string map [list BOUND $bound] $pattern]
+    if { ![regexp $pattern $text -> value($bound)] } {
+      error "no ${bound}_clock_tree_path arc in [dict get $tile_libs $corner]"
+    }
+  }
+  return [expr { $scale * ($value(min) + $value(max)) / 2 }]
+}
+
+proc read_tile_insertion { } {
+  global kit_corners tile_insertion_ps
+  foreach corner $kit_corners {
+    set tile_insertion_ps($corner) [tile_insertion $corner]
+    puts [format "Tile insertion delay at %s from its view: %.1f ps" $corner $tile_insertion_ps($corner)]
+  }
+}
+
+# Top registers that feed the tiles' bus inputs through logic and
+# repeaters: the bus-stage registers, the column reset registers and the
+# root gates' enable flops among them
+proc bus_stage_registers { } {
+  global tiles
+  set registers {}
+  set seen [dict create]
+  set nets {}
+  foreach tile $tiles {
+    foreach iterm [$tile getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL"
+           && ([string match bus_* [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] == "rst_n") } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if { $driver == "NULL" || [[$driver getMaster] isBlock] } {
+      continue
+    }
+    if { [[$driver getMaster] isSequential] } {
+      lappend registers [$driver getName]
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  # The column registers have a tap of their own, and are aligned apart
+  global column_register
+  return [lmap name [lsort -unique $registers] { expr { [info exists column_register($name)] ? [continue] : $name } }]
+}
+
+proc bus_arrivals { corner } {
+  global bus_registers
+  return [lmap name $bus_registers { clock_arrival [get_pins $name/CLK] $corner }]
+}
+
+# Padding. Every net of the register tree below the port buffer, through
+# buffers and clock gates, is a node whose latest sink (register or SRAM)
+# sets its arrival. A node later than its siblings sets its parent's
+# arrival; each earlier node gets a chain of delay buffers ahead of its
+# driver for the difference.
+proc is_tree_cell { inst } {
+  global kit_buffer_pattern kit_icg
+  return [expr { [regexp $kit_buffer_pattern [[$inst getMaster] getName]]
+                 || [$inst findITerm [lindex $kit_icg 3]] != "NULL" }]
+}
+
+# The lane input registers are padded to arrive this much (ps) ahead of the
+# others at SS, which shortens the hold delay that their inputs need at FF
+set port_register_lead_ps 10
+proc mark_port_registers { } {
+  global lane_registers port_register
+  array unset port_register
+  foreach name $lane_registers {
+    set port_register($name) 1
+  }
+}
+
+proc arrival { iterm } {
+  global port_register port_register_lead_ps
+  set value [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  if { [info exists port_register([[$iterm getInst] getName])] } {
+    set value [expr { $value + $port_register_lead_ps }]
+  }
+  return $value
+}
+
+# Latest sink arrival below a net, and the pads needed below it, as
+# {arrival {{load_pins need} ...}}; a need is relative to the net's arrival
+proc plan_net { net } {
+  global root_gate_buffer lane_buffer kit_icg
+  set direct {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    # The root gates' tree and the lane input registers' branch are
+    # aligned on their own: padded to the latest register, the lane
+    # registers arrived 53 ps after the tiles' flops at SS (top-grt-3)
+    set inst [$iterm getInst]
+    if { $inst == $root_gate_buffer || $inst == $lane_buffer } {
+      continue
+    }
+    set master [$inst getMaster]
+    if { [is_tree_cell $inst] && ![$master isSequential] || [$inst findITerm [lindex $kit_icg 3]] != "NULL" } {
+      set output [[$inst getFirstOutput] getNet]
+      if { $output == "NULL" } {
+        continue
+      }
+      lassign [plan_net $output] latest pads
+      if { $latest > -1e9 } {
+        lappend children [list [list $iterm] $latest $pads]
+      }
+    } elseif { [$master isSequential] || [$master isBlock] } {
+      lappend direct $iterm
+    }
+  }
+  if { [llength $direct] > 0 } {
+    set latest [tcl::mathfunc::max {*}[lmap iterm $direct { arrival $iterm }]]
+    if { [llength $children] > 0 } {
+      lappend children [list $direct $latest {}]
+    } else {
+      return [list $latest {}]
+    }
+  }
+  if { [llength $children] == 0 } {
+    return [list -1e9 {}]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap child $children { lindex $child 1 }]]
+  set pads {}
+  foreach child $children {
+    lassign $child pins child_latest child_pads
+    lappend pads [list $pins [expr { $latest - $child_latest }]]
+    lappend pads {*}$child_pads
+  }
+  return [list $latest $pads]
+}
+
+# The nets take a name of their own: insert_buffer numbers buffer and net
+# from one count, so a shared name gave 79 nets an instance's name, and
+# OpenSTA's SPEF reader then dropped their resistors in the flat timing of
+# an earlier clock-tree database of the top
+proc pad { pins count } {
+  global cts_delay_buffer
+  lassign [center [lindex $pins 0]] x y
+  for { set stage 0 } { $stage < $count } { incr stage } {
+    insert_buffer -buffer_cell $cts_delay_buffer -net [get_nets [[[lindex $pins 0] getNet] getName]] \
+      -load_pins [lmap iterm $pins { get_pins [pin_name $iterm] }] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_delay -net_name clock_delay_net
+  }
+}
+
+# Loads of the port buffer's net but the root gates' tree, whose driver
+# may stand behind a chain of delay buffers. Counting that chain as a load
+# delayed the tiles with the registers, and the root's rounds on global
+# routes chased each other by 64 ps a round (top-grt-4).
+proc leads_to { inst target } {
+  while { $inst != $target } {
+    if { ![string match clock_delay* [$inst getName]] } {
+      return 0
+    }
+    set loads [lmap iterm [[output_net $inst] getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $loads] != 1 } {
+      return 0
+    }
+    set inst [[lindex $loads 0] getInst]
+  }
+  return 1
+}
+
+proc root_loads { } {
+  global root_net root_gate_buffer
+  return [lmap iterm [$root_net getITerms] {
+    expr { [$iterm isInputSignal] && ![leads_to [$iterm getInst] $root_gate_buffer] ? $iterm : [continue] }
+  }]
+}
+
+# Whole buffers that come nearest a delay given at every corner (ps): the
+# count whose worst corner is least off, so that a tree whose delay shrinks
+# less from SS to FF than a buffer's is balanced between the corners, not
+# at SS alone
+proc whole_buffers { need } {
+  global buffer_delay kit_corners
+  set middle [expr { int(round([dict get $need SS] / $buffer_delay(SS))) }]
+  set best ""
+  for { set count [expr { $middle - 2 }] } { $count <= $middle + 2 } { incr count } {
+    set error [tcl::mathfunc::max {*}[lmap corner $kit_corners {
+      expr { abs([dict get $need $corner] - $count * $buffer_delay($corner)) }
+    }]]
+    if { $best == "" || $error < [lindex $best 1] } {
+      set best [list $count $error]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Delay of one buffer of the chains at every corner (ps), the mean over the
+# chains' buffers, into buffer_delay, and that at SS into step
+proc measure_pad_delay { } {
+  global block buffer_delay step kit_corners kit_buffer
+  set delays [dict create]
+  foreach inst [$block getInsts] {
+    # Buffers inside a chain, whose load is the next buffer; the last of a
+    # chain also drives its branch's wire
+    if { ![string match clock_delay* [$inst getName]] } {
+      continue
+    }
+    set loads [lmap iterm [[output_net $inst] getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $loads] != 1 || ![string match clock_delay* [[[lindex $loads 0] getInst] getName]] } {
+      continue
+    }
+    set in [get_pins [$inst getName]/[lindex $kit_buffer 1]]
+    set out [get_pins [$inst getName]/[lindex $kit_buffer 2]]
+    foreach corner $kit_corners {
+      dict lappend delays $corner [expr { [clock_arrival $out $corner] - [clock_arrival $in $corner] }]
+    }
+  }
+  if { [dict size $delays] == 0 } {
+    error "the clock tree has no delay buffers to measure"
+  }
+  foreach corner $kit_corners {
+    set buffer_delay($corner) [mean [dict get $delays $corner]]
+    puts [format "Delay buffer: %.1f ps at %s, mean of %d" $buffer_delay($corner) $corner [llength [dict get $delays $corner]]]
+  }
+  set step $buffer_delay(SS)
+}
+
+# Whole buffers for the root: as whole_buffers, among the counts that
+# leave the bus-stage registers no more than root_hold_slack_ps before the
+# tiles' flops at FF. The root gates' tree has more wire than the register
+# tree, so the tiles' flops fall behind the registers from SS to FF (by
+# 40 ps on global routes, top-grt-3); the balance then leans to hold at
+# FF, where the bus paths into the tiles have no slack to spare, and away
+# from setup at SS, where they have.
+set root_hold_slack_ps 5
+proc root_buffers { need } {
+  global buffer_delay kit_corners root_hold_slack_ps
+  set middle [expr { int(round([dict get $need SS] / $buffer_delay(SS))) }]
+  set best ""
+  for { set count [expr { $middle - 3 }] } { $count <= $middle + 3 } { incr count } {
+    if { [dict get $need FF] - $count * $buffer_delay(FF) > $root_hold_slack_ps } {
+      continue
+    }
+    set error [tcl::mathfunc::max {*}[lmap corner $kit_corners {
+      expr { abs([dict get $need $corner] - $count * $buffer_delay($corner)) }
+    }]]
+    if { $best == "" || $error < [lindex $best 1] } {
+      set best [list $count $error]
+    }
+  }
+  if { $best == "" } {
+    return [expr { $middle + 3 }]
+  }
+  return [lindex $best 0]
+}
+
+# Pad the register tree's siblings, each step timed afresh with the given
+# parasitics (the caller's update script runs after each change): to the
+# latest, in rounds that insert only whole buffers below the need, so that
+# arrivals approach the latest from below; then one pass that rounds each
+# remaining need to the nearest whole buffer, which halves the residue of
+# up to a buffer that the rounds leave (the branches of the bus stages
+# spread by 64 ps at SS after the tree stage, top-cts-3). Returns the
+# buffers added.
+proc balance_siblings { rounds update } {
+  global step cts_balance_tolerance_ps root_net
+  set inserted 0
+  set converged 0
+  foreach pass [concat [lrepeat $rounds floor] round] {
+    if { $converged && $pass == "floor" } {
+      continue
+    }
+    lassign [plan_net $root_net] latest pads
+    set count 0
+    foreach item $pads {
+      lassign $item pins need
+      if { $pass == "floor" } {
+        set stages [expr { int($need / $step) }]
+      } else {
+        set stages [expr { int(round($need / $step)) }]
+      }
+      if { $need > $cts_balance_tolerance_ps && $stages > 0 } {
+        pad $pins $stages
+        incr count $stages
+      }
+    }
+    if { $count > 0 } {
+      uplevel #0 $update
+    }
+    incr inserted $count
+    puts [format "Siblings, %s pass: latest register %.1f ps at SS; %d delay buffers" $pass $latest $count]
+    set converged [expr { $count == 0 }]
+  }
+  return $inserted
+}
+
+# Move the register tree, or if it is late the root gates' tree, by whole
+# buffers so that the bus-stage registers' mean meets the tiles' flops
+# (root_buffers), in at most two rounds after the siblings are balanced:
+# aligning the root in the same rounds as the siblings overshot by 97 ps
+# at SS (top-cts-5), since the siblings' pads moved the mean after the
+# root's need was read. Returns the buffers added.
+proc align_root { update } {
+  global root_gate_buffer kit_buffer kit_corners
+  set inserted 0
+  foreach round {1 2} {
+    set root_need [dict create]
+    foreach corner $kit_corners {
+      dict set root_need $corner [expr { [mean [tile_arrivals $corner]] - [mean [bus_arrivals $corner]] }]
+    }
+    set stages [root_buffers $root_need]
+    if { $stages > 0 } {
+      pad [root_loads] $stages
+    } elseif { $stages < 0 } {
+      pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$stages }]
+    }
+    puts [format "Root: tiles after the bus-stage mean by %s; %d delay buffers" \
+      [join [lmap { corner value } $root_need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
+    if { $stages == 0 } {
+      break
+    }
+    uplevel #0 $update
+    incr inserted [expr { abs($stages) }]
+  }
+  return $inserted
+}
+
+# Bring the lane input registers to the tiles' flops less the lead, to the
+# nearest whole buffer at every corner: pad their branch when they are
+# early, and every other branch, the root gates' tree with it, when they
+# are late. On global routes the lane registers' tree, which runs up and
+# down the west edge on M5, grew 42 ps more than the rest at SS and left
+# them 23 ps after the registers' mean at FF (top-grt-6), so their inputs
+# took hold buffers at the ports that cost the inputs' setup at SS.
+# Returns the buffers added.
+proc align_lanes { update } {
+  global kit_corners port_register_lead_ps lane_buffer kit_buffer root_gate_buffer
+  set lane_need [dict create]
+  foreach corner $kit_corners {
+    dict set lane_need $corner [expr { [mean [tile_arrivals $corner]] - $port_register_lead_ps - [mean [lane_arrivals $corner]] }]
+  }
+  set lane_stages [whole_buffers $lane_need]
+  if { $lane_stages > 0 } {
+    pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $lane_stages
+    uplevel #0 $update
+  } elseif { $lane_stages < 0 } {
+    set others [lmap iterm [root_loads] { expr { [leads_to [$iterm getInst] $lane_buffer] ? [continue] : $iterm } }]
+    pad $others [expr { -$lane_stages }]
+    pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$lane_stages }]
+    uplevel #0 $update
+  }
+  puts [format "Lane input registers: before the tiles' flops less the lead by %s; %d delay buffers (a negative count delays every other branch)" \
+    [join [lmap { corner value } $lane_need { format "%.1f ps at %s" $value $corner }] ", "] $lane_stages]
+  return [expr { abs($lane_stages) * ($lane_stages < 0 ? 2 : 1) }]
+}
+
+# Report the balance at every corner
+proc report_balance { file } {
+  global tiles kit_corners tile_insertion_ps bus_registers column_info
+  set clock_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"]
+  set report [open $file w]
+  foreach corner $kit_corners {
+    set lanes [lane_arrivals $corner]
+    set tile_values [tile_arrivals $corner]
+    set port_mean [mean [concat $lanes $tile_values]]
+    puts $report [format "Clock arrival at %s (ps), tiles with their own insertion delay of %.1f ps" \
+      $corner $tile_insertion_ps($corner)]
+    puts $report [format "  lane input registers: %d, least %.1f, mean %.1f, most %.1f" [llength $lanes] \
+      [tcl::mathfunc::min {*}$lanes] [mean $lanes] [tcl::mathfunc::max {*}$lanes]]
+    set bus [bus_arrivals $corner]
+    puts $report [format "  bus-stage registers: %d, least %.1f, mean %.1f, most %.1f; tiles' flops %.1f after their mean" \
+      [llength $bus] [tcl::mathfunc::min {*}$bus] [mean $bus] [tcl::mathfunc::max {*}$bus] \
+      [expr { [mean $tile_values] - [mean $bus] }]]
+    set columns [concat {*}[lmap column $column_info {
+      lmap name [lindex $column 1] { clock_arrival [get_pins $name/CLK] $corner }
+    }]]
+    puts $report [format "  column registers: %d, least %.1f, mean %.1f, most %.1f; tiles' flops %.1f after their mean" \
+      [llength $columns] [tcl::mathfunc::min {*}$columns] [mean $columns] [tcl::mathfunc::max {*}$columns] \
+      [expr { [mean $tile_values] - [mean $columns] }]]
+    lappend bus {*}$columns
+    set registers [lmap pin $clock_pins {
+      set value [get_property $pin arrival_max_rise]
+      expr { $value == "" ? [continue] : [clock_arrival $pin $corner] }
+    }]
+    puts $report [format "  all registers: %d, least %.1f, mean %.1f, most %.1f" [llength $registers] \
+      [tcl::mathfunc::min {*}$registers] [mean $registers] [tcl::mathfunc::max {*}$registers]]
+    foreach tile $tiles value $tile_values {
+      puts $report [format "  %-10s flops at %.1f" [$tile getName] $value]
+    }
+    set spread [expr { max([tcl::mathfunc::max {*}$lanes {*}$tile_values {*}$bus] - $port_mean,
+                            $port_mean - [tcl::mathfunc::min {*}$lanes {*}$tile_values {*}$bus]) }]
+    puts $report [format "  mean at the port registers %.1f at %s; lanes, bus stages and tiles farthest from it by %.1f ps (limit 5%% of the period, 47 ps)" \
+      $port_mean $corner $spread]
+  }
+  close $report
+  puts [read [open $file]]
+}

@@ -1,7 +1,7 @@
 # Implementation flow, one target for each stage of a level
 #
 #   make LEVEL=proj_tile synth | floorplan | scan | pdn | place | stitch | cts
-#                        | grt | route | final | gds | views
+#                        | grt | route | final | gds | views | vt
 #
 # A stage runs again only when the content of its inputs changes: its
 # scripts, settings, RTL, constraints, the checkpoint before it, the thread
@@ -67,7 +67,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: kit synth floorplan scan pdn place stitch cts grt route final gds views
+.PHONY: kit synth floorplan scan pdn place stitch cts grt route vt final gds views
 
 # Unpack the Liberty files; the stamp is the hash of the packed originals
 kit:
@@ -110,6 +110,12 @@ grt: cts
 
 route: grt
 	$(call run_stage,route,$(FLOW_SCRIPTS)/route.tcl $(OPENROAD_COMMON) $(LEVEL_BUILD)/5_grt.odb,$(LEVEL_BUILD)/5_route.odb,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(OPENROAD_VERSION))
+
+# Leakage and Vt step on the routed database (flow/scripts/vt_recover.tcl):
+# writes 5_vt.odb and reports/vt_*.txt. The final stage does not read it
+# yet: the signed-off tile (tile-signoff-3) was built without it.
+vt: route
+	$(call run_stage,vt,$(FLOW_SCRIPTS)/vt_recover.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(LEVEL_BUILD)/5_route.odb,$(LEVEL_BUILD)/5_vt.odb,env VT_INPUT=5_route.odb VT_OUTPUT=5_vt.odb $(OPENROAD) $(FLOW_SCRIPTS)/vt_recover.tcl,$(OPENROAD_VERSION))
 
 final: route
 	$(call run_stage,final,$(FLOW_SCRIPTS)/final.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(LEVEL_BUILD)/5_route.odb,$(LEVEL_BUILD)/6_final.odb,$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl,$(OPENROAD_VERSION))

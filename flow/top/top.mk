@@ -2,6 +2,7 @@
 #
 #   make top-synth | top-floorplan | top-scan | top-pdn | top-place
 #        | top-cts | top-grt | top-route | top-rcx | top-eco | top-final | top-gds
+#        | top-vt
 #
 # The stages run the shared scripts of flow/scripts with the top's settings
 # and steps from flow/top, and the top's own floorplan. The tile is read as
@@ -74,7 +75,7 @@ define top_stage
 endef
 
 .PHONY: top-kit top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route \
-  top-rcx top-eco top-final top-gds
+  top-rcx top-eco top-vt top-final top-gds
 
 # Take the stamp of the unpacked Liberty from the kit target
 top-kit: kit
@@ -112,6 +113,11 @@ top-rcx: top-route
 
 top-eco: top-rcx
 	$(call top_stage,eco,$(TOP_DIR)/eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef,$(TOP_BUILD)/5_eco.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+
+# Leakage and Vt step on the repaired database (flow/scripts/vt_recover.tcl):
+# writes 5_vt.odb and reports/vt_*.txt; the final stage does not read it yet
+top-vt: top-eco
+	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco.odb,$(TOP_BUILD)/5_vt.odb,env VT_INPUT=5_eco.odb VT_OUTPUT=5_vt.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
 
 top-final: top-eco
 	$(call top_stage,final,$(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco.odb,$(TOP_BUILD)/6_final.odb,env FINAL_INPUT=5_eco.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,$(TOP_OPENROAD_VERSION))

@@ -13,7 +13,7 @@
 # global and detailed routing route those nets again beside the others.
 # Writes 5_eco.odb before it extracts the result again, with
 # reports/eco_*.txt (timing before and after, the nets rerouted, the
-# router's passes in eco_detail.txt and its remaining violations in
+# router's passes in eco_detail_N.txt and its remaining violations in
 # eco_drc.rpt).
 
 source $::env(FLOW_SCRIPTS)/common.tcl
@@ -109,10 +109,38 @@ puts $report [join $rerouted \n]
 close $report
 puts "ECO: [llength $changed_insts] cells new or resized, [llength $rerouted] nets rerouted"
 
-# Route the stale nets again, globally and in detail
+# Route the stale nets again, globally and in detail. The detailed router
+# can stop on a pin that the new cells left without an access point
+# (DRT-1231), on a net that was not touched: that net loses its wires too,
+# and the router runs again, at most eco_route_attempts times.
+set eco_route_attempts 4
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-tee -file $out/reports/eco_detail.txt \
-  [list detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1]
+for { set attempt 1 } { 1 } { incr attempt } {
+  set detail $out/reports/eco_detail_$attempt.txt
+  if { ![catch { tee -file $detail [list detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1] } message] } {
+    break
+  }
+  # The error carries only its number; the pins are in the router's output
+  set file [open $detail]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if { $attempt >= $eco_route_attempts || [llength $pins] == 0 } {
+    error "detailed routing of the ECO failed ($message), see $detail"
+  }
+  foreach { match name } $pins {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
+    set iterm [expr { $inst == "NULL" ? "NULL" : [$inst findITerm [string range $name [expr { $slash + 1 }] end]] }]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      error "detailed routing of the ECO failed on $name, which the database does not hold, see $detail"
+    }
+    set net [$iterm getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: $name had no access point; [$net getName] loses its wires, routing again on its guides"
+  }
+}
 check_antennas -report_file $out/reports/eco_antennas.txt
 write_checkpoint 5_eco.odb
 

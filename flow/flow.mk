@@ -43,6 +43,10 @@ OPENROAD_VERSION = $(shell openroad -version </dev/null)
 SETTINGS := $(FLOW_SCRIPTS)/kit.tcl $(LEVEL_DIR)/settings.tcl $(LEVEL_BUILD)/stamps/kit.sha256
 OPENROAD_COMMON := $(FLOW_SCRIPTS)/common.tcl $(SETTINGS)
 
+# Peak memory of each stage into logs/STAGE.time, where GNU
+# time is installed; the stamp does not depend on it
+STAGE_TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -f %M -o $(LEVEL_BUILD)/logs/$(1).time)
+
 # Run a stage when the hash of its inputs differs from its stamp
 #   $(1) stage, $(2) input files, $(3) output file, $(4) command, $(5) tool version
 define run_stage
@@ -55,14 +59,15 @@ define run_stage
 	if [ -f $(3) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(LEVEL) $(1): up to date"; \
 	else \
-	  rm -f $$stamp; \
+	  rm -f $$stamp $(LEVEL_BUILD)/logs/$(1).time; \
 	  echo "$(LEVEL) $(1): running, log in $(LEVEL_BUILD)/logs/$(1).log"; \
 	  start=$$(date +%s); \
-	  $(FLOW_ENV) $(4) > $(LEVEL_BUILD)/logs/$(1).log 2>&1 || { \
+	  $(FLOW_ENV) $(STAGE_TIMER) $(4) > $(LEVEL_BUILD)/logs/$(1).log 2>&1 || { \
 	    tail -n 20 $(LEVEL_BUILD)/logs/$(1).log; echo "$(LEVEL) $(1): failed"; exit 1; }; \
 	  test -f $(3) || { echo "$(LEVEL) $(1): $(3) not written"; exit 1; }; \
 	  echo "$$hash" > $$stamp; \
 	  echo "$$(( $$(date +%s) - start ))" > $(LEVEL_BUILD)/logs/$(1).seconds; \
+	  test ! -f $(LEVEL_BUILD)/logs/$(1).time || echo "$(1) peak $$(tail -1 $(LEVEL_BUILD)/logs/$(1).time) kB" ; \
 	  echo "$(LEVEL) $(1): done in $$(cat $(LEVEL_BUILD)/logs/$(1).seconds) s"; \
 	fi
 endef

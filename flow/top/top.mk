@@ -50,6 +50,9 @@ TOP_SETTINGS := $(TOP_SCRIPTS)/kit.tcl $(TOP_DIR)/settings.tcl
 TOP_COMMON := $(TOP_SCRIPTS)/common.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TILE_VIEWS) \
   $(TOP_BUILD)/stamps/kit.sha256
 
+# Peak memory of each stage into logs/STAGE.time, as in flow/flow.mk
+TOP_STAGE_TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -f %M -o $(TOP_BUILD)/logs/$(1).time)
+
 # Run a stage when the hash of its inputs differs from its stamp
 #   $(1) stage, $(2) input files, $(3) output file, $(4) command, $(5) tool version
 define top_stage
@@ -62,14 +65,15 @@ define top_stage
 	if [ -f $(3) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "proj_top $(1): up to date"; \
 	else \
-	  rm -f $$stamp; \
+	  rm -f $$stamp $(TOP_BUILD)/logs/$(1).time; \
 	  echo "proj_top $(1): running, log in $(TOP_BUILD)/logs/$(1).log"; \
 	  start=$$(date +%s); \
-	  $(TOP_ENV) $(4) > $(TOP_BUILD)/logs/$(1).log 2>&1 || { \
+	  $(TOP_ENV) $(TOP_STAGE_TIMER) $(4) > $(TOP_BUILD)/logs/$(1).log 2>&1 || { \
 	    tail -n 20 $(TOP_BUILD)/logs/$(1).log; echo "proj_top $(1): failed"; exit 1; }; \
 	  test -f $(3) || { echo "proj_top $(1): $(3) not written"; exit 1; }; \
 	  echo "$$hash" > $$stamp; \
 	  echo "$$(( $$(date +%s) - start ))" > $(TOP_BUILD)/logs/$(1).seconds; \
+	  test ! -f $(TOP_BUILD)/logs/$(1).time || echo "$(1) peak $$(tail -1 $(TOP_BUILD)/logs/$(1).time) kB" ; \
 	  echo "proj_top $(1): done in $$(cat $(TOP_BUILD)/logs/$(1).seconds) s"; \
 	fi
 endef

@@ -1,0 +1,60 @@
+Top closure
+===========
+
+The top was rebuilt through make around the signed-off tile (tile-route-3, tile-signoff-3), and its clock tree was reworked at its cause. Figures are at SS (0.63 V, 100 C) for setup and at FF, TT and SS for hold, with 5% OCV and the SDC's uncertainty (28 ps setup, 8 ps hold), unless a line says otherwise. Each figure names its run. Runs are in ``build/proj_top`` with ``TOP_THREADS=8``; each later run replaced the one before it, so a figure stands only for the run it names.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+   * - top-cts-3, top-grt-3
+     - Flow of the working copy after commit 2e24359: register tree padded so that the bus-stage registers' mean meets the tiles' flops, each SRAM on a buffer of its own, a second balance on global routes, clock on M4 to M7.
+   * - top-cts-4
+     - As top-cts-3, with the column registers on one buffer per column at the column's tap of the root gates' tree.
+   * - top-cts-5, top-grt-5
+     - Column registers in clusters; lane branch left out of the sibling balance; root aligned to favour hold at FF; clock on M5 to M7 (settings changed, so placement ran again). The root's delay chain was still counted among the register tree's loads.
+   * - top-cts-6, top-grt-6
+     - Root chain fixed; siblings balanced first, the root after; no sibling balance on global routes.
+   * - top-grt-7
+     - As top-grt-6, the lane branch aligned when late (a defect: the pad went above the branch point and moved the lanes too).
+   * - top-cts-8, top-grt-8
+     - Commit of this record's flow: lanes aligned at their branch point.
+
+Clock tree: what was measured and why it changed
+------------------------------------------------
+
+1. The tiles' flops arrive at the tile pin plus the tile's own insertion, 297.9 / 210.7 / 160.2 ps at SS / TT / FF from the tile's views (tile-route-3). The top's registers are padded to that arrival.
+2. The root gates' tree (the H-tree of the clock port's tree to the root gates) reaches the middle of the spine before it turns back to the west columns, so the path to column 0 is about 690 um long. Per segment of about 92 um it took 66 ps at SS on the tree stage's estimate (M6, 12 ohm/um) and 97 ps on global routes on M4 to M7 (top-grt-3, the tree alone re-timed). Wire delay does not shrink from SS to FF as cell delay does, so the tiles fell behind the padded register tree from SS to FF: on global routes the tiles' flops were 3.3 ps after the bus-stage registers' mean at SS and 32.2 ps after it at FF (top-grt-3).
+3. The valid, framing and reset flops of each column's tiles sat on leaves of the register tree at the end of long branches: at the tree stage they arrived 35 ps after the bus-stage mean at SS and 60 ps at FF (top-cts-3). On a buffer of their own at each column's tap they track the tiles' flops within 1 to 25 ps at every corner (top-cts-5); one buffer for a column whose registers lay 80 um apart clocked the root gates' enable flops 50 ps late (top-cts-4), hence one buffer a cluster.
+4. Padding the register tree's siblings again on global routes, by SS arrivals alone, widened the spread: the registers farthest from the port registers' mean moved from 59.5 / 46.5 / 46.6 ps to 86.0 / 65.2 / 49.1 ps at SS / TT / FF (top-grt-5). Global routing now re-aligns only the root, the lane branch and the columns.
+5. The lane input registers' branch runs up and down the west edge on M5 (19 ohm/um); from the tree stage's estimate to global routes it grew 121 ps at SS against 79 ps for the tiles (top-cts-6 to top-grt-6). The lanes then arrived 23 ps after all registers' mean at FF, the reference of the input budgets, and hold repair put HB4 hold buffers between the track ports and their port buffers, which left the inputs' setup at +1.7 ps (top-grt-6) and still 17.8 ps short of hold at FF (385 endpoints, RSZ-0064).
+6. With the lanes aligned at their branch point, global routing leaves the lanes' mean 8.6 ps before the bus-stage registers' mean at SS and 15.4 ps after it at FF, against 4.9 ps and 25.6 ps after it in top-grt-6, and the hold misses at the track inputs fall from -17.8 ps on 385 endpoints (TNS -1,243 ps) to -17.9 ps with a TNS of -319 ps at FF (top-grt-8).
+
+Global route of the routed run (top-grt-8)
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS, worst
+     - +3.3 ps, ``u_evt_ctrl.prior_eof_q[2]_reg`` to ``u_evt_ctrl.window_q[9]_reg`` (39 cells); the track inputs +3.6 ps
+   * - Hold at FF / TT / SS, worst
+     - -17.9 / -9.9 / +6.6 ps; TNS at FF -319.3 ps; every miss at FF is a track input into its lane input register, behind the hold buffers that earlier runs' repair put at the ports
+   * - Overflow
+     - 0 on every layer; usage M2 13.4%, M3 6.3%, all layers 6.2%
+   * - Wire, global
+     - 473.0 mm
+   * - Clock arrival, SS (lanes / bus-stage / column registers / tiles' flops, mean)
+     - 1126.5 / 1135.1 / 1156.3 / 1134.4 ps; farthest of them from the port registers' mean 73.9 ps (a column register), limit 47 ps
+   * - Same at TT
+     - 817.5 / 809.8 / 836.0 / 821.5 ps; farthest 58.1 ps
+   * - Same at FF
+     - 634.5 / 619.1 / 649.7 / 640.0 ps; farthest 50.3 ps
+
+The insertion delay of the whole tree is about 1.13 ns at SS: the root gates' tree takes about 830 ps at SS to the tile pins on global routes, and every other branch is padded to the tiles' flops, 298 ps behind their pins. That is the cost of clocking the tiles from a west-edge port through a balanced tree that reaches the spine's middle first; a shorter common path (a trunk along the spine with taps per column) is the next structural step and was not tried.

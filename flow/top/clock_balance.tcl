@@ -448,6 +448,10 @@ proc pad { pins count } {
   }
 }
 
+proc input_loads { net } {
+  return [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+}
+
 # Loads of the port buffer's net but the root gates' tree, whose driver
 # may stand behind a chain of delay buffers. Counting that chain as a load
 # delayed the tiles with the registers, and the root's rounds on global
@@ -642,7 +646,21 @@ proc align_lanes { update } {
     pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $lane_stages
     uplevel #0 $update
   } elseif { $lane_stages < 0 } {
-    set others [lmap iterm [root_loads] { expr { [leads_to [$iterm getInst] $lane_buffer] ? [continue] : $iterm } }]
+    # The lane branch leaves the register tree where a net of the root's
+    # delay chains first has other loads: those loads, and the root gates'
+    # tree, take the buffers
+    set inst $lane_buffer
+    set net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
+    while { [llength [set loads [input_loads $net]]] == 1 && [string match clock_delay* [[driver_of $net] getName]] } {
+      set inst [driver_of $net]
+      set net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
+    }
+    set others [lmap iterm $loads {
+      expr { [$iterm getInst] == $inst || [leads_to [$iterm getInst] $root_gate_buffer] ? [continue] : $iterm }
+    }]
+    if { [llength $others] == 0 } {
+      error "the lane input registers' branch shares no net with the register tree"
+    }
     pad $others [expr { -$lane_stages }]
     pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$lane_stages }]
     uplevel #0 $update

@@ -58,3 +58,8 @@ Global route of the routed run (top-grt-8)
      - 634.5 / 619.1 / 649.7 / 640.0 ps; farthest 50.3 ps
 
 The insertion delay of the whole tree is about 1.13 ns at SS: the root gates' tree takes about 830 ps at SS to the tile pins on global routes, and every other branch is padded to the tiles' flops, 298 ps behind their pins. That is the cost of clocking the tiles from a west-edge port through a balanced tree that reaches the spine's middle first; a shorter common path (a trunk along the spine with taps per column) is the next structural step and was not tried.
+
+Tile hold buffers on shift paths (issue item 3, analysis only)
+--------------------------------------------------------------
+
+The tile's final netlist (tile-route-3) holds 1,405 hold cells. 1,028 of them drive a scan flop's SI pin, 70 a D pin, 254 the port buffers of the bus inputs and 46 a NOR2 of the input stage. The likely cause, reasoned from the tree report and not yet measured link by link: a chain link is a flop's QN on the next flop's SI through a short wire, about 25 ps at FF, and the tile's flops spread over 32 ps of clock arrival at SS across seventeen gated branches (363.1 to 395.6 ps, tile-route-3's tree report), so every link from an earlier branch to a later one needs the branch difference, the 8 ps hold uncertainty and the flow's 10 ps hold margin in delay. The chains are stitched by location, which mixes branches along a chain. Stitching each chain in order of its branches' arrival, latest first, would leave every link's capture no later than its launch; a lock-up latch is not called for, since the level has one clock and one tree. Neither was tried: the tile is signed off (tile-signoff-3), and a new stitch means a new tile route and sign-off and a new top around it.

@@ -123,8 +123,12 @@ top-eco: top-rcx
 top-vt: top-eco
 	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco.odb,$(TOP_BUILD)/5_vt.odb,env VT_INPUT=5_eco.odb VT_OUTPUT=5_vt.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
 
-top-final: top-eco
-	$(call top_stage,final,$(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco.odb,$(TOP_BUILD)/6_final.odb,env FINAL_INPUT=5_eco.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,$(TOP_OPENROAD_VERSION))
+# The final stage reads the ECO's database, or with TOP_ECO=0 the routed one
+TOP_ECO ?= 1
+TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco.odb,5_route.odb)
+
+top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
+	$(call top_stage,final,$(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_BUILD)/$(TOP_FINAL_INPUT),$(TOP_BUILD)/6_final.odb,env FINAL_INPUT=$(TOP_FINAL_INPUT) $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,$(TOP_OPENROAD_VERSION))
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS. The
 # run-time layer file that final.tcl writes names the kit's LEFs only, so a

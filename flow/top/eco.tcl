@@ -48,8 +48,14 @@ foreach net [$block getNets] {
 }
 
 # Repairs on the extracted wires: slew and capacitance with a margin, as
-# on global routes, then setup at SS and hold at every corner with the
-# level's margins
+# on global routes, then setup at SS and hold at every corner. The timing
+# margins are 5 ps, not the level's 10: the wires are those that sign-off
+# extracts with the same rules, and what is left is the 4 to 6 ps by which
+# flat timing reads paths into a block worse than its view. With the
+# level's 10 ps, an ECO of the signed-off tile, whose worst hold was
+# +11.0 ps at FF, inserted 99 hold buffers (scratch run on tile-route-3).
+set setup_margin 5
+set hold_margin 5
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin

@@ -63,3 +63,45 @@ Tile hold buffers on shift paths (issue item 3, analysis only)
 --------------------------------------------------------------
 
 The tile's final netlist (tile-route-3) holds 1,405 hold cells. 1,028 of them drive a scan flop's SI pin, 70 a D pin, 254 the port buffers of the bus inputs and 46 a NOR2 of the input stage. The likely cause, reasoned from the tree report and not yet measured link by link: a chain link is a flop's QN on the next flop's SI through a short wire, about 25 ps at FF, and the tile's flops spread over 32 ps of clock arrival at SS across seventeen gated branches (363.1 to 395.6 ps, tile-route-3's tree report), so every link from an earlier branch to a later one needs the branch difference, the 8 ps hold uncertainty and the flow's 10 ps hold margin in delay. The chains are stitched by location, which mixes branches along a chain. Stitching each chain in order of its branches' arrival, latest first, would leave every link's capture no later than its launch; a lock-up latch is not called for, since the level has one clock and one tree. Neither was tried: the tile is signed off (tile-signoff-3), and a new stitch means a new tile route and sign-off and a new top around it.
+
+Routed top (top-route-2)
+------------------------
+
+The top of the frozen RTL on the flow of commit b8d9459 (``make top-gds TOP_THREADS=8 TOP_ROUTE_THREADS=12 TOP_ECO=0``, final stage from the routed database by commit a25ffb3), around tile-route-3's views, LEF and GDS, from synthesis to GDS through make alone. Figures from the flow's own extraction (``reports/final_*.txt``), before sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - synth, floorplan, scan, pdn, place
+     - 21 s, 32 s, 1 s, 266 s, 303 s
+   * - cts, grt
+     - 241 s, 535 s
+   * - route (12 threads)
+     - 4,196 s; detailed routing 68 min, peak 15.2 GB
+   * - final, gds
+     - 524 s (peak 5.9 GB), 38 s
+   * - whole top, synthesis to GDS
+     - 6,137 s (1 h 42 min)
+
+Detailed routing: 4,929 violations after the first pass (6,774 in top-route-1), then 618, 254, 14, 3 and 0, in 25.5, 30.3, 6.5, 3.4, 0.3 and 2.2 minutes; 437.5 mm of wire and 182,128 vias on M2 to M7. top-route-1 took 2 h 12 min on 6 threads for 11 h 12 min of CPU; this run took 1 h 8 min on 12 threads for 10 h 49 min of CPU. The first pass lost 27% of its violations to the freer M2 and M3 of global routing (adjustments 0.5 and 0.35); the time fell with the threads. Most first-pass violations are still on M2 (end-of-line keep-out 660, recheck 733, short 260) and at the V4 cuts (292), where the tiles' and SRAMs' pins are reached; those were not cut further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction)
+     - Value
+   * - Setup at SS, worst
+     - +21.4 ps, ``trk0_data[57]`` to ``g_lane[0].u_lane_in.data_q[57]_reg``; the 39-cell path into ``u_evt_ctrl.window_q[9]_reg`` +22.7 ps
+   * - Hold at FF / TT / SS, worst
+     - -32.4 / -24.4 / -23.5 ps; TNS -882.3 / -83.5 / -45.7 ps. Worst at FF: the track inputs ``trk0_valid``, ``trk1_data[0]`` and ``[1]`` into their lane input registers, then ``window_b0_q`` into ``gate_en_q`` of the stage-B1 column registers (-14.1 ps)
+   * - Cells
+     - 18,304 (5,935 taps and 1,807,936 fill cells apart); RVT 69.8%, LVT 29.5%, SLVT 0.7%
+
+ECO on the routed top (top-eco-1, stopped)
+------------------------------------------
+
+``flow/top/rcx.tcl`` and ``flow/top/eco.tcl`` of commit bd4a1fe ran on top-route-2's routed database outside make, 6 threads, beside sign-off (rcx 35 s, 1.1 GB). On the extracted wires (same figures as the flow's final report: setup +21.4 ps, hold -32.4 ps at FF): repair_design found 23 slew violations and resized 8 cells and inserted 3 buffers on 16 nets; setup needed nothing; hold repair with a 5 ps margin found 283 endpoints, inserted 107 hold buffers and took the TNS at FF from -882.2 to -558.1 ps, but not the worst, ``trk0_valid`` into ``g_lane[0].u_lane_in.valid_q_reg`` at -32.4 ps (RSZ-0064): a hold buffer there would break the input's setup at SS. The run was stopped at the start of its detailed route, at 15.6 GB, so that sign-off and flat timing kept the machine's memory; it wrote no database.
+
+The track inputs are a clock problem, not a repair problem: the lane input registers sit 15.4 ps after the bus-stage registers at FF but 8.6 ps before them at SS (top-grt-8), because their branch runs on the west edge's M5 wires, whose delay does not shrink at FF, and the input budgets count from the registers' mean. Hold buffers cost about twice their FF delay at SS. The next step is a lane branch of cells rather than wire (a local H-tree of BUFx12 along the west edge, or the lane registers clustered by the placer nearer their port buffers), aligned so that it leads at FF too.

@@ -11,3 +11,13 @@ top-cts-corner,2026-12-21,7560f54,proj_top,cts,0.1,0.0,-14.4,,,,,clock-tree stag
 top-route-1,2026-12-21,242da84,proj_top,final,-5.6,-5.6,-69.7,0,0,18198,,flow's extraction; views of the tile before the list hold; see runs/first_pass.rst
 top-grt-2,2026-12-21,7560f54,proj_top,grt,-50.8,-230.8,-43.0,0,,,,repeated H-tree balanced at three corners; views of tile-route-3; stopped at global routing; hold repair stopped with RSZ-0064
 top-signoff-1p,2026-12-21,adbaab3,proj_top,signoff,-5.6,-5.6,-69.7,0,0,18198,,signoff --only layout and timing groups on top-route-1 with tile-route-2's views; 566 hold endpoints at FF; see runs/first_pass.rst
+top-grt-3,2026-12-21,2e24359+wc,proj_top,grt,-5.3,-10.9,-28.9,0,,18262,,bus-stage registers aligned to the tiles' flops; SRAMs on own buffers; second balance on global routes; clock M4-M7; tiles 3.3 ps after bus-stage mean at SS and 32.2 ps at FF on global routes; see runs/closure.rst
+top-cts-4,2026-12-21,2e24359+wc,proj_top,cts,,,,,,,,column registers on one buffer per column tap; column 7's enable flops 50 ps late at SS
+top-grt-5,2026-12-21,2e24359+wc,proj_top,grt,-30.6,-231.7,-35.4,0,,18299,,column clusters; clock M5-M7; sibling re-balance on global routes widened the spread to 86.0/65.2/49.1 ps at SS/TT/FF from 59.5/46.5/46.6
+top-grt-6,2026-12-21,3269b17,proj_top,grt,1.7,0.0,-17.8,0,,,,no sibling balance on global routes; lanes 23 ps after all registers' mean at FF; HB4 hold buffers at the track ports; RSZ-0064 on 385 endpoints
+top-grt-7,2026-12-21,3269b17+wc,proj_top,grt,1.7,0.0,-17.8,0,,,,lane alignment padded above the branch point (defect); stopped at global routing
+top-grt-8,2026-12-21,b8d9459,proj_top,grt,3.3,0.0,-17.9,0,,,,lanes aligned at their branch point; hold TNS at FF -319.3 ps; farthest of lanes/bus/columns/tiles from the port mean 73.9/58.1/50.3 ps at SS/TT/FF
+top-route-2,2026-12-21,a25ffb3,proj_top,final,21.4,0.0,-32.4,0,0,18304,1.5,flow's extraction; make top-gds TOP_ECO=0 on the views of tile-route-3; route 12 threads 68 min 15.2 GB; hold -24.4 TT -23.5 SS at the track inputs
+tile-vt-1,2026-12-21,dc4457c,proj_tile,vt,12.1,0.0,12.7,,,26555,,make LEVEL=proj_tile vt on tile-route-3: RVT 76.5->95.2% SLVT 1.4->0.6% leakage TT 0.0114->0.0064 mW SS 0.1036->0.0627 mW; 516 s; not read by final
+tile-eco-dev,2026-12-21,73e8a7e,proj_tile,eco,,,,,,,,scratch ECO of tile-route-3 with 10 ps margins: 99 hold buffers 181 cells 434 nets; detailed route stopped on DRT-1231 then rerouted the whole block (1389 violations at 80% of the first pass after 16 min on 4 threads); stopped by hand
+top-eco-1,2026-12-21,bd4a1fe,proj_top,eco,21.4,0.0,-32.4,,,,,outside make 6 threads on top-route-2: 23 slew violations fixed; 107 hold buffers took TNS at FF -882.2 -> -558.1 ps; worst -32.4 ps at trk0_valid unrepaired (RSZ-0064); stopped before detailed routing at 15.6 GB

@@ -435,6 +435,22 @@ The root gates are the hazard. A gate sits ahead of the tile's tree, so its cloc
 
 In ``shift`` the same tree runs at 10 ns. All gates are open, and lock-up latches cover the changes of branch along the chains (section Modes and scan).
 
+As built
+~~~~~~~~
+
+The top's tree of commit b8d9459 (``flow/top/cts.tcl``, ``flow/top/clock_balance.tcl``, ``flow/top/grt.tcl``) has these levels, from the port buffer:
+
+1. The root gates' tree: an H-tree of BUFx12 along the spine's middle, repeated at most 100 um apart, from a driver beside the port buffer to the spine's middle and out to each of the eight columns; at each column's tap, the two root gates (ICGx4) of the column's tiles. The path to a tile pin runs about 690 um and takes about 830 ps at SS on global routes (top-grt-8).
+2. The tile's own tree behind its ``clk`` pin: 297.9 / 210.7 / 160.2 ps at SS / TT / FF, the middle of its clock-tree arcs (tile-route-3's views).
+3. Column registers: the valid, framing and reset flops of each column's two tiles and the enable flops of its root gates hang on the column's tap through one BUFx12 per cluster and a chain of BUFx8 delay buffers that brings them to the tiles' flops. They share the tiles' path up to the tap and differ from it only in cells.
+4. The register tree: the tree builder's tree of the top's other flops and gates below the port buffer, each branch padded with BUFx8 delay buffers to its latest sibling, and the whole moved by whole buffers so that the bus-stage registers' mean meets the tiles' flops, leaning to hold at FF.
+5. The port registers' branch: the lane input registers and the error-flag output registers on a tree of their own at the west edge, aligned 10 ps ahead of the tiles' flops at SS.
+6. Each map SRAM on a BUFx8 of its own beside the nearest leaf buffer of the register tree.
+
+The insertion delay to the top's registers and the tiles' flops is about 1.13 ns at SS on global routes (top-grt-8): the balanced H-tree from a west-edge port reaches the middle of the spine before it turns back to the west columns, and every other branch is padded to the tiles' flops. On global routes the lanes, bus-stage registers, column registers and tiles' flops lie within 73.9 / 58.1 / 50.3 ps at SS / TT / FF of the port registers' mean, against the 47 ps of this section (top-grt-8); the routed figures are those of the project's clock report in the run record of the top's closure.
+
+This departs from the plan above in three points. The root gates' enable flops are clocked with the tiles' flops from the column tap, not on the gate's early branch: on the early branch their inputs, which come across the spine through logic, would lose the gate's delay and the tile's insertion. No lock-up latch is built: the level has one clock and one tree, and hold buffers on the shift paths stand in. The tiles are clocked through a balanced H-tree, whose length from the west edge sets the insertion delay; a trunk along the spine with taps per column would shorten the common path and was not tried.
+
 Power grid and IR drop
 ----------------------
 

@@ -48,6 +48,15 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and enters only the two-flop synchroniser u_rst_sync (Interface, section Reset)"
 
+# The func SDC cuts setup from scan_in (Constraints, section Exceptions), which makes it asynchronous to the
+# crossings check; it reaches the tiles' scan_in pins, each the SI of a tile chain's first flop
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "In func, case analysis holds scan_en low, so every scan flop takes D and no SI value reaches state; scan_in changes only in shift. The top bench drives scan_in with a fixed pseudo-random sequence in every functional run and the gate-level runs compare every output with the model (Constraints, section Exceptions)"
+
 # Scan and clock gates
 [[inserted]]
 hold = { scan_en = 0 }

@@ -68,7 +68,7 @@ Each row gives the failing case, its severity, the fix as the Specification now 
      - medium
      - Powered, tapped bands of rows 10 um deep along the north, south and west edges hold every port buffer (section Floorplan).
      - signoff electrical and grid at the top
-     - open: grid passes at the top (top-signoff-1p); electrical fails on 6 signal pins up to 364 ps against the 320 ps slew limit at SS, none of them a port buffer (top-signoff-1p); every top port meets one cell in its band (top-place-2, make check-floorplan-top)
+     - pass: grid and every electrical item pass at the top, a buffer at each port that switches included (top-signoff-2 on top-route-2); every top port meets one cell in its band (top-place-2, make check-floorplan-top)
    * - R1
      - Configuration sent after reset and before the first event is discarded, because each lane dropped every word until the first ``sof``. Maps and bounds written then never take effect.
      - high

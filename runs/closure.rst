@@ -105,3 +105,26 @@ ECO on the routed top (top-eco-1, stopped)
 ``flow/top/rcx.tcl`` and ``flow/top/eco.tcl`` of commit bd4a1fe ran on top-route-2's routed database outside make, 6 threads, beside sign-off (rcx 35 s, 1.1 GB). On the extracted wires (same figures as the flow's final report: setup +21.4 ps, hold -32.4 ps at FF): repair_design found 23 slew violations and resized 8 cells and inserted 3 buffers on 16 nets; setup needed nothing; hold repair with a 5 ps margin found 283 endpoints, inserted 107 hold buffers and took the TNS at FF from -882.2 to -558.1 ps, but not the worst, ``trk0_valid`` into ``g_lane[0].u_lane_in.valid_q_reg`` at -32.4 ps (RSZ-0064): a hold buffer there would break the input's setup at SS. The run was stopped at the start of its detailed route, at 15.6 GB, so that sign-off and flat timing kept the machine's memory; it wrote no database.
 
 The track inputs are a clock problem, not a repair problem: the lane input registers sit 15.4 ps after the bus-stage registers at FF but 8.6 ps before them at SS (top-grt-8), because their branch runs on the west edge's M5 wires, whose delay does not shrink at FF, and the input budgets count from the registers' mean. Hold buffers cost about twice their FF delay at SS. The next step is a lane branch of cells rather than wire (a local H-tree of BUFx12 along the west edge, or the lane registers clustered by the placer nearer their port buffers), aligned so that it leads at FF too.
+
+Sign-off of the top (top-signoff-2)
+-----------------------------------
+
+``make signoff-top SIGNOFF_CORES=10`` (``signoff run signoff/proj_top.toml -j 10 --record``, signoff 1.6d) on top-route-2 with tile-route-3's views, configuration of commit a25ffb3, started at 09:35.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result (seconds into the run)
+   * - lock, design, size, bench, coverage, structure, equiv, gatesim, rtl, mutants
+     - pass (gatesim with the bench's noise on ``scan_in`` in every functional run)
+   * - lvs, placement, parasitics, corners, grid, exceptions, constrained, sdc, macros
+     - pass
+   * - electrical
+     - every item passes (2,341 s); the pending row for signal slew had nothing left under it
+   * - slack
+     - setup met in func and shift at every corner; hold -30.5 ps at FF on 141 endpoints, -23.0 ps at TT on 7, -23.5 ps at SS on 5 (2,342 s). Worst at FF and TT: ``trk0_valid`` into ``g_lane[0].u_lane_in.valid_q_reg``; at SS ``u_bus_pipe.g_tile[14].g_b1.window_b0_q_reg`` into its column's ``gate_en_q_reg``
+   * - crossings
+     - failed on 32 crossings from ``scan_in`` into the tiles' ``scan_in`` pins (2,560 s): the func SDC's setup false path makes ``scan_in`` asynchronous to the check. With a ``static`` entry that gives the reason and its evidence (commit 235d91e), ``signoff run --only crossings`` passes (top-crossings-1)
+   * - clocks
+     - port skew 48.7 ps at SS against 47.05 ps on 1 of 229 port registers (``u_evt_ctrl.window_q[15]_reg``), TT and FF within; clock slew 137.3 ps at TT on 46 pins against 60 ps, behind a leaf buffer of the register tree that stands 37 to 90 um east of its 16 flops (2,972 s)

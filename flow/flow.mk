@@ -117,13 +117,14 @@ route: grt
 	$(call run_stage,route,$(FLOW_SCRIPTS)/route.tcl $(OPENROAD_COMMON) $(LEVEL_BUILD)/5_grt.odb,$(LEVEL_BUILD)/5_route.odb,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(OPENROAD_VERSION))
 
 # Leakage and Vt step on the routed database (flow/scripts/vt_recover.tcl):
-# writes 5_vt.odb and reports/vt_*.txt. The final stage does not read it
-# yet: the signed-off tile (tile-signoff-3) was built without it.
+# writes 5_vt.odb and reports/vt_*.txt. The final stage reads 5_vt.odb, so
+# that the signed-off database is the recovered one (Requirements, item 7:
+# close first, then the Vt mix with no loss of setup or hold).
 vt: route
 	$(call run_stage,vt,$(FLOW_SCRIPTS)/vt_recover.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(LEVEL_BUILD)/5_route.odb,$(LEVEL_BUILD)/5_vt.odb,env VT_INPUT=5_route.odb VT_OUTPUT=5_vt.odb $(OPENROAD) $(FLOW_SCRIPTS)/vt_recover.tcl,$(OPENROAD_VERSION))
 
-final: route
-	$(call run_stage,final,$(FLOW_SCRIPTS)/final.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(LEVEL_BUILD)/5_route.odb,$(LEVEL_BUILD)/6_final.odb,$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl,$(OPENROAD_VERSION))
+final: vt
+	$(call run_stage,final,$(FLOW_SCRIPTS)/final.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(LEVEL_BUILD)/5_vt.odb,$(LEVEL_BUILD)/6_final.odb,env FINAL_INPUT=5_vt.odb $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl,$(OPENROAD_VERSION))
 
 # Stream the final DEF with the kit's cell layouts. KLayout reads the LEF
 # paths of the run-time layer file that final.tcl writes beside the DEF.

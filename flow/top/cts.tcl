@@ -286,7 +286,7 @@ $lane_buffer setPlacementStatus PLACED
 [$lane_buffer findITerm [lindex $kit_buffer 2]] connect $lane_net
 puts "Put [llength $lane_registers] lane input registers on a tree of their own"
 
-# Clock buffers are RVT (Architecture, section Vt plan), also those that
+# Clock buffers are RVT (Specification, section Vt plan), also those that
 # the tree builder adds to repair long wires and as dummy loads
 set other_flavours [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
 set_dont_use $other_flavours
@@ -299,6 +299,52 @@ report_cts -out_file $out/reports/cts_tree.txt
 [$root_gate_buffer findITerm [lindex $kit_buffer 1]] connect $root_net
 unset_dont_use $other_flavours
 set_repair_dont_use
+
+# Move each leaf buffer of the register tree, whose loads are all flops,
+# to the middle of its flops. The tree builder left the leaf buffer of 16
+# lane-projection flops 37 to 90 um east of them, and its leaf net's long
+# wire gave their clock pins 137.3 ps of slew at TT (top-signoff-2),
+# against 60 ps. A buffer nearer than leaf_move_um to that middle stays.
+set leaf_move_um 10
+set moved_leaves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver == "NULL" || ![regexp $kit_buffer_pattern [[$driver getMaster] getName]]
+       || [string match root_gate_tree_* [$driver getName]] } {
+    continue
+  }
+  set loads [input_loads $net]
+  set sinks [lmap iterm $loads {
+    expr { [[[$iterm getInst] getMaster] isSequential] && [[$iterm getInst] findITerm [lindex $kit_icg 3]] == "NULL" ? $iterm : [continue] }
+  }]
+  if { [llength $sinks] == 0 || [llength $sinks] != [llength $loads] } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set mid_x [expr { $sum_x / [llength $sinks] }]
+  set mid_y [expr { $sum_y / [llength $sinks] }]
+  lassign [center [$driver getFirstOutput]] x y
+  if { abs($x - $mid_x) + abs($y - $mid_y) <= [ord::microns_to_dbu $leaf_move_um] } {
+    continue
+  }
+  set master [$driver getMaster]
+  $driver setLocation [expr { $mid_x - [$master getWidth] / 2 }] [expr { $mid_y - [$master getHeight] / 2 }]
+  $driver setPlacementStatus PLACED
+  puts [format "Moved leaf buffer %s by %.1f um to the middle of its %d flops" [$driver getName] \
+    [ord::dbu_to_microns [expr { abs($x - $mid_x) + abs($y - $mid_y) }]] [llength $sinks]]
+  incr moved_leaves
+}
+detailed_placement
+puts "Moved $moved_leaves leaf buffers of the register tree to their flops"
 
 # Hang each SRAM on the leaf net of the register tree whose driver is
 # nearest its clock pin, among the tree's buffers that drive registers and

@@ -98,7 +98,7 @@ source $kit_tracks
 
 # Place the tiles: 0 to 7 in the north row (R0, bus pins on the south edge),
 # 8 to 15 in the south row mirrored (MX), so that their bus pins face the
-# spine and their links the die's edge (Architecture, section Floorplan)
+# spine and their links the die's edge (Specification, section Floorplan)
 dict for {index inst} $tiles {
   set column [expr { $index % $columns }]
   if { $index < $columns } {

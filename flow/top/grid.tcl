@@ -5,8 +5,8 @@
 # clear of the bus corridor in the spine's middle, and cover every tile,
 # where they join the tile's M5 strap pins, and every SRAM, whose M4 supply
 # pins they reach through M5 straps. M7 straps run over the whole die, and
-# an M8 and M9 mesh carries the supply from the bumps (Architecture, section
-# Floorplan). The M9 straps lie under the bump columns: each rail has a bump
+# an M8 and M9 mesh carries the supply from the bumps (Specification, section
+# Power grid and IR drop). The M9 straps lie under the bump columns: each rail has a bump
 # on a 50 um pitch, the other rail's bumps half a pitch away in x and y, so
 # every bump column belongs to one rail.
 

@@ -3,7 +3,7 @@
 # Link and tile scan ports leave at the outer edge of their tile, each on the
 # free M5 track nearest the tile pin that it serves, so that the wire through
 # its port buffer runs straight across the port band. All other ports enter
-# at the spine's west edge on M4 (Architecture, section Ports): lanes 0 and 1
+# at the spine's west edge on M4 (Specification, section Pins): lanes 0 and 1
 # north of the clock and control pins, lanes 2 and 3 south of them.
 
 set tech [ord::get_db_tech]

@@ -4,7 +4,7 @@
 # port and the ports that meet a tile pin, puts each port buffer in the port
 # band beside its pin, and each tile's root clock gate in the spine row
 # beside the tile's clock pin, with the inverter and the flop that drive its
-# enable next to it (Architecture, sections Ports and Clock gating). All are
+# enable next to it (Specification, sections Pins and Clock gating). All are
 # fixed, so that global placement works around them. Then moves the reset
 # synchroniser to the head of its scan chain, and rewrites
 # reports/scan_chains.txt for the top's own chains.

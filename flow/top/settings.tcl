@@ -43,7 +43,7 @@ foreach corner $kit_corners {
 set synth_blackboxes [list $tile_master]
 set synth_macro_libs [list $sram_lib]
 
-# Flops, clock gates and tie cells are RVT (Architecture, section Vt plan);
+# Flops, clock gates and tie cells are RVT (Specification, section Vt plan);
 # logic maps to RVT and LVT, and SLVT enters only through placement repair
 set synth_flavours {RVT LVT}
 
@@ -73,7 +73,7 @@ set place_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
 }
 
-# Floorplan (Architecture, section Floorplan)
+# Floorplan (Specification, section Floorplan)
 #
 # From south to north: port band, tile row 8-15 (MX), spine, tile row 0-7
 # (R0), port band. The die's width and height follow from the tile
@@ -101,7 +101,7 @@ set spine_height 60.0
 
 # Lane groups: each lane's phi SRAM (pins west) and eta SRAM (mirrored, pins
 # east) stand back to back with their lane's logic on either side. Pairs are
-# at least 40 um apart (Architecture, section Floorplan), so that their
+# at least 40 um apart (Specification, section Floorplan), so that their
 # 6 mW don't share one bump of the 50 um bump pitch.
 set sram_pair_gap 41.0
 set sram_back_gap 0.54
@@ -141,7 +141,7 @@ set strap_offset 1.0
 
 # Scan
 
-# Chains hold at most 3,000 flops (Architecture, section Ports)
+# Chains hold at most 3,000 flops (Specification, section Modes and scan)
 set scan_max_chain 3000
 
 # The top's own chains are the last two bits of scan_in and scan_out; the
@@ -181,7 +181,7 @@ set place_density 0.55
 # put the SRAMs on a macro tree clocked ahead of the registers
 set sram_clock_pin clk
 
-# Clock buffers are RVT (Architecture, section Vt plan), as in the tile,
+# Clock buffers are RVT (Specification, section Vt plan), as in the tile,
 # whose tree the top's tree is balanced against; the root the strongest
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R

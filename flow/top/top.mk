@@ -1,8 +1,8 @@
 # Projector top flow, one target for each stage
 #
 #   make top-synth | top-floorplan | top-scan | top-pdn | top-place
-#        | top-cts | top-grt | top-route | top-rcx | top-eco | top-final | top-gds
-#        | top-vt
+#        | top-cts | top-grt | top-route | top-rcx | top-eco | top-vt | top-final
+#        | top-gds
 #
 # The stages run the shared scripts of flow/scripts with the top's settings
 # and steps from flow/top, and the top's own floorplan. The tile is read as
@@ -118,17 +118,20 @@ top-rcx: top-route
 top-eco: top-rcx
 	$(call top_stage,eco,$(TOP_DIR)/eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef,$(TOP_BUILD)/5_eco.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
-# Leakage and Vt step on the repaired database (flow/scripts/vt_recover.tcl):
-# writes 5_vt.odb and reports/vt_*.txt; the final stage does not read it yet
-top-vt: top-eco
-	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco.odb,$(TOP_BUILD)/5_vt.odb,env VT_INPUT=5_eco.odb VT_OUTPUT=5_vt.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
-
-# The final stage reads the ECO's database, or with TOP_ECO=0 the routed one
+# The ECO stage repairs the routed database; with TOP_ECO=0 the Vt step
+# reads the routed database instead
 TOP_ECO ?= 1
-TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco.odb,5_route.odb)
+TOP_VT_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco.odb,5_route.odb)
 
-top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
-	$(call top_stage,final,$(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_BUILD)/$(TOP_FINAL_INPUT),$(TOP_BUILD)/6_final.odb,env FINAL_INPUT=$(TOP_FINAL_INPUT) $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,$(TOP_OPENROAD_VERSION))
+# Leakage and Vt step (flow/scripts/vt_recover.tcl): writes 5_vt.odb and
+# reports/vt_*.txt. The final stage reads 5_vt.odb, so that the signed-off
+# database is the recovered one (Requirements, item 7: close first, then
+# the Vt mix with no loss of setup or hold).
+top-vt: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
+	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_BUILD)/$(TOP_VT_INPUT),$(TOP_BUILD)/5_vt.odb,env VT_INPUT=$(TOP_VT_INPUT) VT_OUTPUT=5_vt.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
+
+top-final: top-vt
+	$(call top_stage,final,$(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_BUILD)/5_vt.odb,$(TOP_BUILD)/6_final.odb,env FINAL_INPUT=5_vt.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,$(TOP_OPENROAD_VERSION))
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS. The
 # run-time layer file that final.tcl writes names the kit's LEFs only, so a

@@ -26,8 +26,8 @@ The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PAS
 | SLVT at most 25%, RVT at least 35% | each level | tile 1.4% and 76.5% (0.6% and 95.2% after the Vt step, which the signed-off tile predates); top 0.7% and 69.8% | tile-route-3, tile-vt-1, top-route-2 |
 | Coverage, lines and branches | 90% | 100% at both levels | tile-signoff-3, top-signoff-2 |
 | Mutants caught | 26 of 30, 14 of 20 control | tile 30 and 18; top passes | tile-signoff-3, top-signoff-2 |
-| Idle power over full load | at most 15% | IDLE_RATIO_PLACEHOLDER | make power-ratio on tile-signoff-3 and top-route-2 |
-| Static IR drop | 3% per rail | tile 0.130% on VDD (its goal 0.6%); top IR_TOP_PLACEHOLDER | tile-signoff-3, top-signoff-2 |
+| Idle power over full load | at most 15% | not measured on top-route-2: the run of make power-ratio had not ended when its machine was replaced, and its reports were lost; 14.4% on the first full pass | make power-ratio (first pass, runs/first_pass.rst) |
+| Static IR drop | 3% per rail | tile 0.130% on VDD (its goal 0.6%); top not judged on top-route-2 (sign-off's ir had not run when its machine was replaced) | tile-signoff-3, top-signoff-2 |
 | SIGNOFF PASS, tile and top | required | tile SIGNOFF PASS; top not signed off | tile-signoff-3, top-signoff-2 |
 
 Closed: the tile's whole sign-off; the top rebuilt from committed files through make around the signed-off tile, with no global-route overflow and no detailed-route violation (68 minutes of detailed routing on 12 threads, against 2 h 12 min on 6 threads for top-route-1); in the top's sign-off, setup in both modes at every corner, every electrical item (the 6 signal pins over the slew limit are gone), structure, gate-level simulation, equivalence, LVS, placement, grid, parasitics, corners, exceptions, constrained ports and the SDC; the func mode's setup from scan_in, a false path with the bench's evidence, which flat timing and sign-off now treat alike.

@@ -2,9 +2,11 @@
 #
 # Reads a placed database (CHECK_DB) of the level CHECK_LEVEL (proj_tile or
 # proj_top), the level's flow settings and the constants of proj_pkg. Holds
-# them to the floorplan and scan targets and prints one line for each item,
-# with its figure and PASS or FAIL. Writes nothing. Exits 1 if any item
-# fails, and an item that can't be read fails.
+# them to the floorplan and scan targets: utilisation, channels and keep-outs,
+# pin sides and layers, macro orientation, scan chains, routing layers and the
+# clock pin. Prints one line for each item, with its figure and PASS or FAIL.
+# Writes nothing. Exits 1 if any item fails, and an item that can't be read
+# fails.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -18,8 +20,8 @@ set utilisation_tolerance_pct 1.0
 # Chains hold at most 3,000 flops (Specification, section Modes and scan)
 set chain_max_flops 3000
 
-# Tile pins on M5, clk at the middle of the spine edge (Specification,
-# section Pins); "at the middle" is taken as within 2 um
+# Tile pins on M5, clk at the middle of the spine edge, taken as within
+# 2 um (Specification, section Pins)
 set tile_pin_layer M5
 set clock_middle_tolerance_um 2.0
 
@@ -27,20 +29,19 @@ set clock_middle_tolerance_um 2.0
 array set top_routing_layer {proj_tile M5 proj_top M7}
 
 # Channels between tiles (Requirements, item 5), tile rows against the
-# spine, SRAM pairs and the channel at each SRAM pin edge (Specification,
-# sections Die and rows and Spine)
+# spine, SRAM pairs and SRAM pin channels (Specification, sections Die and
+# rows and Spine)
 set channel_max_um 12.0
 set spine_gap_max_um 2.0
 set sram_pair_gap_min_um 40.0
 set sram_pin_channel_min_um 5.0
 
-# Port buffers in bands about 10 um deep (Specification, section
-# Port-buffer bands); half a micron more lets a band snap up to whole rows
+# Port-buffer bands about 10 um deep (Specification, section Port-buffer
+# bands); the extra half micron lets a band snap up to whole rows
 set port_band_um 10.5
 
-# Orientations that the top floorplan gives: north tiles R0 and south tiles
-# MX (Specification, section Die and rows), phi SRAMs R0 with pins west and
-# eta SRAMs MY with pins east, back to back (section Spine)
+# North tiles R0, south tiles MX; phi SRAMs R0 with pins west, eta SRAMs MY
+# with pins east (Specification, sections Die and rows and Spine)
 set north_tile_orient R0
 set south_tile_orient MX
 array set sram_orient {phi R0 eta MY}
@@ -59,12 +60,10 @@ proc result { status item text } {
   puts [format "%-4s  %-20s %s" $status $item $text]
 }
 
-# List at most a few names, with the count of the rest
+# At most a few names, with the count of the rest
 proc some { names { count 4 } } {
   set shown [lrange $names 0 [expr { $count - 1 }]]
-  if { [llength $names] > $count } {
-    lappend shown "and [expr { [llength $names] - $count }] more"
-  }
+  if { [llength $names] > $count } { lappend shown "and [expr { [llength $names] - $count }] more" }
   return [join $shown ", "]
 }
 
@@ -77,48 +76,54 @@ proc judge { item text bad } {
   }
 }
 
-# Run an item; an error in it is a failure of that item
+# Run an item; an error in it fails that item
 proc item { name body } {
-  if { [catch { uplevel 1 $body } message] } {
-    result FAIL $name "could not be judged: $message"
+  if { [catch { uplevel 1 $body } message] } { result FAIL $name "could not be judged: $message" }
+}
+
+# Fail the whole check before any item
+proc stop { item text } {
+  puts [format "FAIL  %-20s %s" $item $text]
+  exit 1
+}
+
+proc um { dbu } { return [ord::dbu_to_microns $dbu] }
+
+proc fmt { value } { return [format %.3f $value] }
+
+proc lowest { values } { return [tcl::mathfunc::min {*}$values] }
+
+proc highest { values } { return [tcl::mathfunc::max {*}$values] }
+
+# Count integers from first
+proc numbers { first count } {
+  set values {}
+  for { set value $first } { $value < $first + $count } { incr value } {
+    lappend values $value
   }
+  return $values
 }
 
-proc um { dbu } {
-  return [ord::dbu_to_microns $dbu]
-}
-
-proc fmt { value } {
-  return [format %.3f $value]
-}
+# Pairs of a dictionary as "name value, ..."
+proc pairs_text { pairs } { return [join [lmap {name value} $pairs { list $name $value }] ", "] }
 
 # Inputs
 
 if { ![info exists ::env(CHECK_LEVEL)] || ![info exists ::env(CHECK_DB)] } {
-  puts "FAIL  inputs               CHECK_LEVEL and CHECK_DB must be set"
-  exit 1
+  stop inputs "CHECK_LEVEL and CHECK_DB must be set"
 }
 set level $::env(CHECK_LEVEL)
 set database $::env(CHECK_DB)
 array set settings_file {proj_tile flow/tile/settings.tcl proj_top flow/top/settings.tcl}
-if { ![info exists settings_file($level)] } {
-  puts "FAIL  inputs               unknown level $level, expected proj_tile or proj_top"
-  exit 1
-}
+if { ![info exists settings_file($level)] } { stop inputs "unknown level $level, expected proj_tile or proj_top" }
 puts "check_floorplan $level: $database"
-if { ![file exists $database] } {
-  puts "FAIL  database             $database does not exist"
-  exit 1
-}
-if { [catch { read_db $database } message] } {
-  puts "FAIL  database             $database could not be read: $message"
-  exit 1
-}
+if { ![file exists $database] } { stop database "$database does not exist" }
+if { [catch { read_db $database } message] } { stop database "$database could not be read: $message" }
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Constants of the package, as plain integer localparams
+# Plain integer constants of the package
 proc package_constants { names } {
   global root
   set file [open $root/rtl/common/proj_pkg.sv]
@@ -134,8 +139,8 @@ proc package_constants { names } {
   return $values
 }
 
-# Plain values of the level's settings (set NAME VALUE); a value that is
-# an expression or is missing can't be judged
+# Plain values of the level's settings (set NAME VALUE); an expression or a
+# missing setting can't be judged
 proc level_settings { names } {
   global root settings_file level
   set file [open $root/$settings_file($level)]
@@ -144,39 +149,51 @@ proc level_settings { names } {
   set values [dict create]
   foreach line $lines {
     if { [regexp {^\s*set\s+(\w+)\s+(\S+)\s*$} $line -> name value] && [lsearch -exact $names $name] >= 0 } {
-      if { [regexp {[][$]} $value] } {
-        error "setting $name is not a plain value: $value"
-      }
+      if { [regexp {[][$]} $value] } { error "setting $name is not a plain value: $value" }
       dict set values $name $value
     }
   }
   foreach name $names {
-    if { ![dict exists $values $name] } {
-      error "no setting $name in $settings_file($level)"
-    }
+    if { ![dict exists $values $name] } { error "no setting $name in $settings_file($level)" }
   }
   return $values
 }
 
 proc layer_level { name } {
   set layer [[ord::get_db_tech] findLayer $name]
-  if { $layer == "NULL" || [$layer getRoutingLevel] == 0 } {
-    error "no routing layer $name"
-  }
+  if { $layer == "NULL" || [$layer getRoutingLevel] == 0 } { error "no routing layer $name" }
   return [$layer getRoutingLevel]
 }
 
-# Highest layer of a layer range setting such as M2-M5
-proc range_top { range } {
-  if { ![regexp {^(M[0-9]+)-(M[0-9]+)$} $range -> low high] } {
-    error "layer range $range is not LOW-HIGH"
+# Hold the level's settings to their targets. Each rule is {NAME TEST
+# LIMIT UNIT}: TEST max, min or is, range with LIMIT {LOW HIGH}, or layers
+# for a layer range (such as M2-M5) whose highest layer is at most LIMIT.
+proc check_settings { rules } {
+  set values [level_settings [lmap rule $rules { lindex $rule 0 }]]
+  set bad {}
+  foreach rule $rules {
+    lassign $rule name test limit unit
+    set value [dict get $values $name]
+    switch $test {
+      max { set fault [expr { $value > $limit ? "over $limit$unit" : "" }] }
+      min { set fault [expr { $value < $limit ? "under $limit$unit" : "" }] }
+      is { set fault [expr { $value != $limit ? "not $limit$unit" : "" }] }
+      range {
+        lassign $limit low high
+        set fault [expr { $value < $low || $value > $high ? "not $low to $high" : "" }]
+      }
+      layers {
+        if { ![regexp {^(M[0-9]+)-(M[0-9]+)$} $value -> low high] } { error "layer range $value is not LOW-HIGH" }
+        set fault [expr { [layer_level $high] > [layer_level $limit] ? "above $limit" : "" }]
+      }
+    }
+    if { $fault != "" } { lappend bad "$name $value, $fault" }
   }
-  return $high
+  judge settings [pairs_text $values] $bad
 }
 
-# Edge of the die that a port's shapes lie on (south, north, west, east),
-# "inside" if one doesn't touch the die's boundary, "mixed" if they differ,
-# and the layers of the shapes
+# Die edge of a port's shapes (south, north, west, east), "inside" if one
+# doesn't touch the boundary, "mixed" if they differ, and their layers
 proc port_place { bterm } {
   global die
   set edges {}
@@ -199,12 +216,8 @@ proc port_place { bterm } {
     }
   }
   set edges [lsort -unique $edges]
-  if { [llength $edges] == 0 } {
-    return [list unplaced {}]
-  }
-  if { [llength $edges] > 1 } {
-    return [list mixed [lsort -unique $layers]]
-  }
+  if { [llength $edges] == 0 } { return [list unplaced {}] }
+  if { [llength $edges] > 1 } { return [list mixed [lsort -unique $layers]] }
   return [list [lindex $edges 0] [lsort -unique $layers]]
 }
 
@@ -217,13 +230,9 @@ proc port_center { bterm } {
 proc signal_ports { } {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if { [$bterm getSigType] == "SIGNAL" } {
-      lappend ports $bterm
-    }
+    if { [$bterm getSigType] == "SIGNAL" } { lappend ports $bterm }
   }
-  if { [llength $ports] == 0 } {
-    error "the database has no signal ports"
-  }
+  if { [llength $ports] == 0 } { error "the database has no signal ports" }
   return $ports
 }
 
@@ -234,17 +243,21 @@ proc base_name { name } {
 }
 
 proc bit_index { name } {
-  if { ![regexp {\[([0-9]+)\]$} $name -> index] } {
-    return -1
-  }
+  if { ![regexp {\[([0-9]+)\]$} $name -> index] } { return -1 }
   return $index
 }
 
-# Items shared by both levels
-
-# Settings as "name value, ..."
-proc settings_text { values } {
-  return [join [lmap {name value} $values { list $name $value }] ", "]
+# Ports by layer, and the faults that the test proc finds in each port
+# from its name, edge and layers
+proc check_pin_layers { test } {
+  set counts [dict create]
+  set bad {}
+  foreach bterm [signal_ports] {
+    lassign [port_place $bterm] edge layers
+    foreach layer $layers { dict incr counts $layer }
+    lappend bad {*}[$test [$bterm getName] $edge $layers]
+  }
+  return [list $counts $bad]
 }
 
 # Routing layers kept in the database by the placement stage
@@ -257,73 +270,73 @@ proc check_routing_layers { allowed } {
     result FAIL "routing layers" "the database keeps no routing layers"
     return
   }
-  set low_name [[$tech findRoutingLayer $low] getName]
-  set high_name [[$tech findRoutingLayer $high] getName]
-  set text "signals on $low_name to $high_name in the database, at most $allowed"
+  set text "signals on [[$tech findRoutingLayer $low] getName] to [[$tech findRoutingLayer $high] getName] in the database, at most $allowed"
   result [expr { $high <= [layer_level $allowed] ? "PASS" : "FAIL" }] "routing layers" $text
 }
 
-# Cells that pass the shifted bit along a chain: buffers and inverters, and
-# a lock-up latch from D to Q
-proc is_repeater { master } {
-  return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
-}
-proc is_latch { master } {
-  return [regexp {^(DLL|DHL)} [$master getName]]
-}
-proc is_clock_gate { master } {
-  return [regexp {^ICG} [$master getName]]
-}
-proc is_scan_flop { master } {
-  return [expr { [$master isSequential] && [$master findMTerm SI] != "NULL" }]
+# Scan
+
+# Buffers and inverters pass the shifted bit along a chain, and so does a
+# lock-up latch from D to Q
+proc is_repeater { master } { return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]] }
+proc is_latch { master } { return [regexp {^(DLL|DHL)} [$master getName]] }
+proc is_clock_gate { master } { return [regexp {^ICG} [$master getName]] }
+proc is_scan_flop { master } { return [expr { [$master isSequential] && [$master findMTerm SI] != "NULL" }] }
+
+proc output_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } { lappend nets [$iterm getNet] }
+  }
+  return $nets
 }
 
-# Scan inputs of flops and macros, and scan output ports, that a net
-# reaches through repeaters and lock-up latches, as {flop INST},
-# {macro INST PIN} and {port NAME}; other loads are functional. The lock-up
-# latches passed go to the variable latches_name.
-proc scan_reach { net latches_name } {
-  upvar 1 $latches_name latches
-  set endpoints {}
+# Loads that a net reaches through repeaters, and through lock-up latches
+# if latches_name names a variable for them: {pin INST PIN} for each other
+# input pin and {port NAME} for each output port
+proc loads_through { net { latches_name "" } } {
+  if { $latches_name != "" } { upvar 1 $latches_name latches }
+  set loads {}
   set queue [list $net]
   array set seen {}
   while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if { [info exists seen([$net getId])] } {
-      continue
-    }
+    set queue [lassign $queue net]
+    if { $net == "NULL" || $net == "" || [info exists seen([$net getId])] } { continue }
     set seen([$net getId]) 1
     foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "OUTPUT" && [base_name [$bterm getName]] == "scan_out" } {
-        lappend endpoints [list port [$bterm getName]]
-      }
+      if { [$bterm getIoType] == "OUTPUT" } { lappend loads [list port [$bterm getName]] }
     }
     foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
+      if { ![$iterm isInputSignal] } { continue }
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
-      if { [$master isBlock] } {
-        if { [base_name $pin] == "scan_in" } {
-          lappend endpoints [list macro $inst $pin]
-        }
-      } elseif { [is_scan_flop $master] } {
-        if { $pin == "SI" } {
-          lappend endpoints [list flop $inst]
-        }
-      } elseif { [is_repeater $master] || ([is_latch $master] && $pin == "D") } {
-        if { [is_latch $master] } {
-          lappend latches $inst
-        }
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend queue [$output getNet]
-          }
-        }
+      if { [is_repeater $master] } {
+        lappend queue {*}[output_nets $inst]
+      } elseif { $latches_name != "" && [is_latch $master] && $pin == "D" } {
+        lappend latches $inst
+        lappend queue {*}[output_nets $inst]
+      } else {
+        lappend loads [list pin $inst $pin]
       }
+    }
+  }
+  return $loads
+}
+
+# Scan inputs of flops and macros and scan output ports that a net reaches,
+# as {flop INST}, {macro INST PIN} and {port NAME}
+proc scan_reach { net latches_name } {
+  upvar 1 $latches_name latches
+  set endpoints {}
+  foreach load [loads_through $net latches] {
+    lassign $load kind inst pin
+    if { $kind == "port" } {
+      if { [base_name $inst] == "scan_out" } { lappend endpoints $load }
+    } elseif { [[$inst getMaster] isBlock] } {
+      if { [base_name $pin] == "scan_in" } { lappend endpoints [list macro $inst $pin] }
+    } elseif { [is_scan_flop [$inst getMaster]] && $pin == "SI" } {
+      lappend endpoints [list flop $inst]
     }
   }
   return $endpoints
@@ -337,61 +350,46 @@ proc endpoint_name { endpoint } {
   }
 }
 
+# Names of the scan endpoints that a net reaches, "nothing" for none
+proc reach_text { net } {
+  set latches {}
+  set names [lmap endpoint [scan_reach $net latches] { endpoint_name $endpoint }]
+  return [expr { $names == {} ? "nothing" : [some $names] }]
+}
+
 # Follow a chain from its input port along the SI pins to its output port.
-# Returns {flops latches error}; the flops are marked in chain_of.
+# Returns {flops latches error}; the flops and latches are marked in chain_of.
 proc follow_chain { input output chain } {
   global chain_of
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $input]
-  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
-    return [list 0 0 "no net on $input"]
-  }
+  set bterm [[ord::get_db_block] findBTerm $input]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } { return [list 0 0 "no net on $input"] }
   set net [$bterm getNet]
   set flops 0
   set latches {}
   set last $input
   while { 1 } {
     set endpoints [scan_reach $net latches]
-    foreach latch $latches {
-      set chain_of([$latch getId]) $chain
-    }
+    foreach latch $latches { set chain_of([$latch getId]) $chain }
     if { [llength $endpoints] != 1 } {
       set names [lmap endpoint $endpoints { endpoint_name $endpoint }]
-      if { [llength $names] == 0 } {
-        set names {nothing}
-      }
-      return [list $flops [llength $latches] "after $last the chain reaches [some $names]"]
+      return [list $flops [llength $latches] "after $last the chain reaches [expr { $names == {} ? "nothing" : [some $names] }]"]
     }
-    set endpoint [lindex $endpoints 0]
-    switch [lindex $endpoint 0] {
-      port {
-        if { [lindex $endpoint 1] != $output } {
-          return [list $flops [llength $latches] "ends at port [lindex $endpoint 1], not $output"]
-        }
-        return [list $flops [llength $latches] ""]
-      }
-      macro {
-        return [list $flops [llength $latches] "after $last the chain reaches [endpoint_name $endpoint]"]
-      }
-      flop {
-        set inst [lindex $endpoint 1]
-        if { [info exists chain_of([$inst getId])] } {
-          return [list $flops [llength $latches] "[$inst getName] is reached twice"]
-        }
-        set chain_of([$inst getId]) $chain
-        incr flops
-        set last [$inst getName]
-        set net NULL
-        foreach iterm [$inst getITerms] {
-          if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-            set net [$iterm getNet]
-          }
-        }
-        if { $net == "NULL" } {
-          return [list $flops [llength $latches] "$last drives no net"]
-        }
-      }
+    lassign [lindex $endpoints 0] kind inst
+    if { $kind == "port" } {
+      if { $inst != $output } { return [list $flops [llength $latches] "ends at port $inst, not $output"] }
+      return [list $flops [llength $latches] ""]
     }
+    if { $kind == "macro" } {
+      return [list $flops [llength $latches] "after $last the chain reaches [endpoint_name [lindex $endpoints 0]]"]
+    }
+    if { [info exists chain_of([$inst getId])] } {
+      return [list $flops [llength $latches] "[$inst getName] is reached twice"]
+    }
+    set chain_of([$inst getId]) $chain
+    incr flops
+    set last [$inst getName]
+    set net [lindex [output_nets $inst] end]
+    if { $net == "" } { return [list $flops [llength $latches] "$last drives no net"] }
   }
 }
 
@@ -429,21 +427,16 @@ proc check_scan_flops { } {
   set plain {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || ![$master isSequential] } {
-      continue
-    }
+    if { [$master isBlock] || ![$master isSequential] } { continue }
+    set on_chain [info exists chain_of([$inst getId])]
     if { [is_clock_gate $master] } {
       incr gates
-      continue
-    }
-    if { [is_scan_flop $master] } {
+    } elseif { [is_scan_flop $master] } {
       incr scan
-      if { ![info exists chain_of([$inst getId])] } {
-        lappend off [$inst getName]
-      }
+      if { !$on_chain } { lappend off [$inst getName] }
     } elseif { ![is_latch $master] } {
       lappend plain "[$inst getName] ([$master getName])"
-    } elseif { ![info exists chain_of([$inst getId])] } {
+    } elseif { !$on_chain } {
       lappend off "[$inst getName] (latch)"
     }
   }
@@ -467,32 +460,13 @@ proc check_scan_enable { } {
     return {}
   }
   set macros {}
-  set queue [list [$bterm getNet]]
-  array set seen {}
-  while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if { [info exists seen([$net getId])] } {
-      continue
-    }
-    set seen([$net getId]) 1
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { [$master isBlock] } {
-        lappend macros "[$inst getName]/[[$iterm getMTerm] getName]"
-      } elseif { [is_scan_flop $master] && [[$iterm getMTerm] getName] == "SE" } {
-        set reached_flop([$inst getId]) 1
-      } elseif { [is_repeater $master] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend queue [$output getNet]
-          }
-        }
-      }
+  foreach load [loads_through [$bterm getNet]] {
+    lassign $load kind inst pin
+    if { $kind != "pin" } { continue }
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros "[$inst getName]/$pin"
+    } elseif { [is_scan_flop [$inst getMaster]] && $pin == "SE" } {
+      set reached([$inst getId]) 1
     }
   }
   set missing {}
@@ -500,9 +474,7 @@ proc check_scan_enable { } {
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] && [is_scan_flop [$inst getMaster]] } {
       incr scan
-      if { ![info exists reached_flop([$inst getId])] } {
-        lappend missing [$inst getName]
-      }
+      if { ![info exists reached([$inst getId])] } { lappend missing [$inst getName] }
     }
   }
   set text "[expr { $scan - [llength $missing] }] of $scan scan flops take SE from scan_en"
@@ -518,71 +490,48 @@ proc check_scan_enable { } {
 
 # Tile
 
+proc on_tile_pin_layer { name edge layers } {
+  global tile_pin_layer
+  if { $layers != [list $tile_pin_layer] } { return [list "$name on [join $layers /]"] }
+  return {}
+}
+
 proc check_tile { } {
-  global block die core utilisation_target_pct utilisation_tolerance_pct
+  global block die core constants utilisation_target_pct utilisation_tolerance_pct
   global chain_max_flops tile_pin_layer clock_middle_tolerance_um top_routing_layer
 
-  global constants
-  set chains [dict get $constants TILE_SCAN_CHAINS]
-
   item settings {
-    set values [level_settings {target_utilisation scan_max_chain pin_layer signal_layers clock_layers}]
     set low [expr { ($utilisation_target_pct - $utilisation_tolerance_pct) / 100 }]
     set high [expr { ($utilisation_target_pct + $utilisation_tolerance_pct) / 100 }]
-    set bad {}
-    dict with values {}
-    if { $target_utilisation < $low || $target_utilisation > $high } {
-      lappend bad "target_utilisation $target_utilisation, not $low to $high"
-    }
-    if { $scan_max_chain > $chain_max_flops } {
-      lappend bad "scan_max_chain $scan_max_chain, over $chain_max_flops"
-    }
-    if { $pin_layer != $tile_pin_layer } {
-      lappend bad "pin_layer $pin_layer, not $tile_pin_layer"
-    }
-    foreach name {signal_layers clock_layers} {
-      if { [layer_level [range_top [dict get $values $name]]] > [layer_level $top_routing_layer(proj_tile)] } {
-        lappend bad "$name [dict get $values $name], above $top_routing_layer(proj_tile)"
-      }
-    }
-    judge settings [settings_text $values] $bad
+    check_settings [list [list target_utilisation range [list $low $high]] [list scan_max_chain max $chain_max_flops] \
+      [list pin_layer is $tile_pin_layer] [list signal_layers layers $top_routing_layer(proj_tile)] \
+      [list clock_layers layers $top_routing_layer(proj_tile)]]
   }
 
-  # Cells and taps over the core; fill and decaps (LEF class CORE SPACER)
-  # are left out
+  # Fill and decaps (LEF class CORE SPACER) are left out
   item utilisation {
-    set cell_area 0.0
-    set tap_area 0.0
-    set cells 0
-    set taps 0
+    set area [dict create cells 0.0 taps 0.0]
+    set count [dict create cells 0 taps 0]
     set unplaced 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       set type [$master getType]
-      if { $type == "CORE_SPACER" } {
-        continue
-      }
-      if { ![$inst isPlaced] } {
-        incr unplaced
-      }
-      set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
-      if { $type == "CORE_WELLTAP" } {
-        set tap_area [expr { $tap_area + $area }]
-        incr taps
-      } else {
-        set cell_area [expr { $cell_area + $area }]
-        incr cells
-      }
+      if { $type == "CORE_SPACER" } { continue }
+      if { ![$inst isPlaced] } { incr unplaced }
+      set kind [expr { $type == "CORE_WELLTAP" ? "taps" : "cells" }]
+      dict set area $kind [expr { [dict get $area $kind] + [um [$master getWidth]] * [um [$master getHeight]] }]
+      dict incr count $kind
     }
     set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
-    if { $cells == 0 || $core_area <= 0 } {
-      result FAIL utilisation "$cells cells in a core of [fmt $core_area] um2"
+    if { [dict get $count cells] == 0 || $core_area <= 0 } {
+      result FAIL utilisation "[dict get $count cells] cells in a core of [fmt $core_area] um2"
     } else {
-      set utilisation [expr { 100 * ($cell_area + $tap_area) / $core_area }]
+      set utilisation [expr { 100 * ([dict get $area cells] + [dict get $area taps]) / $core_area }]
       set low [expr { $utilisation_target_pct - $utilisation_tolerance_pct }]
       set high [expr { $utilisation_target_pct + $utilisation_tolerance_pct }]
       set text [format "%.2f%% (%d cells %.1f um2, %d taps %.1f um2, core %.3f x %.3f um), limit %.1f to %.1f%%" \
-        $utilisation $cells $cell_area $taps $tap_area [um [$core dx]] [um [$core dy]] $low $high]
+        $utilisation [dict get $count cells] [dict get $area cells] [dict get $count taps] [dict get $area taps] \
+        [um [$core dx]] [um [$core dy]] $low $high]
       if { $unplaced > 0 } {
         result FAIL utilisation "$text; $unplaced cells unplaced"
       } else {
@@ -594,22 +543,15 @@ proc check_tile { } {
   # The spine edge is south and the outer edge north, since the tile is
   # placed R0 in the north row and MX in the south row
   item "pin sides" {
-    set south {bus_* tile_id rst_n scan_en clk}
-    set north {lnk_* scan_in scan_out}
+    set sides {south {bus_* tile_id rst_n scan_en clk} north {lnk_* scan_in scan_out}}
     set counts [dict create south 0 north 0]
     set bad {}
     foreach bterm [signal_ports] {
       set name [$bterm getName]
-      set base [base_name $name]
       set expected ""
-      foreach pattern $south {
-        if { [string match $pattern $base] } {
-          set expected south
-        }
-      }
-      foreach pattern $north {
-        if { [string match $pattern $base] } {
-          set expected north
+      dict for {side patterns} $sides {
+        foreach pattern $patterns {
+          if { [string match $pattern [base_name $name]] } { set expected $side }
         }
       }
       lassign [port_place $bterm] edge
@@ -632,27 +574,15 @@ proc check_tile { } {
     } else {
       lassign [port_place $bterm] edge
       lassign [port_center $bterm] x
-      set middle [expr { ([$die xMin] + [$die xMax]) / 2 }]
-      set offset [um [expr { abs($x - $middle) }]]
+      set offset [um [expr { abs($x - ([$die xMin] + [$die xMax]) / 2) }]]
       set text "clk [fmt $offset] um from the middle of the $edge edge, at most [fmt $clock_middle_tolerance_um] um on the south edge"
       result [expr { $edge == "south" && $offset <= $clock_middle_tolerance_um ? "PASS" : "FAIL" }] "clock pin" $text
     }
   }
 
   item "pin layers" {
-    set counts [dict create]
-    set bad {}
-    foreach bterm [signal_ports] {
-      lassign [port_place $bterm] edge layers
-      foreach layer $layers {
-        dict incr counts $layer
-      }
-      if { $layers != [list $tile_pin_layer] } {
-        lappend bad "[$bterm getName] on [join $layers /]"
-      }
-    }
-    set text "pins by layer: [join [lmap {layer count} $counts { list $layer $count }] {, }]; all on $tile_pin_layer"
-    judge "pin layers" $text $bad
+    lassign [check_pin_layers on_tile_pin_layer] counts bad
+    judge "pin layers" "pins by layer: [pairs_text $counts]; all on $tile_pin_layer" $bad
   }
 
   item "routing layers" {
@@ -660,15 +590,12 @@ proc check_tile { } {
   }
 
   item "scan chains" {
+    set chains [dict get $constants TILE_SCAN_CHAINS]
     set inputs [llength [lsearch -all -glob [lmap bterm [signal_ports] { $bterm getName }] {scan_in\[*\]}]]
     if { $inputs != $chains } {
       result FAIL "scan chains" "$inputs scan_in bits, but TILE_SCAN_CHAINS is $chains"
     } else {
-      set bits {}
-      for { set bit 0 } { $bit < $chains } { incr bit } {
-        lappend bits $bit
-      }
-      check_chains $bits
+      check_chains [numbers 0 $chains]
     }
   }
 
@@ -684,15 +611,13 @@ proc check_tile { } {
 # Top
 
 # Tiles and SRAMs by their index in the instance name (u_tile_T,
-# u_map_phi_L.u_sram), as dictionaries of instances
+# u_map_phi_L.u_sram), and other macros
 proc top_macros { } {
   set tiles [dict create]
   set srams [dict create]
   set others {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
+    if { ![[$inst getMaster] isBlock] } { continue }
     if { [regexp {^u_tile_([0-9]+)$} [$inst getName] -> index] } {
       dict set tiles $index $inst
     } elseif { [regexp {^u_map_(phi|eta)_([0-9]+)\.} [$inst getName] -> map lane] } {
@@ -702,6 +627,14 @@ proc top_macros { } {
     }
   }
   return [list $tiles $srams $others]
+}
+
+# Tiles of one row, north or south
+proc row_tiles { tiles row } {
+  global constants
+  return [dict filter $tiles script {index inst} {
+    expr { ($index < [dict get $constants ROW_TILES]) == ($row == "north") }
+  }]
 }
 
 proc box_um { box } {
@@ -715,17 +648,13 @@ proc pin_edge_of { inst } {
   set sum_y 0.0
   set count 0
   foreach iterm [$inst getITerms] {
-    if { [[$iterm getMTerm] getSigType] != "SIGNAL" } {
-      continue
-    }
+    if { [[$iterm getMTerm] getSigType] != "SIGNAL" } { continue }
     set pin [$iterm getBBox]
     set sum_x [expr { $sum_x + ([$pin xMin] + [$pin xMax]) / 2.0 }]
     set sum_y [expr { $sum_y + ([$pin yMin] + [$pin yMax]) / 2.0 }]
     incr count
   }
-  if { $count == 0 } {
-    error "[$inst getName] has no signal pins"
-  }
+  if { $count == 0 } { error "[$inst getName] has no signal pins" }
   set x [expr { $sum_x / $count }]
   set y [expr { $sum_y / $count }]
   set distances [list \
@@ -734,71 +663,72 @@ proc pin_edge_of { inst } {
   return [lindex [lsort -real -index 1 $distances] 0 0]
 }
 
-# Depth in dbu beyond a macro's edge, and the edge's span, of another box:
-# {gap overlap_along_edge}
-proc beyond_edge { inst edge box } {
+# A box seen from a macro's edge, as {depth beyond the edge to the box's
+# near side, depth to its far side, overlap along the edge, whether it
+# spans the whole edge}
+proc from_edge { inst edge box } {
   set own [$inst getBBox]
-  switch $edge {
-    west { return [list [expr { [$own xMin] - [$box xMax] }] [expr { min([$own yMax], [$box yMax]) - max([$own yMin], [$box yMin]) }]] }
-    east { return [list [expr { [$box xMin] - [$own xMax] }] [expr { min([$own yMax], [$box yMax]) - max([$own yMin], [$box yMin]) }]] }
-    south { return [list [expr { [$own yMin] - [$box yMax] }] [expr { min([$own xMax], [$box xMax]) - max([$own xMin], [$box xMin]) }]] }
-    north { return [list [expr { [$box yMin] - [$own yMax] }] [expr { min([$own xMax], [$box xMax]) - max([$own xMin], [$box xMin]) }]] }
+  if { $edge == "west" || $edge == "east" } {
+    set overlap [expr { min([$own yMax], [$box yMax]) - max([$own yMin], [$box yMin]) }]
+    set spans [expr { [$box yMin] <= [$own yMin] && [$box yMax] >= [$own yMax] }]
+  } else {
+    set overlap [expr { min([$own xMax], [$box xMax]) - max([$own xMin], [$box xMin]) }]
+    set spans [expr { [$box xMin] <= [$own xMin] && [$box xMax] >= [$own xMax] }]
   }
+  switch $edge {
+    west { set depths [list [expr { [$own xMin] - [$box xMax] }] [expr { [$own xMin] - [$box xMin] }]] }
+    east { set depths [list [expr { [$box xMin] - [$own xMax] }] [expr { [$box xMax] - [$own xMax] }]] }
+    south { set depths [list [expr { [$own yMin] - [$box yMax] }] [expr { [$own yMin] - [$box yMin] }]] }
+    north { set depths [list [expr { [$box yMin] - [$own yMax] }] [expr { [$box yMax] - [$own yMax] }]] }
+  }
+  return [list {*}$depths $overlap $spans]
 }
 
 # Depth of a keep-out box that starts at a macro's edge and covers the whole
 # edge, or 0
 proc keepout_depth { inst edge box } {
-  set own [$inst getBBox]
-  switch $edge {
-    west { set covers [expr { [$box yMin] <= [$own yMin] && [$box yMax] >= [$own yMax] && [$box xMax] >= [$own xMin] }]
-           set depth [expr { [$own xMin] - [$box xMin] }] }
-    east { set covers [expr { [$box yMin] <= [$own yMin] && [$box yMax] >= [$own yMax] && [$box xMin] <= [$own xMax] }]
-           set depth [expr { [$box xMax] - [$own xMax] }] }
-    south { set covers [expr { [$box xMin] <= [$own xMin] && [$box xMax] >= [$own xMax] && [$box yMax] >= [$own yMin] }]
-            set depth [expr { [$own yMin] - [$box yMin] }] }
-    north { set covers [expr { [$box xMin] <= [$own xMin] && [$box xMax] >= [$own xMax] && [$box yMin] <= [$own yMax] }]
-            set depth [expr { [$box yMax] - [$own yMax] }] }
+  lassign [from_edge $inst $edge $box] near far overlap spans
+  return [expr { $spans && $near <= 0 && $far > 0 ? $far : 0 }]
+}
+
+# Room beyond a macro's edge to the core's boundary and to the nearest macro
+# that faces the edge
+proc free_depth { inst edge } {
+  global block core
+  lassign [from_edge $inst $edge $core] near free
+  foreach other [$block getInsts] {
+    if { $other == $inst || ![[$other getMaster] isBlock] } { continue }
+    lassign [from_edge $inst $edge [$other getBBox]] gap far overlap
+    if { $overlap > 0 && $gap >= 0 } { set free [expr { min($free, $gap) }] }
   }
-  return [expr { $covers && $depth > 0 ? $depth : 0 }]
+  return $free
+}
+
+# A pin's layer crosses its edge: horizontal on the west and east edges,
+# vertical on the north and south edges (Specification, section Pins)
+proc crosses_edge { name edge layers } {
+  set direction [expr { $edge == "west" || $edge == "east" ? "HORIZONTAL" : "VERTICAL" }]
+  set bad {}
+  foreach layer $layers {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if { $tech_layer == "NULL" || [$tech_layer getDirection] != $direction } {
+      lappend bad "$name on $layer at the $edge edge"
+    }
+  }
+  return $bad
 }
 
 proc check_top { } {
-  global block die core top_routing_layer chain_max_flops
+  global block die core constants top_routing_layer chain_max_flops
   global channel_max_um spine_gap_max_um sram_pair_gap_min_um sram_pin_channel_min_um port_band_um
   global north_tile_orient south_tile_orient sram_orient
-
-  global constants
   dict with constants {}
 
   item settings {
-    set values [level_settings {tile_channel tile_halo sram_pair_gap sram_pin_channel scan_max_chain scan_own_chains signal_layers clock_layers}]
-    set bad {}
-    dict with values {}
-    if { $tile_channel > $channel_max_um } {
-      lappend bad "tile_channel $tile_channel, over $channel_max_um um"
-    }
-    if { $tile_halo > $spine_gap_max_um } {
-      lappend bad "tile_halo $tile_halo, over $spine_gap_max_um um"
-    }
-    if { $sram_pair_gap < $sram_pair_gap_min_um } {
-      lappend bad "sram_pair_gap $sram_pair_gap, under $sram_pair_gap_min_um um"
-    }
-    if { $sram_pin_channel < $sram_pin_channel_min_um } {
-      lappend bad "sram_pin_channel $sram_pin_channel, under $sram_pin_channel_min_um um"
-    }
-    if { $scan_max_chain > $chain_max_flops } {
-      lappend bad "scan_max_chain $scan_max_chain, over $chain_max_flops"
-    }
-    if { $scan_own_chains != $TOP_SCAN_CHAINS } {
-      lappend bad "scan_own_chains $scan_own_chains, not TOP_SCAN_CHAINS ($TOP_SCAN_CHAINS)"
-    }
-    foreach name {signal_layers clock_layers} {
-      if { [layer_level [range_top [dict get $values $name]]] > [layer_level $top_routing_layer(proj_top)] } {
-        lappend bad "$name [dict get $values $name], above $top_routing_layer(proj_top)"
-      }
-    }
-    judge settings [settings_text $values] $bad
+    check_settings [list [list tile_channel max $channel_max_um " um"] [list tile_halo max $spine_gap_max_um " um"] \
+      [list sram_pair_gap min $sram_pair_gap_min_um " um"] [list sram_pin_channel min $sram_pin_channel_min_um " um"] \
+      [list scan_max_chain max $chain_max_flops] [list scan_own_chains is $TOP_SCAN_CHAINS " (TOP_SCAN_CHAINS)"] \
+      [list signal_layers layers $top_routing_layer(proj_top)] [list clock_layers layers $top_routing_layer(proj_top)]]
   }
 
   lassign [top_macros] tiles srams others
@@ -807,30 +737,21 @@ proc check_top { } {
   # tile T stands in column T mod COLUMNS, counted from the west
   item "tile placement" {
     set bad {}
-    if { [dict size $tiles] != $TILES } {
-      lappend bad "[dict size $tiles] tiles, TILES is $TILES"
-    }
+    if { [dict size $tiles] != $TILES } { lappend bad "[dict size $tiles] tiles, TILES is $TILES" }
     set middle [expr { ([$die yMin] + [$die yMax]) / 2.0 }]
-    set rows [dict create north {} south {}]
-    dict for {index inst} $tiles {
-      set row [expr { $index < $ROW_TILES ? "north" : "south" }]
-      set orient [expr { $row == "north" ? $north_tile_orient : $south_tile_orient }]
-      set box [$inst getBBox]
-      set center_y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
-      if { [$inst getOrient] != $orient } {
-        lappend bad "[$inst getName] [$inst getOrient], not $orient"
+    foreach row {north south} orient [list $north_tile_orient $south_tile_orient] {
+      set columns {}
+      dict for {index inst} [row_tiles $tiles $row] {
+        set box [$inst getBBox]
+        if { [$inst getOrient] != $orient } { lappend bad "[$inst getName] [$inst getOrient], not $orient" }
+        if { ($row == "north") != (([$box yMin] + [$box yMax]) / 2.0 > $middle) } {
+          lappend bad "[$inst getName] not in the $row row"
+        }
+        if { ![$inst isPlaced] } { lappend bad "[$inst getName] unplaced" }
+        lappend columns [list [$box xMin] $index]
       }
-      if { ($row == "north") != ($center_y > $middle) } {
-        lappend bad "[$inst getName] not in the $row row"
-      }
-      if { ![$inst isPlaced] } {
-        lappend bad "[$inst getName] unplaced"
-      }
-      dict lappend rows $row [list [$box xMin] $index]
-    }
-    foreach row {north south} {
       set rank 0
-      foreach entry [lsort -integer -index 0 [dict get $rows $row]] {
+      foreach entry [lsort -integer -index 0 $columns] {
         set index [lindex $entry 1]
         if { $index % $COLUMNS != $rank } {
           lappend bad "u_tile_$index in column $rank, not [expr { $index % $COLUMNS }]"
@@ -848,19 +769,12 @@ proc check_top { } {
       lappend bad "[dict size $srams] map SRAMs, expected [expr { 2 * $LANES }]"
     }
     dict for {key inst} $srams {
-      regexp {^(phi|eta)} $key -> map
-      if { [$inst getOrient] != $sram_orient($map) } {
-        lappend bad "[$inst getName] [$inst getOrient], not $sram_orient($map)"
-      }
-      if { ![$inst isPlaced] } {
-        lappend bad "[$inst getName] unplaced"
-      }
+      set orient $sram_orient([string range $key 0 2])
+      if { [$inst getOrient] != $orient } { lappend bad "[$inst getName] [$inst getOrient], not $orient" }
+      if { ![$inst isPlaced] } { lappend bad "[$inst getName] unplaced" }
     }
-    if { [llength $others] > 0 } {
-      lappend bad "other macros: [some $others]"
-    }
-    set text "[dict size $srams] map SRAMs; phi $sram_orient(phi), eta $sram_orient(eta)"
-    judge "SRAM orientation" $text $bad
+    if { [llength $others] > 0 } { lappend bad "other macros: [some $others]" }
+    judge "SRAM orientation" "[dict size $srams] map SRAMs; phi $sram_orient(phi), eta $sram_orient(eta)" $bad
   }
 
   # Edge to edge between neighbours in each row
@@ -869,26 +783,22 @@ proc check_top { } {
     set bad {}
     foreach row {north south} {
       set boxes {}
-      dict for {index inst} $tiles {
-        if { ($index < $ROW_TILES) == ($row == "north") } {
-          lappend boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [$inst getName]]
-        }
+      dict for {index inst} [row_tiles $tiles $row] {
+        lappend boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [$inst getName]]
       }
       set boxes [lsort -integer -index 0 $boxes]
-      for { set i 1 } { $i < [llength $boxes] } { incr i } {
-        lassign [lindex $boxes [expr { $i - 1 }]] west_low west_high west_name
-        lassign [lindex $boxes $i] east_low east_high east_name
-        set width [um [expr { $east_low - $west_high }]]
+      foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+        set width [um [expr { [lindex $east 0] - [lindex $west 1] }]]
         lappend widths $width
         if { $width > $channel_max_um || $width < 0 } {
-          lappend bad "$west_name to $east_name [fmt $width] um"
+          lappend bad "[lindex $west 2] to [lindex $east 2] [fmt $width] um"
         }
       }
     }
     if { [llength $widths] == 0 } {
       result FAIL channels "no pair of neighbouring tiles"
     } else {
-      set text "[llength $widths] channels, [fmt [tcl::mathfunc::min {*}$widths]] to [fmt [tcl::mathfunc::max {*}$widths]] um, at most [fmt $channel_max_um] um"
+      set text "[llength $widths] channels, [fmt [lowest $widths]] to [fmt [highest $widths]] um, at most [fmt $channel_max_um] um"
       judge channels $text $bad
     }
   }
@@ -896,44 +806,35 @@ proc check_top { } {
   # The spine's rows lie between the rows of tiles; each tile's spine edge
   # is at most spine_gap_max_um from them, and not over them
   item "spine gap" {
-    set south_high {}
-    set north_low {}
-    dict for {index inst} $tiles {
-      if { $index < $ROW_TILES } {
-        lappend north_low [[$inst getBBox] yMin]
-      } else {
-        lappend south_high [[$inst getBBox] yMax]
-      }
-    }
-    if { [llength $south_high] == 0 || [llength $north_low] == 0 } {
-      error "a row of tiles is missing"
-    }
-    set band_low [tcl::mathfunc::min {*}$south_high]
-    set band_high [tcl::mathfunc::max {*}$north_low]
-    set spine_low ""
-    set spine_high ""
+    set north_low [lmap inst [dict values [row_tiles $tiles north]] { [$inst getBBox] yMin }]
+    set south_high [lmap inst [dict values [row_tiles $tiles south]] { [$inst getBBox] yMax }]
+    if { [llength $south_high] == 0 || [llength $north_low] == 0 } { error "a row of tiles is missing" }
+    set band_low [lowest $south_high]
+    set band_high [highest $north_low]
+    set spine_low {}
+    set spine_high {}
     foreach row [$block getRows] {
       set box [$row getBBox]
       if { [$box yMin] >= $band_low && [$box yMax] <= $band_high } {
-        set spine_low [expr { $spine_low == "" ? [$box yMin] : min($spine_low, [$box yMin]) }]
-        set spine_high [expr { $spine_high == "" ? [$box yMax] : max($spine_high, [$box yMax]) }]
+        lappend spine_low [$box yMin]
+        lappend spine_high [$box yMax]
       }
     }
-    if { $spine_low == "" } {
+    if { $spine_low == {} } {
       result FAIL "spine gap" "no rows between the rows of tiles"
     } else {
+      set spine_low [lowest $spine_low]
+      set spine_high [highest $spine_high]
       set gaps {}
       set bad {}
       dict for {index inst} $tiles {
         set box [$inst getBBox]
         set gap [um [expr { $index < $ROW_TILES ? [$box yMin] - $spine_high : $spine_low - [$box yMax] }]]
         lappend gaps $gap
-        if { $gap > $spine_gap_max_um || $gap < 0 } {
-          lappend bad "[$inst getName] [fmt $gap] um"
-        }
+        if { $gap > $spine_gap_max_um || $gap < 0 } { lappend bad "[$inst getName] [fmt $gap] um" }
       }
       set text [format "spine rows y %.3f to %.3f um; tile gaps %.3f to %.3f um, at most %.3f um" \
-        [um $spine_low] [um $spine_high] [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps] $spine_gap_max_um]
+        [um $spine_low] [um $spine_high] [lowest $gaps] [highest $gaps] $spine_gap_max_um]
       judge "spine gap" $text $bad
     }
   }
@@ -953,22 +854,18 @@ proc check_top { } {
     set gaps {}
     set bad {}
     for { set i 0 } { $i < [llength $pairs] } { incr i } {
-      for { set j [expr { $i + 1 }] } { $j < [llength $pairs] } { incr j } {
+      foreach other [lrange $pairs [expr { $i + 1 }] end] {
         lassign [lindex $pairs $i] lane_a ax0 ay0 ax1 ay1
-        lassign [lindex $pairs $j] lane_b bx0 by0 bx1 by1
-        set dx [expr { max(0, $bx0 - $ax1, $ax0 - $bx1) }]
-        set dy [expr { max(0, $by0 - $ay1, $ay0 - $by1) }]
-        set gap [um [expr { max($dx, $dy) }]]
+        lassign $other lane_b bx0 by0 bx1 by1
+        set gap [um [expr { max(max(0, $bx0 - $ax1, $ax0 - $bx1), max(0, $by0 - $ay1, $ay0 - $by1)) }]]
         lappend gaps $gap
-        if { $gap < $sram_pair_gap_min_um } {
-          lappend bad "lanes $lane_a and $lane_b [fmt $gap] um"
-        }
+        if { $gap < $sram_pair_gap_min_um } { lappend bad "lanes $lane_a and $lane_b [fmt $gap] um" }
       }
     }
     if { [llength $gaps] == 0 } {
       result FAIL "SRAM pairs" "fewer than two SRAM pairs"
     } else {
-      set text "[llength $pairs] pairs, nearest [fmt [tcl::mathfunc::min {*}$gaps]] um apart, at least [fmt $sram_pair_gap_min_um] um"
+      set text "[llength $pairs] pairs, nearest [fmt [lowest $gaps]] um apart, at least [fmt $sram_pair_gap_min_um] um"
       judge "SRAM pairs" $text $bad
     }
   }
@@ -990,23 +887,7 @@ proc check_top { } {
         set width [dict get [list west [$halo xMin] south [$halo yMin] east [$halo xMax] north [$halo yMax]] $edge]
         set keepout [expr { max($keepout, $width) }]
       }
-      # Room to the core's boundary, then to the nearest macro facing the edge
-      set own [$inst getBBox]
-      switch $edge {
-        west { set free [expr { [$own xMin] - [$core xMin] }] }
-        east { set free [expr { [$core xMax] - [$own xMax] }] }
-        south { set free [expr { [$own yMin] - [$core yMin] }] }
-        north { set free [expr { [$core yMax] - [$own yMax] }] }
-      }
-      foreach other [$block getInsts] {
-        if { $other == $inst || ![[$other getMaster] isBlock] } {
-          continue
-        }
-        lassign [beyond_edge $inst $edge [$other getBBox]] gap overlap
-        if { $overlap > 0 && $gap >= 0 } {
-          set free [expr { min($free, $gap) }]
-        }
-      }
+      set free [free_depth $inst $edge]
       set channel [um [expr { min($free, $keepout) }]]
       lappend channels $channel
       if { $channel < $sram_pin_channel_min_um } {
@@ -1016,7 +897,7 @@ proc check_top { } {
     if { [llength $channels] == 0 } {
       result FAIL "SRAM pin channels" "no SRAMs"
     } else {
-      set text "[llength $channels] pin edges, narrowest kept-out channel [fmt [tcl::mathfunc::min {*}$channels]] um, at least [fmt $sram_pin_channel_min_um] um"
+      set text "[llength $channels] pin edges, narrowest kept-out channel [fmt [lowest $channels]] um, at least [fmt $sram_pin_channel_min_um] um"
       judge "SRAM pin channels" $text $bad
     }
   }
@@ -1046,9 +927,8 @@ proc check_top { } {
         continue
       }
       lassign [port_place $bterm] edge
-      if { $tile == "" } {
-        set expected west
-      } else {
+      set expected west
+      if { $tile != "" } {
         if { ![dict exists $tiles $tile] } {
           lappend bad "$name: no tile $tile"
           continue
@@ -1067,28 +947,12 @@ proc check_top { } {
         dict incr counts $edge
       }
     }
-    set text "pins by edge: [join [lmap {edge count} $counts { list $edge $count }] {, }]"
-    judge "pin sides" $text $bad
+    judge "pin sides" "pins by edge: [pairs_text $counts]" $bad
   }
 
-  # A pin's layer crosses its edge: horizontal on the west and east edges,
-  # vertical on the north and south edges (specification, section Pins)
   item "pin layers" {
-    set counts [dict create]
-    set bad {}
-    foreach bterm [signal_ports] {
-      lassign [port_place $bterm] edge layers
-      set direction [expr { $edge == "west" || $edge == "east" ? "HORIZONTAL" : "VERTICAL" }]
-      foreach layer $layers {
-        dict incr counts $layer
-        set tech_layer [[ord::get_db_tech] findLayer $layer]
-        if { $tech_layer == "NULL" || [$tech_layer getDirection] != $direction } {
-          lappend bad "[$bterm getName] on $layer at the $edge edge"
-        }
-      }
-    }
-    set text "pins by layer: [join [lmap {layer count} $counts { list $layer $count }] {, }]"
-    judge "pin layers" $text $bad
+    lassign [check_pin_layers crosses_edge] counts bad
+    judge "pin layers" "pins by layer: [pairs_text $counts]" $bad
   }
 
   # Each port's net meets one cell, which stands in the band of rows at the
@@ -1135,9 +999,7 @@ proc check_top { } {
       }
     }
     set text "$placed ports meet one cell within [fmt $port_band_um] um of the core edge at their pin"
-    if { [llength $unloaded] > 0 } {
-      append text "; [llength $unloaded] inputs drive nothing ([some $unloaded 2])"
-    }
+    if { [llength $unloaded] > 0 } { append text "; [llength $unloaded] inputs drive nothing ([some $unloaded 2])" }
     if { $placed == 0 } {
       result FAIL "port buffers" "$text; no port buffer found"
     } else {
@@ -1151,11 +1013,7 @@ proc check_top { } {
 
   # The top's own chains are the last TOP_SCAN_CHAINS bits
   item "scan chains" {
-    set bits {}
-    for { set chain 0 } { $chain < $TOP_SCAN_CHAINS } { incr chain } {
-      lappend bits [expr { $tile_chain_bits + $chain }]
-    }
-    check_chains $bits
+    check_chains [numbers $tile_chain_bits $TOP_SCAN_CHAINS]
   }
 
   item "scan flops" {
@@ -1170,27 +1028,22 @@ proc check_top { } {
     dict for {tile inst} $tiles {
       for { set chain 0 } { $chain < $TILE_SCAN_CHAINS } { incr chain } {
         set bit [expr { $tile * $TILE_SCAN_CHAINS + $chain }]
-        set latches {}
         set port [$block findBTerm "scan_in\[$bit\]"]
-        set endpoints [expr { $port == "NULL" || [$port getNet] == "NULL" ? {} : [scan_reach [$port getNet] latches] }]
-        set names [lmap endpoint $endpoints { endpoint_name $endpoint }]
-        set expected_in "[$inst getName]/scan_in\[$chain\]"
         set iterm [$inst findITerm "scan_out\[$chain\]"]
-        set endpoints [expr { $iterm == "NULL" || [$iterm getNet] == "NULL" ? {} : [scan_reach [$iterm getNet] latches] }]
-        set names_out [lmap endpoint $endpoints { endpoint_name $endpoint }]
+        set reached_in [expr { $port == "NULL" ? "nothing" : [reach_text [$port getNet]] }]
+        set reached_out [expr { $iterm == "NULL" ? "nothing" : [reach_text [$iterm getNet]] }]
+        set expected_in "[$inst getName]/scan_in\[$chain\]"
         set expected_out "port scan_out\[$bit\]"
-        if { $names != [list $expected_in] } {
-          lappend bad "scan_in\[$bit\] reaches [expr { $names == {} ? "nothing" : [some $names] }], not $expected_in"
-        } elseif { $names_out != [list $expected_out] } {
-          lappend bad "[$inst getName]/scan_out\[$chain\] reaches [expr { $names_out == {} ? "nothing" : [some $names_out] }], not $expected_out"
+        if { $reached_in != $expected_in } {
+          lappend bad "scan_in\[$bit\] reaches $reached_in, not $expected_in"
+        } elseif { $reached_out != $expected_out } {
+          lappend bad "[$inst getName]/scan_out\[$chain\] reaches $reached_out, not $expected_out"
         } else {
           incr joined
         }
       }
     }
-    if { [dict size $tiles] == 0 } {
-      lappend bad "no tiles found"
-    }
+    if { [dict size $tiles] == 0 } { lappend bad "no tiles found" }
     judge "tile chains" "$joined of [expr { $TILES * $TILE_SCAN_CHAINS }] tile chains joined port to tile pin and back" $bad
   }
 
@@ -1198,21 +1051,16 @@ proc check_top { } {
     set macros [check_scan_enable]
     set missing {}
     dict for {tile inst} $tiles {
-      if { [lsearch -exact $macros "[$inst getName]/scan_en"] < 0 } {
-        lappend missing [$inst getName]
-      }
+      if { [lsearch -exact $macros "[$inst getName]/scan_en"] < 0 } { lappend missing [$inst getName] }
     }
-    if { [dict size $tiles] == 0 } {
-      lappend missing "no tiles found"
-    }
+    if { [dict size $tiles] == 0 } { lappend missing "no tiles found" }
     judge "tile scan enable" "[expr { [dict size $tiles] - [llength $missing] }] of [dict size $tiles] tiles take scan_en from the port" $missing
   }
 }
 
 # Judge the level
 if { [catch { package_constants {TILES ROW_TILES COLUMNS LANES TILE_SCAN_CHAINS TOP_SCAN_CHAINS} } constants] } {
-  puts "FAIL  constants            $constants"
-  exit 1
+  stop constants $constants
 }
 if { $level == "proj_tile" } {
   check_tile

@@ -147,9 +147,10 @@ POWER_TOP_SOURCES := scripts/power_trace.vlt $(POWER_RTL) $(POWER_BUILD)/cells.v
   tb/proj_top_tb.sv scripts/power_probe.sv scripts/power_dump.sv
 POWER_TILE_SOURCES := scripts/power_trace.vlt $(HIER_RTL)/common/proj_pkg.sv $(POWER_BUILD)/cells.v $(POWER_MODELS) \
   $(POWER_TILE_NETLIST) scripts/power_replay.sv
+POWER_INCLUDES := $(wildcard tb/*.svh) scripts/power_record.svh
 # The bench's own flags, with activity tracing; --trace-underscore keeps the
 # nets that synthesis names _N_, which tracing leaves out by default
-POWER_VERILATOR = verilator --binary --timing -j $(HIER_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY \
+POWER_VERILATOR = verilator --binary --timing -j $(HIER_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Itb -Iscripts \
   -Wno-PINMISSING --x-initial unique --x-assign unique --trace-saif --trace-underscore -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 $(POWER_BUILD)/cells.v: scripts/power_cells.tcl
@@ -173,11 +174,11 @@ define power_build
 	cat $(2)/time.txt
 endef
 
-$(POWER_BUILD)/top/obj/Vpower_dump: $(POWER_TOP_SOURCES)
-	$(call power_build,power_dump,$(POWER_BUILD)/top,$^)
+$(POWER_BUILD)/top/obj/Vpower_dump: $(POWER_TOP_SOURCES) $(POWER_INCLUDES)
+	$(call power_build,power_dump,$(POWER_BUILD)/top,$(filter-out %.svh,$^))
 
-$(POWER_BUILD)/tile/obj/Vpower_replay: $(POWER_TILE_SOURCES)
-	$(call power_build,power_replay,$(POWER_BUILD)/tile,$^)
+$(POWER_BUILD)/tile/obj/Vpower_replay: $(POWER_TILE_SOURCES) $(POWER_INCLUDES)
+	$(call power_build,power_replay,$(POWER_BUILD)/tile,$(filter-out %.svh,$^))
 
 # A run of the bench passes on the top's netlist and leaves the top's
 # activity and each tile's recording. The activity is kept, since make

@@ -2,24 +2,13 @@
 
 `timescale 1ns/1ps
 
-module power_probe
-  import proj_pkg::*;
-(
-  input logic                        clk,
-  input logic                        rst_n,
-  input logic [TARGET_W-1:0]         tile_id,
-  input logic [LANES-1:0]            bus_valid,
-  input logic                        bus_sof,
-  input logic                        bus_eof,
-  input logic                        bus_cfg,
-  input logic [BUS_W-1:0]            bus_data,
-  input logic                        lnk_valid,
-  input logic                        lnk_sof,
-  input logic                        lnk_eof,
-  input logic [WORD_W-1:0]           lnk_data,
-  input logic                        scan_en,
-  input logic [TILE_SCAN_CHAINS-1:0] scan_in,
-  input logic [TILE_SCAN_CHAINS-1:0] scan_out
+module power_probe #(
+  parameter int IN_W = 1,
+  parameter int OUT_W = 1
+) (
+  input logic             clk,
+  input logic [IN_W-1:0]  inputs,
+  input logic [OUT_W-1:0] outputs
 );
 
   int file = 0;
@@ -52,9 +41,7 @@ module power_probe
 
   // Record each cycle once its inputs have settled
   always @(negedge power_dump.bench.clk) begin
-    $fwrite(file, "%0d %h %h\n", pulsed,
-            {rst_n, tile_id, bus_valid, bus_sof, bus_eof, bus_cfg, bus_data, scan_en, scan_in},
-            {lnk_valid, lnk_sof, lnk_eof, lnk_data, scan_out});
+    $fwrite(file, "%0d %h %h\n", pulsed, inputs, outputs);
     pulsed = 1'b0;
   end
 

@@ -6,47 +6,17 @@ module power_replay;
 
   import proj_pkg::*;
 
-  localparam int IN_W = 1 + TARGET_W + LANES + 3 + BUS_W + 1 + TILE_SCAN_CHAINS;
-  localparam int OUT_W = 3 + WORD_W + TILE_SCAN_CHAINS;
+`include "proj_tile_dut.svh"
+
+`include "power_record.svh"
+
+  localparam int IN_W = $bits(`TILE_RECORD_INPUTS);
+  localparam int OUT_W = $bits(`TILE_RECORD_OUTPUTS);
+  localparam int CONTROL_W = $bits({lnk_valid, lnk_sof, lnk_eof});
   localparam int MISMATCH_LIMIT = 20;
 
   // Edges of reset after which the link no longer holds its power-up state
   localparam int RESET_EDGES = 2;
-
-  // dut ports
-  logic clk = 1'b0;
-  logic rst_n;
-  logic [TARGET_W-1:0] tile_id;
-  logic [LANES-1:0] bus_valid;
-  logic bus_sof;
-  logic bus_eof;
-  logic bus_cfg;
-  logic [BUS_W-1:0] bus_data;
-  logic scan_en;
-  logic [TILE_SCAN_CHAINS-1:0] scan_in;
-  wire lnk_valid;
-  wire lnk_sof;
-  wire lnk_eof;
-  wire [WORD_W-1:0] lnk_data;
-  wire [TILE_SCAN_CHAINS-1:0] scan_out;
-
-  proj_tile dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .tile_id(tile_id),
-    .bus_valid(bus_valid),
-    .bus_sof(bus_sof),
-    .bus_eof(bus_eof),
-    .bus_cfg(bus_cfg),
-    .bus_data(bus_data),
-    .lnk_valid(lnk_valid),
-    .lnk_sof(lnk_sof),
-    .lnk_eof(lnk_eof),
-    .lnk_data(lnk_data),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
 
   // Replay each recorded cycle: the clock pulse if the tile's gate passed
   // one, then the inputs after that edge. The scan outputs are not compared,
@@ -84,7 +54,7 @@ module power_replay;
     // Dump the tile from its first cycle
     $dumpfile(saif);
     $dumpvars(0, dut);
-    {rst_n, tile_id, bus_valid, bus_sof, bus_eof, bus_cfg, bus_data, scan_en, scan_in} = '0;
+    `TILE_RECORD_INPUTS = '0;
 
     while (!$feof(file)) begin
       fields = $fscanf(file, "%d %h %h\n", pulse, inputs, outputs);
@@ -99,19 +69,19 @@ module power_replay;
       end
       #(high_ns);
       clk = 1'b0;
-      {rst_n, tile_id, bus_valid, bus_sof, bus_eof, bus_cfg, bus_data, scan_en, scan_in} = inputs;
+      `TILE_RECORD_INPUTS = inputs;
       #(0.001);
 
       // Compare the link after RESET_EDGES edges of reset, its word only while valid
-      actual = {lnk_valid, lnk_sof, lnk_eof, lnk_data, scan_out};
+      actual = `TILE_RECORD_OUTPUTS;
       if (reset_edges >= RESET_EDGES) begin
         compared++;
-        if (actual[OUT_W-1 -: 3] != outputs[OUT_W-1 -: 3]
-            || (outputs[OUT_W-1] && actual[OUT_W-4 -: WORD_W] != outputs[OUT_W-4 -: WORD_W])) begin
+        if (actual[OUT_W-1 -: CONTROL_W] != outputs[OUT_W-1 -: CONTROL_W]
+            || (outputs[OUT_W-1] && actual[OUT_W-1-CONTROL_W -: WORD_W] != outputs[OUT_W-1-CONTROL_W -: WORD_W])) begin
           mismatches++;
           if (mismatches <= MISMATCH_LIMIT)
             $display("MISMATCH cycle %0d tile %0d: link expected %h, actual %h", cycle, tile_id,
-                     outputs[OUT_W-1 -: 3 + WORD_W], actual[OUT_W-1 -: 3 + WORD_W]);
+                     outputs[OUT_W-1 -: CONTROL_W + WORD_W], actual[OUT_W-1 -: CONTROL_W + WORD_W]);
         end
       end
       cycle++;

@@ -16,11 +16,6 @@ SCAN_STAGE ?= 4_place
 SCAN_OUT ?= $(BUILD_ROOT)/scan_check
 SCAN_TILE_NETLIST ?= $(BUILD_ROOT)/proj_tile/$(SCAN_STAGE).odb
 SCAN_TOP_NETLIST ?= $(BUILD_ROOT)/proj_top/$(SCAN_STAGE).odb
-SCAN_THREADS ?= 2
-
-# Icarus keeps the four states, so a flop that the pattern never reaches
-# stays unknown; Verilator builds slower at this size
-SCAN_SIMULATOR ?= icarus
 
 # At the top each tile is simulated as its netlist (about 5 minutes), or,
 # with SCAN_TILE_MODEL=chains, as its traced chains alone (under a minute),
@@ -40,8 +35,7 @@ XPROP_TESTS ?= reset
 define scan_flush
 	@mkdir -p $(SCAN_OUT)
 	@set -o pipefail; python3 scripts/scan_flush.py --level $(1) --netlist $(2) $(3) \
-	  --out $(SCAN_OUT) --period-ns $(SCAN_SHIFT_PERIOD_NS) --threads $(SCAN_THREADS) \
-	  --simulator $(SCAN_SIMULATOR) 2>&1 | tee $(SCAN_OUT)/scan_flush_$(1).txt
+	  --out $(SCAN_OUT) --period-ns $(SCAN_SHIFT_PERIOD_NS) 2>&1 | tee $(SCAN_OUT)/scan_flush_$(1).txt
 endef
 
 scan-flush-tile:
@@ -69,7 +63,7 @@ endef
 #   $(1) level name, $(2) sources
 define xprop_run
 	@mkdir -p $(XPROP_OUT)
-	@iverilog -g2012 -o $(XPROP_OUT)/$(1).vvp -s xprop_$(1)_tb $(2) tb/xprop_$(1)_tb.sv \
+	@iverilog -g2012 -Itb -o $(XPROP_OUT)/$(1).vvp -s xprop_$(1)_tb $(2) tb/xprop_$(1)_tb.sv \
 	  > $(XPROP_OUT)/$(1)_build.log 2>&1 \
 	  || { grep -v 'sorry: constant selects' $(XPROP_OUT)/$(1)_build.log | tail -20; \
 	       echo "xprop $(1): FAIL, the bench does not build"; exit 1; }

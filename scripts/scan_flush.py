@@ -2,19 +2,15 @@
 # Scan shift simulation of a level
 #
 # Reads a level's netlist, or writes it from a placed or final database with
-# scripts/scan_flush.tcl, and traces every scan chain from its scan_in bit to
-# its scan_out bit, counting flops and inverting stages. It then simulates the
-# netlist at the shift period with scan_en held at 1, from the all-unknown
-# state of Icarus (or a random state in Verilator), shifts a pattern into every
-# chain, and checks that each chain gives the pattern back after as many
-# cycles as it has flops, inverted when its inverting stages are odd. At the
-# top each tile is simulated as its own netlist, or as its traced chains
-# alone, and each tile chain must hang on the top ports that the RTL gives it.
-#
-# Cell models are made at run time in the output folder: Yosys read_liberty
-# of the kit's TT Liberty gives the logic of every cell but the clock gates,
-# whose model is written here from the Liberty's statetable. Prints one line
-# for each chain and exits 1 if any item fails; an item that can't be judged
+# scripts/scan_flush.tcl, and the kit's TT Liberty for the cell models. Traces
+# every chain from its scan_in bit to its scan_out bit, simulates the netlist
+# at the shift period with scan_en at 1, shifts a pattern into every chain,
+# and checks that each chain gives it back after as many cycles as it has
+# flops, inverted when its inverting stages are odd. At the top each tile is
+# simulated as its netlist or as its traced chains alone, and each tile chain
+# must hang on the top ports that the RTL gives it. Writes the models, the
+# bench and the simulation's files in the output folder, prints one line for
+# each chain and exits 1 if any item fails; an item that can't be judged
 # fails.
 
 import argparse
@@ -89,7 +85,6 @@ def package_constant(name):
 
 
 def run_tool(command, log, cwd=None, env=None):
-    """Run a tool with its output in log; return (ok, seconds)."""
     start = time.time()
     with open(log, "w") as handle:
         try:
@@ -673,33 +668,33 @@ def find_lag(outputs, bits, inverted):
     return None
 
 
-def simulate(level, simulator, out, sources, threads, seed, result):
-    """Build and run the bench; returns whether scan_out.txt was written."""
+def where_seen(outputs, bits, inverted):
+    """Where the pattern came out, trying the expected inversion first; None if it never did."""
+    for flip in (inverted, 1 - inverted):
+        lag = find_lag(outputs, bits, flip)
+        if lag is not None:
+            return f"the pattern came out after {lag} cycles, {'inverted' if flip else 'not inverted'}"
+    return None
+
+
+def simulate(level, out, sources, result):
+    """Build and run the bench in Icarus, whose four states leave a flop that the pattern never reaches
+    unknown; returns whether scan_out.txt was written."""
     out = out.resolve()
     (out / "scan_out.txt").unlink(missing_ok=True)
-    if simulator == "icarus":
-        binary = out / "scan_flush.vvp"
-        build = ["iverilog", "-g2012", "-o", str(binary), "-s", "scan_flush_tb"] + sources
-        run = ["vvp", "-n", str(binary)]
-    else:
-        binary = out / "obj" / "scan_flush_sim"
-        build = ["verilator", "--binary", "--timing", "-j", str(threads), "--timescale", "1ns/1ps",
-                 "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
-                 "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_flush_tb",
-                 "--Mdir", str(out / "obj"), "-o", "scan_flush_sim",
-                 "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] + sources
-        run = [str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+    binary = out / "scan_flush.vvp"
     binary.unlink(missing_ok=True)
-    ok, seconds = run_tool(build, out / "build.log")
+    ok, seconds = run_tool(["iverilog", "-g2012", "-o", str(binary), "-s", "scan_flush_tb"] + sources,
+                           out / "build.log")
     if not ok or not binary.exists():
-        result("FAIL", "simulation", f"{simulator} build failed, see {out / 'build.log'}\n{tail(out / 'build.log')}")
+        result("FAIL", "simulation", f"icarus build failed, see {out / 'build.log'}\n{tail(out / 'build.log')}")
         return False
-    print(f"scan_flush {level}: {simulator} build in {seconds:.1f} s")
-    ok, seconds = run_tool(run, out / "sim.log", cwd=out)
+    print(f"scan_flush {level}: icarus build in {seconds:.1f} s")
+    ok, seconds = run_tool(["vvp", "-n", str(binary)], out / "sim.log", cwd=out)
     if not ok or not (out / "scan_out.txt").exists() or "scan_flush_tb: shifted" not in (out / "sim.log").read_text():
         result("FAIL", "simulation", f"the simulation failed, see {out / 'sim.log'}\n{tail(out / 'sim.log')}")
         return False
-    print(f"scan_flush {level}: {simulator} run in {seconds:.1f} s")
+    print(f"scan_flush {level}: icarus run in {seconds:.1f} s")
     return True
 
 
@@ -712,18 +707,14 @@ def main():
     parser.add_argument("--tile-netlist", help="the tile's .v netlist or .odb database, for the top")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--period-ns", type=float, required=True, help="shift clock period")
-    parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--seed", type=int, default=1, help="seed of the random start state (Verilator)")
-    parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
     parser.add_argument("--tile-model", choices=["netlist", "chains"], default="netlist",
                         help="at the top, simulate each tile as its netlist or as its traced chains alone")
-    parser.add_argument("--flow-home", default=None)
     args = parser.parse_args()
 
     level = args.level
     out = Path(args.out) / level
     out.mkdir(parents=True, exist_ok=True)
-    flow_home = args.flow_home or os.environ.get("FLOW_HOME")
+    flow_home = os.environ.get("FLOW_HOME")
     start = time.time()
     print(f"scan_flush {level}: {args.netlist}" + (f", tile {args.tile_netlist}" if args.tile_netlist else ""))
     if not flow_home:
@@ -864,10 +855,9 @@ def main():
     elif level == TOP:
         sources += [str(SRAM_MODEL), str(netlists[TILE].resolve())]
     sources += [str(netlists[level].resolve()), str((out / "scan_flush_tb.sv").resolve())]
-    simulated = simulate(level, args.simulator, out, sources, args.threads, args.seed, result)
+    simulated = simulate(level, out, sources, result)
     if simulated:
-        start_state = "the unknown state" if args.simulator == "icarus" else f"a random state, seed {args.seed}"
-        print(f"scan_flush {level}: shifted {cycles} cycles at {args.period_ns:g} ns with scan_en 1 from {start_state}")
+        print(f"scan_flush {level}: shifted {cycles} cycles at {args.period_ns:g} ns with scan_en 1 from the unknown state")
 
     # Judge each chain
     if simulated:
@@ -885,15 +875,7 @@ def main():
         bits = pattern(number)
         outputs = [word[len(chain_numbers) - 1 - number] for word in words] if simulated else []
         if chain.error:
-            seen = ""
-            if simulated:
-                for inverted in (0, 1):
-                    lag = find_lag(outputs, bits, inverted)
-                    if lag is not None:
-                        seen = f"; the pattern came out after {lag} cycles{' inverted' if inverted else ''}"
-                        break
-                else:
-                    seen = "; the pattern never came out"
+            seen = f"; {where_seen(outputs, bits, 0) or 'the pattern never came out'}" if simulated else ""
             result("FAIL", item, f"{SCAN_IN}[{number}]: {chain.error}{seen}")
             continue
         inverted = chain.inverting % 2
@@ -909,15 +891,9 @@ def main():
             result("PASS", item, text)
             continue
         wrong = next(i for i in range(len(bits)) if i >= len(window) or window[i] != wanted[i])
-        found = [(lag, flip) for flip in (inverted, 1 - inverted)
-                 for lag in [find_lag(outputs, bits, flip)] if lag is not None]
-        if found:
-            lag, flip = found[0]
-            seen = f"the pattern came out after {lag} cycles, {'inverted' if flip else 'not inverted'}"
-        else:
-            got = window[wrong] if wrong < len(window) else "nothing"
-            seen = (f"the pattern never came out; bit {wrong} at cycle {chain.flops + wrong} was {got}, "
-                    f"not {wanted[wrong]}")
+        got = window[wrong] if wrong < len(window) else "nothing"
+        seen = where_seen(outputs, bits, inverted) or (f"the pattern never came out; bit {wrong} at cycle "
+                                                       f"{chain.flops + wrong} was {got}, not {wanted[wrong]}")
         result("FAIL", item, f"{text}; {seen}")
 
     # Every scan flop of the level on exactly one chain

@@ -17,9 +17,10 @@ BENCH_SOURCES = rtl/common/proj_pkg.sv \
   $(sort $(wildcard rtl/tile/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv)) \
   $(sort $(wildcard tb/models/*.sv))
+BENCH_INCLUDES = $(wildcard tb/*.svh)
 
 # The X settings and the -O1 compile follow the sign-off build, so that a run behaves alike here and there.
-BENCH_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY \
+BENCH_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Itb \
   --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 BENCH_TOP_BIN = $(BENCH_BUILD)/top/Vproj_top_tb
@@ -29,12 +30,12 @@ BENCH_TILE_BIN = $(BENCH_BUILD)/tile/Vproj_tile_tb
 
 bench-build: $(BENCH_TOP_BIN) $(BENCH_TILE_BIN)
 
-$(BENCH_TOP_BIN): tb/proj_top_tb.sv $(BENCH_SOURCES)
+$(BENCH_TOP_BIN): tb/proj_top_tb.sv $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	@mkdir -p $(@D)
 	$(BENCH_VERILATOR) --top-module proj_top_tb --Mdir $(@D) $(BENCH_SOURCES) tb/proj_top_tb.sv > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
 
-$(BENCH_TILE_BIN): tb/proj_tile_tb.sv $(BENCH_SOURCES)
+$(BENCH_TILE_BIN): tb/proj_tile_tb.sv $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	@mkdir -p $(@D)
 	$(BENCH_VERILATOR) --top-module proj_tile_tb --Mdir $(@D) $(BENCH_SOURCES) tb/proj_tile_tb.sv > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }

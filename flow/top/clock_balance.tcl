@@ -64,28 +64,43 @@ proc find_tiles { } {
 }
 
 # The top's port registers, which the lane input registers' branch clocks:
-# each flop that a track port reaches through its port buffer, and each
-# flop that drives an output port through buffers alone (the error flags).
-# On the register tree, the error flags' registers arrived 55 to 60 ps
-# from the port registers' mean at TT and FF (top-signoff-1p), against
-# the 47 ps that sign-off allows.
+# each flop that a track port, a scan input or the reset reaches through
+# its port buffer, and each flop that drives an output port through
+# buffers alone (the error flags and the ends of the top's own scan
+# chains). On the register tree, the error flags' registers arrived 55 to
+# 60 ps from the port registers' mean at TT and FF (top-signoff-1p), the
+# head of a top chain 48.7 ps before it at SS (top-signoff-2), and the
+# reset synchroniser's first flop 64.0 ps after it at FF (scratch run of
+# the top on the lane branch's own tree), against the 47 ps that sign-off
+# allows.
 proc find_lane_registers { } {
-  global block lane_registers
+  global block lane_registers kit_buffer_pattern
   set lane_registers {}
   foreach bterm [$block getBTerms] {
     if { [$bterm getNet] == "NULL" } {
       continue
     }
-    if { [regexp {^trk[0-9]+_} [$bterm getName]] } {
+    if { [regexp {^(trk[0-9]+_|scan_in|rst_n$)} [$bterm getName]] } {
       foreach iterm [[$bterm getNet] getITerms] {
-        foreach load [[output_net [$iterm getInst]] getITerms] {
+        set inst [$iterm getInst]
+        if { [[$inst getMaster] isBlock] } {
+          continue
+        }
+        if { [[$inst getMaster] isSequential] } {
+          lappend lane_registers [$inst getName]
+          continue
+        }
+        if { ![regexp $kit_buffer_pattern [[$inst getMaster] getName]] } {
+          continue
+        }
+        foreach load [[output_net $inst] getITerms] {
           set flop [$load getInst]
-          if { [$load isInputSignal] && [[$flop getMaster] isSequential] } {
+          if { [$load isInputSignal] && [[$flop getMaster] isSequential] && ![[$flop getMaster] isBlock] } {
             lappend lane_registers [$flop getName]
           }
         }
       }
-    } elseif { [$bterm getIoType] == "OUTPUT" && ![string match scan_out* [$bterm getName]] } {
+    } elseif { [$bterm getIoType] == "OUTPUT" } {
       lappend lane_registers {*}[registers_behind [$bterm getNet]]
     }
   }
@@ -362,8 +377,12 @@ proc is_tree_cell { inst } {
 }
 
 # The lane input registers are padded to arrive this much (ps) ahead of the
-# others at SS, which shortens the hold delay that their inputs need at FF
-set port_register_lead_ps 10
+# registers' mean, which shortens the hold delay that their inputs need at
+# FF. The lanes spread over 44 ps at SS on global routes, 34 ps of it after
+# their mean, so a lead of 15 ps keeps the latest 19 ps after the
+# registers' mean and the earliest 24 ps before it, inside the 47 ps that
+# sign-off allows.
+set port_register_lead_ps 15
 proc mark_port_registers { } {
   global lane_registers port_register
   array unset port_register
@@ -627,25 +646,44 @@ proc align_root { update } {
   return $inserted
 }
 
-# Bring the lane input registers to the tiles' flops less the lead, to the
-# nearest whole buffer at every corner: pad their branch when they are
-# early, and every other branch, the root gates' tree with it, when they
-# are late. On global routes the lane registers' tree, which runs up and
-# down the west edge on M5, grew 42 ps more than the rest at SS and left
-# them 23 ps after the registers' mean at FF (top-grt-6), so their inputs
-# took hold buffers at the ports that cost the inputs' setup at SS.
-# Returns the buffers added.
+# Bring the lane input registers to the mean of all the top's registers
+# less the lead, to the nearest whole buffer at every corner: pad their
+# branch when they are early, and every other branch, the root gates' tree
+# with it, when they are late. That mean is the reference of the track
+# inputs' budgets and of sign-off's port skew. Aligned to the tiles' flops
+# instead, the lanes stood 67, 67 and 66 ps before the registers' mean at
+# SS, TT and FF on global routes (scratch run of the top on the lane
+# branch's own tree), since the root gates' tree, whose long wires shrink
+# less from SS to FF than cells, leaves the tiles 78 ps before the
+# bus-stage registers at SS and with them at FF. The lane branch's own tree
+# and the register tree's pads are both cells, so the lanes track the
+# registers' mean at every corner. Returns the buffers added.
 proc align_lanes { update } {
   global kit_corners port_register_lead_ps lane_buffer kit_buffer root_gate_buffer
-  set lane_need [dict create]
-  foreach corner $kit_corners {
-    dict set lane_need $corner [expr { [mean [tile_arrivals $corner]] - $port_register_lead_ps - [mean [lane_arrivals $corner]] }]
-  }
-  set lane_stages [whole_buffers $lane_need]
-  if { $lane_stages > 0 } {
+  set inserted 0
+  foreach round {1 2} {
+    set lane_need [dict create]
+    foreach corner $kit_corners {
+      dict set lane_need $corner [expr { [register_mean $corner] - $port_register_lead_ps - [mean [lane_arrivals $corner]] }]
+    }
+    set lane_stages [whole_buffers $lane_need]
+    puts [format "Lane input registers, round %d: before the registers' mean less the lead by %s; %d delay buffers" $round \
+      [join [lmap { corner value } $lane_need { format "%.1f ps at %s" $value $corner }] ", "] $lane_stages]
+    if { $lane_stages <= 0 } {
+      break
+    }
+    # A buffer of the lane branch's chain drives the next one alone, so it
+    # is faster than the chains' mean: 5 buffers moved the lanes 140 ps at
+    # SS and 72 ps at FF where the mean gave 169 and 88 (scratch run of
+    # the top), hence a second round
     pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $lane_stages
     uplevel #0 $update
-  } elseif { $lane_stages < 0 } {
+    incr inserted $lane_stages
+  }
+  if { $inserted > 0 } {
+    return $inserted
+  }
+  if { $lane_stages < 0 } {
     # The lane branch leaves the register tree where a net of the root's
     # delay chains first has other loads: those loads, and the root gates'
     # tree, take the buffers
@@ -665,7 +703,7 @@ proc align_lanes { update } {
     pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$lane_stages }]
     uplevel #0 $update
   }
-  puts [format "Lane input registers: before the tiles' flops less the lead by %s; %d delay buffers (a negative count delays every other branch)" \
+  puts [format "Lane input registers: before the registers' mean less the lead by %s; %d delay buffers (a negative count delays every other branch)" \
     [join [lmap { corner value } $lane_need { format "%.1f ps at %s" $value $corner }] ", "] $lane_stages]
   return [expr { abs($lane_stages) * ($lane_stages < 0 ? 2 : 1) }]
 }
@@ -710,4 +748,99 @@ proc report_balance { file } {
   }
   close $report
   puts [read [open $file]]
+}
+
+# Registers on port paths, as the port budgets and sign-off's port skew
+# count them: the flops that a data port reaches and the flops that reach
+# an output port, scan ports included, each by its clock pin. The tiles and
+# SRAMs, which are macros, and the lane input registers, which their own
+# branch aligns, are left out. scan_en and rst_n are left out too: scan_en
+# reaches every scan flop in the flow's constraints, and rst_n meets only
+# the reset synchroniser, which has no port budget.
+proc port_register_pins { } {
+  global lane_registers
+  set lane [dict create]
+  foreach name $lane_registers {
+    dict set lane $name 1
+  }
+  set inputs [get_ports -quiet {trk* scan_in*}]
+  set outputs [get_ports -quiet {lnk* stat_err* scan_out*}]
+  set cells [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+                    [get_fanin -to $outputs -flat -startpoints_only -only_cells]]
+  set pins {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    set inst [[ord::get_db_block] findInst $name]
+    if { $inst == "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]
+         || [dict exists $lane $name] } {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if { $clock != "NULL" } {
+      lappend pins $clock
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Mean clock arrival of every register of the top at a corner (ps), the
+# reference of the port budgets and of sign-off's port skew
+proc register_mean { corner } {
+  set clock_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"]
+  return [mean [lmap pin $clock_pins {
+    set value [get_property $pin arrival_max_rise]
+    expr { $value == "" ? [continue] : [clock_arrival $pin $corner] }
+  }]]
+}
+
+# Pad the clock pin of each port register that arrives more than
+# port_trim_ps before the registers' mean at some corner, by the whole
+# buffers that bring it nearest the mean at every corner (whole_buffers).
+# Sign-off allows 47 ps (5% of the period) about the mean; the margin below
+# it covers the move from global routes to extracted wires. One register
+# of the top's scan chains, u_evt_ctrl.window_q[15]_reg, stood 48.7 ps
+# before the mean at SS in top-signoff-2. A port register after the mean
+# is reported only: a pad cannot make it earlier. Returns the buffers added.
+set port_trim_ps 30
+proc trim_port_registers { update } {
+  global kit_corners port_trim_ps
+  set pins [port_register_pins]
+  set means [dict create]
+  foreach corner $kit_corners {
+    dict set means $corner [register_mean $corner]
+  }
+  set inserted 0
+  set late 0
+  foreach iterm $pins {
+    set pin [get_pins [pin_name $iterm]]
+    set need [dict create]
+    set early 0
+    foreach corner $kit_corners {
+      set value [expr { [dict get $means $corner] - [clock_arrival $pin $corner] }]
+      dict set need $corner $value
+      if { $value > $port_trim_ps } {
+        set early 1
+      }
+      if { $value < -$port_trim_ps } {
+        incr late
+        puts [format "Port register %s: %.1f ps after the mean at %s" [pin_name $iterm] [expr { -$value }] $corner]
+      }
+    }
+    if { !$early } {
+      continue
+    }
+    set stages [whole_buffers $need]
+    if { $stages > 0 } {
+      pad [list $iterm] $stages
+      incr inserted $stages
+    }
+    puts [format "Port register %s: before the mean by %s; %d delay buffers" [pin_name $iterm] \
+      [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
+  }
+  if { $inserted > 0 } {
+    uplevel #0 $update
+  }
+  puts [format "Port registers: %d, %d delay buffers on the early ones, %d arrivals more than %d ps after the mean" \
+    [llength $pins] $inserted $late $port_trim_ps]
+  return $inserted
 }

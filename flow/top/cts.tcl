@@ -2,16 +2,20 @@
 #
 # Reads 4_place.odb, the SDC and the views of the kit, the SRAM and the tile
 # at every corner. Takes the map SRAMs' clock pins and the root gates off the
-# clock net, builds an H-tree of its own for the root gates, puts the lane
-# input registers on a local branch, and has the tree builder build the tree
-# of the top's registers, stage gates and that branch from the clock port's
-# buffer. Joins the root gates' tree to the port buffer and clocks each
-# SRAM by a buffer of its own beside the leaf buffer of the register tree
-# nearest to it. Pads the register tree with delay buffers until every
-# branch arrives with the latest and the bus-stage registers, which launch
-# into the tiles, arrive with the tiles' flops on average (the clock at the
-# tile pin plus the tile's own insertion delay from its view), and the
-# lane input registers 10 ps ahead of them, with the procedures of
+# clock net, builds an H-tree of its own for the root gates, puts each
+# column's registers on a buffer at the column's tap of that tree, and puts
+# the lane input registers on a balanced tree of buffers of their own. Has
+# the tree builder build the tree of the top's other registers and stage
+# gates from the clock port's buffer, then joins the root gates' tree and
+# the lane branch to the port buffer, moves each leaf buffer of the
+# register tree to the middle of its flops, and clocks each SRAM by a
+# buffer of its own beside the leaf buffer of the register tree nearest to
+# it. Pads the register tree with delay buffers until every branch arrives
+# with the latest and the bus-stage registers, which launch into the
+# tiles, arrive with the tiles' flops on average (the clock at the tile pin
+# plus the tile's own insertion delay from its view), and the lane input
+# registers 15 ps ahead of the mean of all the top's registers, with the
+# procedures of
 # flow/top/clock_balance.tcl. Reads the SDC again with the tree built,
 # repairs setup at SS and hold at FF, and legalises. Writes 4_cts.odb and
 # reports/cts_*.txt, with the balance at every corner in
@@ -266,6 +270,7 @@ set lane_net [odb::dbNet_create $block lane_clock]
 $lane_net setSigType CLOCK
 set sum_x 0
 set sum_y 0
+set lane_count 0
 foreach name $lane_registers {
   set clock [[$block findInst $name] findITerm CLK]
   if { [$clock getNet] != $root_net } {
@@ -278,13 +283,87 @@ foreach name $lane_registers {
   lassign [center $clock] x y
   incr sum_x $x
   incr sum_y $y
+  incr lane_count
 }
 set lane_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] lane_clock_buffer]
-$lane_buffer setLocation [expr { $sum_x / [llength $lane_registers] }] [expr { $sum_y / [llength $lane_registers] }]
+$lane_buffer setLocation [expr { $sum_x / $lane_count }] [expr { $sum_y / $lane_count }]
 $lane_buffer setPlacementStatus PLACED
-[$lane_buffer findITerm [lindex $kit_buffer 1]] connect $root_net
 [$lane_buffer findITerm [lindex $kit_buffer 2]] connect $lane_net
-puts "Put [llength $lane_registers] lane input registers on a tree of their own"
+
+# The lane branch's tree below lane_clock_buffer, built here rather than by
+# the tree builder: a balanced binary tree by bisection, each node a buffer
+# at the middle of its registers, each half split again across its longer
+# side, until a leaf holds at most lane_leaf_size registers. Every register
+# then has the same number of buffers above it and short wires between
+# them, so that the branch's delay lies in cells and scales across corners
+# like the padded register tree. Built by the tree builder, its wires up
+# and down the west edge grew 121 ps at SS from the tree stage's estimate to
+# global routes, against 79 ps for the tiles (top-cts-6 to top-grt-6), and
+# shrank less from SS to FF: the lanes went from 8.6 ps before the
+# bus-stage registers at SS to 15.4 ps after them at FF (top-grt-8), and
+# their inputs failed hold at FF by 30.5 ps (top-signoff-2). The branch
+# stays off the tree builder's net until the register tree is built.
+set lane_tree_buffers 0
+proc lane_tree_node { sinks input_net depth } {
+  global block lane_tree_buffers lane_tree_buffer lane_leaf_buffer kit_buffer
+  set master [[ord::get_db] findMaster [expr { $depth == 0 ? $lane_leaf_buffer : $lane_tree_buffer }]]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set inst [odb::dbInst_create $block $master lane_tree_$lane_tree_buffers]
+  set net [odb::dbNet_create $block lane_tree_net_$lane_tree_buffers]
+  incr lane_tree_buffers
+  $net setSigType CLOCK
+  $inst setLocation [expr { $sum_x / [llength $sinks] - [$master getWidth] / 2 }] \
+    [expr { $sum_y / [llength $sinks] - [$master getHeight] / 2 }]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm [lindex $kit_buffer 1]] connect $input_net
+  [$inst findITerm [lindex $kit_buffer 2]] connect $net
+  if { $depth == 0 } {
+    foreach sink $sinks {
+      [lindex $sink 0] connect $net
+    }
+    return
+  }
+  lane_tree_split $sinks $net [expr { $depth - 1 }]
+}
+proc lane_tree_split { sinks net depth } {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  lane_tree_node [lrange $sorted 0 [expr { $half - 1 }]] $net $depth
+  lane_tree_node [lrange $sorted $half end] $net $depth
+}
+set lane_sinks {}
+foreach iterm [$lane_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend lane_sinks [list $iterm {*}[center $iterm]]
+  }
+}
+set lane_depth 0
+while { [llength $lane_sinks] > $lane_leaf_size * (1 << $lane_depth) } {
+  incr lane_depth
+}
+foreach sink $lane_sinks {
+  [lindex $sink 0] disconnect
+}
+# lane_clock_buffer drives the two halves; each half is a subtree of
+# lane_depth levels whose last level are the leaves
+if { $lane_depth == 0 } {
+  foreach sink $lane_sinks {
+    [lindex $sink 0] connect $lane_net
+  }
+} else {
+  lane_tree_split $lane_sinks $lane_net [expr { $lane_depth - 1 }]
+}
+detailed_placement
+puts "Put [llength $lane_registers] lane input registers on a tree of their own: $lane_tree_buffers buffers, [expr { 1 << $lane_depth }] leaves"
 
 # Clock buffers are RVT (Specification, section Vt plan), also those that
 # the tree builder adds to repair long wires and as dummy loads
@@ -292,11 +371,12 @@ set other_flavours [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
 set_dont_use $other_flavours
 
 # Build the register tree from the port buffer, then join the root gates'
-# tree to the port buffer
+# tree and the lane branch to the port buffer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -repair_clock_nets
 report_cts -out_file $out/reports/cts_tree.txt
 [$root_gate_buffer findITerm [lindex $kit_buffer 1]] connect $root_net
+[$lane_buffer findITerm [lindex $kit_buffer 1]] connect $root_net
 unset_dont_use $other_flavours
 set_repair_dont_use
 
@@ -370,6 +450,14 @@ foreach net [$block getNets] {
   }
   set driver [driver_of $net]
   if { $driver == "NULL" || $driver == $port_buffer || ![regexp $kit_buffer_pattern [[$driver getMaster] getName]] } {
+    continue
+  }
+  # The lane branch and the column registers' buffers are aligned apart
+  # from the register tree; hung beside a column register's buffer, ahead
+  # of the pads that bring it to the tiles' flops, an SRAM was clocked
+  # about 300 ps before the register tree at SS, and the reset's paths into
+  # it missed setup by 31 ps (scratch run of the top)
+  if { [string match lane_tree_* [$driver getName]] || [string match column_clock_buffer_* [$driver getName]] } {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -451,9 +539,18 @@ if { $step < 5 } {
 # flops, which left the bus-stage registers 44 to 55 ps before them
 # (top-grt-2) and their paths into the tiles short of hold at FF.
 set inserted [expr { 1 + [balance_siblings $cts_pad_rounds { estimate_parasitics -placement }] }]
+
+# The buffer at the root drives the whole tree, so it is slower than a
+# buffer inside a chain, which drives the next: 48.4 ps against about 20
+# ps at SS. Measured on the siblings' chains, the alignments below count
+# whole buffers of the chains they build. Without chains the root's
+# figure stands.
+if { [catch { measure_pad_delay } message] } {
+  puts "Delay buffer: $message; the root's figure stands"
+}
 incr inserted [align_root { estimate_parasitics -placement }]
 
-# Bring the lane input registers to the tiles' flops less their lead. The
+# Bring the lane input registers to the registers' mean less their lead. The
 # rounds pad their branch only to the latest register below the root, up
 # to a buffer short of it, which left them 82 ps before the tiles' flops in
 # the first routed top, over the 47 ps that sign-off allows the registers

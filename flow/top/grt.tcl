@@ -53,7 +53,8 @@ measure_pad_delay
 report_balance $out/reports/grt_balance_routed.txt
 
 # Align again on the global routes: the root, the lane input registers and
-# the column registers, each where it falls short, in whole buffers. Each
+# the column registers, each where it falls short, in whole buffers, then
+# the port registers that arrive well before the registers' mean. Each
 # round pads, legalises the new buffers and reroutes their nets before it
 # times the tree again. The siblings of the register tree are not padded
 # again: on global routes, their rounds added 23 buffers by SS arrivals
@@ -73,6 +74,7 @@ global_route -start_incremental
 set inserted [align_root $reroute]
 incr inserted [align_lanes $reroute]
 incr inserted [align_columns $reroute]
+incr inserted [trim_port_registers $reroute]
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_balance.rpt
 estimate_parasitics -global_routing
 puts "Inserted $inserted delay buffers in the clock trees on the global routes"

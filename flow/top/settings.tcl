@@ -197,6 +197,13 @@ set root_gate_repeater_step 100
 # Buffer of the root gates' tree, the register tree's root buffer
 set root_gate_tree_buffer $cts_root_buffer
 
+# The lane branch's own tree (flow/top/cts.tcl): nodes of the root buffer,
+# leaves of BUFx8, which drives its registers within the clock slew limit
+# as it does a padded leaf, and at most this many registers a leaf
+set lane_tree_buffer $cts_root_buffer
+set lane_leaf_buffer BUFx8_ASAP7_75t_R
+set lane_leaf_size 20
+
 # The delays that balance the register tree and align it with the tiles'
 # flops are chains of an RVT clock buffer, so that they track the tile's
 # tree of RVT buffers across corners. BUFx8 also drives a leaf's registers

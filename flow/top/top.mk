@@ -15,10 +15,11 @@
 BUILD_ROOT ?= build
 KIT_DIR ?= $(BUILD_ROOT)/kit
 TOP_BUILD ?= $(BUILD_ROOT)/proj_top
-TOP_THREADS ?= 4
-# Routing may take more threads than the other stages; the count is part of
-# the route stage's stamp
-TOP_ROUTE_THREADS ?= $(TOP_THREADS)
+# Eight threads for the stages, twelve for detailed routing (68 minutes and
+# 15.2 GB for top-route-2 on this count). The counts are part of the
+# stamps, so that a rebuild on the same counts repeats the run.
+TOP_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 TOP_SCRIPTS ?= flow/scripts
 TOP_DIR := flow/top
 TOP_SDC ?= constraints/proj_top.sdc

@@ -844,3 +844,68 @@ proc trim_port_registers { update } {
     [llength $pins] $inserted $late $port_trim_ps]
   return $inserted
 }
+
+# Leaves of the lane branch's own tree: its buffers that drive flops alone
+proc lane_leaves { } {
+  global block kit_icg
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if { ![string match lane_tree_* [$inst getName]] } {
+      continue
+    }
+    set loads [input_loads [output_net $inst]]
+    set flops [lmap iterm $loads {
+      expr { [[[$iterm getInst] getMaster] isSequential] && [[$iterm getInst] findITerm [lindex $kit_icg 3]] == "NULL" ? $iterm : [continue] }
+    }]
+    if { [llength $flops] > 0 && [llength $flops] == [llength $loads] } {
+      lappend leaves [list $inst $flops]
+    }
+  }
+  return $leaves
+}
+
+# Pad each leaf of the lane branch that arrives earlier than its latest
+# leaf, by the whole buffers nearest the difference at every corner. The
+# bisection puts the port registers that lie away from the west edge (the
+# error flags at x = 80 um, a chain's end at x = 131 um) on the leaf of the
+# lane registers nearest them, whose long wire made it the latest leaf:
+# the lanes spread over 63 ps at SS on global routes, and their latest
+# stood 62 ps after the registers' mean (top-route-3's global route),
+# against the 47 ps that sign-off allows. Returns the buffers added.
+proc balance_lane_leaves { update } {
+  global kit_corners kit_buffer
+  set leaves [lane_leaves]
+  if { [llength $leaves] == 0 } {
+    error "the lane branch has no leaves"
+  }
+  set means [dict create]
+  foreach leaf $leaves {
+    lassign $leaf inst flops
+    foreach corner $kit_corners {
+      dict set means [$inst getName] $corner [mean [lmap iterm $flops { clock_arrival [get_pins [pin_name $iterm]] $corner }]]
+    }
+  }
+  set latest [dict create]
+  foreach corner $kit_corners {
+    dict set latest $corner [tcl::mathfunc::max {*}[lmap leaf $leaves { dict get $means [[lindex $leaf 0] getName] $corner }]]
+  }
+  set inserted 0
+  foreach leaf $leaves {
+    set inst [lindex $leaf 0]
+    set need [dict create]
+    foreach corner $kit_corners {
+      dict set need $corner [expr { [dict get $latest $corner] - [dict get $means [$inst getName] $corner] }]
+    }
+    set stages [whole_buffers $need]
+    if { $stages > 0 } {
+      pad [list [$inst findITerm [lindex $kit_buffer 1]]] $stages
+      incr inserted $stages
+    }
+  }
+  if { $inserted > 0 } {
+    uplevel #0 $update
+  }
+  puts [format "Lane branch: %d leaves, latest leaf at %s; %d delay buffers on the earlier leaves" [llength $leaves] \
+    [join [lmap { corner value } $latest { format "%.1f ps at %s" $value $corner }] ", "] $inserted]
+  return $inserted
+}

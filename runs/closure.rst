@@ -128,3 +128,110 @@ Sign-off of the top (top-signoff-2)
      - failed on 32 crossings from ``scan_in`` into the tiles' ``scan_in`` pins (2,560 s): the func SDC's setup false path makes ``scan_in`` asynchronous to the check. With a ``static`` entry that gives the reason and its evidence (commit 235d91e), ``signoff run --only crossings`` passes (top-crossings-1)
    * - clocks
      - port skew 48.7 ps at SS against 47.05 ps on 1 of 229 port registers (``u_evt_ctrl.window_q[15]_reg``), TT and FF within; clock slew 137.3 ps at TT on 46 pins against 60 ps, behind a leaf buffer of the register tree that stands 37 to 90 um east of its 16 flops (2,972 s)
+
+The run had not ended when its machine was replaced: drc, levels, power, ir, goals, faults and record had not reported, and its folder was lost with the machine. Its DRC, IR drop and power were therefore never judged.
+
+Rebuild on a new machine (tile-route-4, tile-signoff-4, top-route-3)
+--------------------------------------------------------------------
+
+The machine that held every build folder was replaced, so both levels were built again from committed files through make, into an empty build folder. The tile's flow is that of commit 3a7bce9 (unchanged since), whose final stage reads the Vt step's database; the top's flow is that of commit e5cec9f, with ``TOP_ECO=0``. Threads: 8 for the tile's stages, 8 for the top's and 12 for the top's detailed route.
+
+Tile (tile-route-4, tile-signoff-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. The tile repeated tile-route-3 to the figure: 26,555 cells, setup +12.08 ps at SS and hold +10.97 ps at FF before the Vt step, as in tile-vt-1. The Vt step (``make LEVEL=proj_tile vt``, now read by the final stage) moved 5,076 cells: RVT 76.5% to 95.2%, SLVT 1.4% to 0.6%, leakage 0.0114 to 0.0064 mW at TT and 0.1036 to 0.0627 mW at SS; setup +12.08 to +12.11 ps at SS, hold +10.97 to +12.71 ps at FF, +14.88 to +18.58 ps at TT, +26.17 to +32.72 ps at SS (``reports/vt_summary.txt``).
+2. ``make signoff-tile SIGNOFF_CORES=4`` (tile-signoff-4, signoff 1.6d): SIGNOFF PASS, 28 checks passed, 27 minutes. Setup +12.1 ps at SS, hold +12.7 ps at FF, 9.729 mW at TT in the bench's workload (clock tree 2.640 mW, leakage 0.0069 mW), IR drop 0.129% on VDD, port registers within 16.2 ps of their mean, clock slew 39.0 ps at TT, DRC 0 violations. The benches of commit f98ded3, which share their case readers through include files, passed bench, coverage, gatesim and mutants in this run.
+
+.. list-table:: Wall time and peak memory by stage (``python3 scripts/stage_times.py build proj_tile proj_top``)
+   :header-rows: 1
+
+   * - Stage
+     - Tile, s
+     - Tile, GB
+     - Top, s
+     - Top, GB
+   * - synth, floorplan, scan, pdn
+     - 50, 32, 1, 17
+     - 0.3, 1.1, 0.1, 0.3
+     - 33, 48, 1, 314
+     - 0.2, 1.0, 0.1, 2.2
+   * - place, stitch
+     - 265, 1
+     - 1.3, 0.1
+     - 476
+     - 3.0
+   * - cts, grt
+     - 335, 962
+     - 1.5, 1.9
+     - 305, 763
+     - 1.4, 2.8
+   * - route
+     - 3,886
+     - 17.1
+     - 3,794 (12 threads)
+     - 15.0
+   * - vt, final, gds
+     - 595, 246, 13
+     - 3.2, 2.6, 0.5
+     - 220, 689, 47
+     - 2.0, 5.6, 1.8
+   * - views (LEF, SS, TT, FF)
+     - 8, 62, 59, 58
+     - 0.9 at most
+     - 
+     - 
+   * - whole level
+     - 6,590 (1 h 50 min)
+     - 
+     - 6,690 (1 h 52 min)
+     - 
+
+The tile's sign-off (27 minutes on 4 cores) ran beside the top's build. The top's detailed route took 61.6 minutes on 12 threads: 5,417 violations after the first pass (23.7 minutes), then 537, 276, 4 and 0.
+
+Top clock tree: the port registers' branch (scratch runs, top-route-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scratch runs of the top's clock-tree and global-route stages, on views of the tile written from its clock-tree database (estimates), judged each change before the top was built. Their figures are on global routes.
+
+1. The lane branch was built by the tree builder along the west edge on M5, whose wires shrink less from SS to FF than cells: the lanes drifted 24 ps against the bus-stage registers from SS to FF (top-grt-8), and their inputs failed hold at FF by 30.5 ps (top-signoff-2). On a balanced binary tree of buffers of their own (bisection, 16 leaves), the lanes' delay lies in cells, like the register tree's pads: aligned to the tiles' flops as before, they stood 67, 67 and 66 ps before the mean of all registers at SS, TT and FF, a constant offset, so they track that mean (first scratch run).
+2. The reference of the track inputs' budgets and of sign-off's port skew is the mean of all the top's registers (the sign-off's budget helper), not the tiles' flops. The root gates' tree leaves the tiles 94 ps before the bus-stage registers at SS and 42 ps at FF before the root's alignment (top-route-3's global route), so the two references differ by corner. The lanes are now aligned to that mean less 15 ps.
+3. The tree stage measured a delay buffer as the first pad at the root, which drives the whole tree: 48.4 ps at SS, where a buffer inside a chain takes about 28 ps. The lanes, aligned by that figure, stood 150 ps early after the tree stage; the chains' own figure (measured after the siblings' pads) and a second round of alignment bring them within a buffer.
+4. The SRAMs are hung beside the nearest leaf buffer of the register tree. A column register's buffer counted as such a leaf: two SRAMs hung ahead of that buffer's pads were clocked about 300 ps before the register tree at SS, and the reset's paths into them missed setup by 31.4 ps. Column and lane buffers no longer count.
+5. The reset synchroniser's first flop stood 64.0 ps after the registers' mean at FF, and a top chain's end 48.7 ps before it at SS (top-signoff-2): both are port registers, and join the lanes' branch with the error flags and the chains' other ends (230 registers).
+6. On top-route-3's global routes the lanes' latest leaf, which reaches the error flags at x = 80 um and a chain's end at x = 131 um, stood 62 ps after the registers' mean at SS (``u_evt_ctrl.window_q[15]_reg``, 1,127.1 ps against 1,065.7 ps), over the 47 ps of sign-off's port skew. Padding the earlier leaves to the latest (commit 31a7aca, after top-route-3) cut the lanes' spread at SS from 58 ps to 36 ps in a scratch run.
+
+Routed top (top-route-3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-gds TOP_ECO=0`` on the flow of commit e5cec9f, around tile-route-4's views, LEF and GDS. Figures from the flow's own reports unless a line names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Global route (``reports/grt_*.txt``)
+     - overflow 0; 475.5 mm of wire; setup +8.5 ps at SS; hold met within the 10 ps margin at every corner (+10.0 ps at FF), 22 hold buffers
+   * - Detailed route
+     - 0 violations after 5 passes, 61.6 minutes on 12 threads, peak 15.0 GB
+   * - Vt step (``reports/vt_summary.txt``)
+     - RVT 69.9% to 98.9%, LVT 29.6% to 1.0%, SLVT 0.5% to 0.1% of 18,352 cells; leakage 1.040 to 1.034 mW at TT and 1.119 to 1.068 mW at SS; setup -3.09 to -3.01 ps at SS, hold -45.78 to -32.34 ps at SS, -38.30 to -31.36 ps at TT, -37.46 ps at FF unchanged
+   * - Setup at SS, extracted (``reports/final_summary.txt``)
+     - -3.0 ps, TNS -40.5 ps: lane input registers into the SRAMs' address pins and lane-projection paths of 41 to 42 cells
+   * - Hold, extracted (``reports/final_clock.txt``)
+     - -37.5 ps at FF (TNS -521.8 ps), -31.4 ps at TT, -32.3 ps at SS. Worst at FF: ``u_bus_pipe.g_tile[4].g_b1.mask_b0_q_reg`` into the column register ``u_bus_pipe.g_tile[4].g_b1.sof_q_reg``, then ``window_b0_q`` into another column's ``eof_q``, then lane slots into ``u_tile_1`` (-20.3 ps)
+   * - Track inputs, extracted
+     - hold +1.3 ps at FF (``trk0_data[61]``), setup +64.6 ps at SS: the input class of top-route-2 (-30.5 ps at FF) is gone
+   * - Cells
+     - 18,352 (5,935 taps and 1,807,963 fill cells apart)
+
+Checks across the hierarchy on top-route-3 (``HIER_TOP_SOURCE=flow``, tile-signoff-4's netlist and parasitics in the sixteen instances, 443,240 leaf cells):
+
+1. Flat timing (``make flat-timing``): func SS setup -117.2 ps on 107 endpoints (TNS -2,200 ps), all bus paths into the tiles; hold -32.3 ps at SS and -37.5 ps at FF (94 endpoints, TNS -999.7 ps); bus into tiles -33.0 ps of hold at FF; reset, links and scan across the tile boundary pass in both modes. Shift: setup +409.1 ps at SS and +439.2 ps at FF, hold as func. 885 s a session.
+2. The flat setup miss is a fault of the tile's timing view. The worst path, ``u_bus_pipe.g_lane[1].slot_q[9]_reg`` into ``u_tile_15/u_tile_in.data_q[73]_reg``, reaches the tile pin with 140.6 ps of slew from a BUFx5 that drives four tiles' pins (54 fF); inside the tile the hold buffer between the pin and its port buffer (``hold4084``, HB4xp67, put there by the tile's own hold repair) then takes 321.7 ps at SS. The tile's view gives its setup and hold at the pin as scalars (``setup_rising`` -66.0 ps for ``bus_data[73]``), computed with the tile SDC's BUFx2 driver, so the top's own timing does not see the slow edge. Fixes to take: a transition limit at the tiles' bus pins in the top, which the tile's SDC assumes as its input transition, and the tile's hold delay after its port buffers rather than at the pins.
+3. Clock report (``make clock-report``): the port registers (the lanes and the tiles' link registers) lie within 44.5 / 32.6 / 41.6 ps of their mean at SS / TT / FF: PASS. The bus and tile registers lie up to 107.5 / 87.4 / 77.6 ps from it: FAIL. On extracted wires the top's bus-stage registers (mean 926.2 / 660.3 / 505.3 ps) stand 68.8 / 58.6 / 53.4 ps before the tiles' flops (995.0 / 718.9 / 558.7 ps), where global routing had them 7.1 / 15.7 / 20.7 ps after: global routing's estimate overstated the register tree's wires more than the root gates' tree's. That step is the hold class at the top (bus into column registers and tiles) and the flat hold.
+
+ECO on the routed top (top-eco-2, stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/top/rcx.tcl`` and ``flow/top/eco.tcl`` on a copy of top-route-3's routed database, outside make, 6 threads, beside the top's sign-off and flat timing. rcx took 60 s. On the extracted wires repair_design fixed 19 slew violations (2 cells resized, 5 buffers on 18 nets), setup repair resized 4 cells, and hold repair found 155 endpoints and inserted 6 hold buffers (RSZ-0064): the bus-to-column and bus-to-tile hold misses have no room in setup at SS, since the same clock step makes them short at FF and long at SS. 115 cells changed and 228 nets lost their wires. The detailed route had reached 30% of its first pass (201 violations, 10 minutes) when the kernel stopped it for memory (15.8 GB, with sign-off and two flat sessions beside it). It wrote no database. The class needs the clock moved on extracted wires, not hold buffers.

@@ -21,3 +21,7 @@ top-route-2,2026-12-21,a25ffb3,proj_top,final,21.4,0.0,-32.4,0,0,18304,1.5,flow'
 tile-vt-1,2026-12-21,dc4457c,proj_tile,vt,12.1,0.0,12.7,,,26555,,make LEVEL=proj_tile vt on tile-route-3: RVT 76.5->95.2% SLVT 1.4->0.6% leakage TT 0.0114->0.0064 mW SS 0.1036->0.0627 mW; 516 s; not read by final
 tile-eco-dev,2026-12-21,73e8a7e,proj_tile,eco,,,,,,,,scratch ECO of tile-route-3 with 10 ps margins: 99 hold buffers 181 cells 434 nets; detailed route stopped on DRT-1231 then rerouted the whole block (1389 violations at 80% of the first pass after 16 min on 4 threads); stopped by hand
 top-eco-1,2026-12-21,bd4a1fe,proj_top,eco,21.4,0.0,-32.4,,,,,outside make 6 threads on top-route-2: 23 slew violations fixed; 107 hold buffers took TNS at FF -882.2 -> -558.1 ps; worst -32.4 ps at trk0_valid unrepaired (RSZ-0064); stopped before detailed routing at 15.6 GB
+tile-route-4,2026-12-21,3a7bce9,proj_tile,final,12.1,0.0,12.7,0,0,26555,56.5,rebuilt on a new machine from committed files through make; Vt step read by final (RVT 95.2% SLVT 0.6%); SS setup and FF hold from sign-off (tile-signoff-4: SIGNOFF PASS); 6590 s synthesis to views
+top-scratch-lanes,2026-12-21,3a7bce9+wc,proj_top,grt,3.1,0.0,10.2,0,,18445,,scratch top on the tile's clock-tree views (estimates): lane branch on a balanced tree of its own tracks the registers' mean (67/67/66 ps before it at SS/TT/FF aligned to the tiles); SRAM beside a column buffer missed setup by 31.4 ps
+top-route-3,2026-12-21,e5cec9f,proj_top,final,-3.0,-40.5,-37.5,0,0,18352,1.5,make top-gds TOP_ECO=0 around tile-route-4; route 12 threads 61.6 min 15.0 GB; Vt step RVT 98.9%; hold at the bus stages into the column registers; track inputs +1.3 ps at FF; 6690 s synthesis to GDS
+top-eco-2,2026-12-21,31a7aca,proj_top,eco,-3.0,-40.5,-37.5,,,,,outside make 6 threads on top-route-3: 19 slew violations fixed; setup repair resized 4 cells; hold repair 6 buffers of 155 endpoints (RSZ-0064); detailed route stopped by the kernel for memory at 30% of its first pass

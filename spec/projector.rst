@@ -336,28 +336,36 @@ The floorplan follows the data flow. Tracks enter at the west end of a central s
 Die and rows
 ~~~~~~~~~~~~
 
+The sizes below are those of the built floorplan: the tile of run tile-route-4 and the top floorplan of run top-route-3 (``reports/floorplan.txt`` and ``2_floorplan.odb`` of each level). Coordinates are from the die's lower left corner.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 22 38 40
 
    * - Item
-     - Size (estimate)
+     - Built
      - Derivation
    * - Tile
-     - 85 x 85 um
+     - 80.244 x 80.730 um
      - section Sizes and margins
    * - Row of tiles
-     - 764 um long
-     - 8 x 85 um + 7 channels of 12 um
+     - 717.444 um long, x = 12.528 to 729.972 um
+     - 8 x 80.244 um and 7 channels of 10.476 to 10.908 um. Tile origins snap to 0.432 um, the common pitch of M5 tracks and sites.
    * - Spine
-     - 60 um tall, about 780 um long
+     - rows 59.94 um tall, y = 94.230 to 154.170 um, across the core's 729.972 um
      - SRAM height of 42 um plus rows on both sides
+   * - Lane groups
+     - four of 58.260 um, x = 11.340 to 244.380 um. SRAM pairs 17.324 um wide and 40.942 um apart.
+     - section Spine
    * - Port-buffer bands
-     - 10 um deep
+     - 10.26 um deep
      - on the north, south and west edges
+   * - Gap between a tile row and the spine
+     - 1.08 um
+     - at most 2 um
    * - Die
-     - about 790 x 260 um
-     - width 10 + 764 um plus margin, height 10 + 85 + 2 + 60 + 2 + 85 + 10 = 254 um plus margin
+     - 732.132 x 248.400 um (181,862 um2). Core from (1.080, 1.080) to (731.052, 247.320) um.
+     - Height, south to north: margin 1.08, band 10.26, gap 1.08, tile 80.73, gap 1.08, spine 59.94, gap 1.08, tile 80.73, gap 1.08, band 10.26 and margin 1.08 um. Width: the first tile at 12.528 um (margin, band and gap of 12.42 um, snapped up to 0.432 um), the 717.444 um row, gap 1.08 and margin 1.08 um.
 
 Tiles of the north row are placed R0, with their bus pins on their south edge. Tiles of the south row are placed MX, so their bus pins also face the spine and their link pins face the die's outer edge. Tile rows abut the spine with a gap of at most 2 um. Channels between tiles are at most 12 um (Requirements, item 5). No signal crosses a channel, since every tile takes its bus on the spine edge and drives its link out of its outer edge.
 
@@ -401,7 +409,7 @@ Tile pins are on M5, the vertical layer, since every tile pin is on a horizontal
      - the same for tiles 8 to 15
      - 568
 
-The 270 pins of a tile's spine edge, at one pin every fourth M5 track (0.192 um), take 52 um of the 85 um edge. Top pins lie on a layer whose direction crosses their edge, horizontal on the west edge and vertical on the north and south edges. The east edge has no pins.
+The 270 pins of a tile's spine edge, at one pin every fourth M5 track (0.192 um), need 52 um. The built tile spreads them over 77.9 um of its 80.244 um edge, from x = 1.212 to 79.068 um (tile-route-4). Top pins lie on a layer whose direction crosses their edge, horizontal on the west edge and vertical on the north and south edges. The east edge has no pins.
 
 Port-buffer bands
 ~~~~~~~~~~~~~~~~~
@@ -438,18 +446,18 @@ In ``shift`` the same tree runs at 10 ns. All gates are open, and lock-up latche
 As built
 ~~~~~~~~
 
-The top's tree of commit b8d9459 (``flow/top/cts.tcl``, ``flow/top/clock_balance.tcl``, ``flow/top/grt.tcl``) has these levels, from the port buffer:
+The top's tree of commit e5cec9f (``flow/top/cts.tcl``, ``flow/top/clock_balance.tcl``, ``flow/top/grt.tcl``), built in run top-route-3, has these levels, from the port buffer:
 
-1. The root gates' tree: an H-tree of BUFx12 along the spine's middle, repeated at most 100 um apart, from a driver beside the port buffer to the spine's middle and out to each of the eight columns; at each column's tap, the two root gates (ICGx4) of the column's tiles. The path to a tile pin runs about 690 um and takes about 830 ps at SS on global routes (top-grt-8).
-2. The tile's own tree behind its ``clk`` pin: 297.9 / 210.7 / 160.2 ps at SS / TT / FF, the middle of its clock-tree arcs (tile-route-3's views).
+1. The root gates' tree: an H-tree of BUFx12 along the spine's middle, repeated at most 100 um apart, from a driver beside the port buffer to the spine's middle and out to each of the eight columns; at each column's tap, the two root gates (ICGx4) of the column's tiles. The path to a tile pin runs about 690 um.
+2. The tile's own tree behind its ``clk`` pin: 297.9 / 210.7 / 160.2 ps at SS / TT / FF, the middle of its clock-tree arcs (tile-route-4's views).
 3. Column registers: the valid, framing and reset flops of each column's two tiles and the enable flops of its root gates hang on the column's tap through one BUFx12 per cluster and a chain of BUFx8 delay buffers that brings them to the tiles' flops. They share the tiles' path up to the tap and differ from it only in cells.
-4. The register tree: the tree builder's tree of the top's other flops and gates below the port buffer, each branch padded with BUFx8 delay buffers to its latest sibling, and the whole moved by whole buffers so that the bus-stage registers' mean meets the tiles' flops, leaning to hold at FF.
-5. The port registers' branch: the lane input registers and the error-flag output registers on a tree of their own at the west edge, aligned 10 ps ahead of the tiles' flops at SS.
-6. Each map SRAM on a BUFx8 of its own beside the nearest leaf buffer of the register tree.
+4. The register tree: the tree builder's tree of the top's other flops and gates below the port buffer, each branch padded with BUFx8 delay buffers to its latest sibling, and the whole moved by whole buffers so that the bus-stage registers' mean meets the tiles' flops, leaning to hold at FF. Each of its leaf buffers that stood more than 10 um from the middle of its flops is moved there after the tree is built (17 in top-route-3).
+5. The port registers' branch: the 230 registers on port paths (the lane input registers, the error flags, the reset synchroniser's first flop and the ends of the top's own chains) on a balanced binary tree of their own, built by bisection: BUFx12 nodes and 16 BUFx8 leaves of at most 20 registers, under one BUFx12 at their middle. A chain of BUFx8 delay buffers at its root brings the branch to 15 ps before the mean of all the top's registers, in two rounds. Its delay lies in cells, as does the register tree's, so the branch tracks that mean at every corner: on global routes the lanes stood 67, 67 and 66 ps before it at SS, TT and FF in a scratch run aligned to the tiles instead. From commit 31a7aca the branch's earlier leaves are padded to its latest leaf first; top-route-3 was built without that step.
+6. Each map SRAM on a BUFx8 of its own beside the nearest leaf buffer of the register tree, never beside a column register's buffer or on the port registers' branch.
 
-The insertion delay to the top's registers and the tiles' flops is about 1.13 ns at SS on global routes (top-grt-8): the balanced H-tree from a west-edge port reaches the middle of the spine before it turns back to the west columns, and every other branch is padded to the tiles' flops. On global routes the lanes, bus-stage registers, column registers and tiles' flops lie within 73.9 / 58.1 / 50.3 ps at SS / TT / FF of the port registers' mean, against the 47 ps of this section (top-grt-8); the routed figures are those of the project's clock report in the run record of the top's closure.
+On global routes of top-route-3 (``reports/grt_balance_repaired.txt``), the mean of all 2,498 registers is 1,065.7 / 754.2 / 573.7 ps at SS / TT / FF, the lane input registers' mean 1,076.4 / 750.0 / 560.6 ps and their latest 1,127.5 / 786.4 / 589.4 ps, and the tiles' flops lie 7.1 / 15.7 / 20.7 ps after the bus-stage registers' mean. The routed figures are those of the project's clock report in the run record of the top's closure.
 
-This departs from the plan above in three points. The root gates' enable flops are clocked with the tiles' flops from the column tap, not on the gate's early branch: on the early branch their inputs, which come across the spine through logic, would lose the gate's delay and the tile's insertion. No lock-up latch is built: the level has one clock and one tree, and hold buffers on the shift paths stand in. The tiles are clocked through a balanced H-tree, whose length from the west edge sets the insertion delay; a trunk along the spine with taps per column would shorten the common path and was not tried.
+This departs from the plan above in four points. The root gates' enable flops are clocked with the tiles' flops from the column tap, not on the gate's early branch: on the early branch their inputs, which come across the spine through logic, would lose the gate's delay and the tile's insertion. No lock-up latch is built: the level has one clock and one tree, and hold buffers on the shift paths stand in. The tiles are clocked through a balanced H-tree, whose length from the west edge sets the insertion delay; a trunk along the spine with taps per column would shorten the common path and was not tried. The port registers are balanced against the mean of the top's own registers, the reference of the port budgets and of sign-off's port skew, and not against the tiles' flops; the root gates' tree, whose long wires shrink less from SS to FF than cells, moves the tiles against the bus-stage registers by about 50 ps from SS to FF (94.0 ps before them at SS and 42.1 ps at FF on top-route-3's global routes, before the root's alignment), so the two references differ by corner.
 
 Power grid and IR drop
 ----------------------
@@ -476,7 +484,7 @@ Static IR drop must stay within 3% per rail (Requirements, item 5), 18.9 mV at 0
      - Path
    * - Tile
      - 0.6% (3.8 mV)
-     - from the tile's M5 straps to its cells, over at most 85 um and one tile's current
+     - from the tile's M5 straps to its cells, across the 80.244 x 80.730 um tile with one tile's current
    * - Top
      - 2.4% (15.1 mV)
      - from the bumps through M9 to M5 to the tile pins, the SRAMs and the top's cells, carrying the current of every tile and SRAM
@@ -502,29 +510,31 @@ Tile size and outline
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Item (estimate, ``LIST_DEPTH`` = 16)
-     - Flops
-     - Cells
+   * - Item
+     - Plan, ``LIST_DEPTH`` = 16 (estimate)
+     - Built, ``LIST_DEPTH`` = 22
    * - Bus input register
-     - 263
-     -
+     - 263 flops
+     - 256 flops
    * - Window test and presort stages
-     - 370
-     -
-   * - Live list, 16 entries of 48 bits (``ENTRY_W``)
-     - 768
-     -
-   * - Output buffer, 16 entries of 48 bits
-     - 768
-     -
+     - 370 flops
+     - 378 flops
+   * - Live list, entries of 48 bits (``ENTRY_W``)
+     - 768 flops
+     - 1,056 flops
+   * - Output buffer, entries of 48 bits
+     - 768 flops
+     - 1,056 flops
    * - Link register, word counter, region registers, control
-     - 160
-     -
+     - 160 flops
+     - 172 flops
    * - Tile total
-     - about 2,300
-     - 16,000 to 24,000
+     - about 2,300 flops, 16,000 to 24,000 cells
+     - 2,918 flops; 25,261 cells after synthesis, 26,555 routed
 
-The outline is the placed, scan-inserted standard-cell area (taps included, filler excluded) over 0.52. With 2,300 scan flops at about 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um), about 21,700 other cells at about 0.11 um2, taps, and about 10% of placement buffers, the placed area is about 3,700 um2 (estimate). Over 0.52 this gives 7,100 um2, so the outline is about 85 x 85 um (estimate). An outline sized from synthesis area alone would read 57 to 59% after scan and placement (Design review, DR7). The project's utilisation script measures the tile's core at placement of the RTL-freeze run and requires 52% +/- 1 point.
+The built figures are those of run tile-route-4 (``reports/scan_chains.txt``, ``synth_stat.txt`` and ``final_summary.txt``). Cell counts leave out taps and fill.
+
+The outline is the placed, scan-inserted standard-cell area (taps included, filler excluded) over 0.52. The plan put that area at about 3,700 um2, hence an outline of about 85 x 85 um (estimate). The floorplan stage sizes the tile from its own synthesis. In tile-route-4, 2,796.8 um2 of cells without the mapper's buffers, 212.7 um2 added by the scan flops, 5% of growth through placement and 29.8 um2 of taps give a core of 78.084 x 78.570 um (6,135.1 um2) at 52%. With 1.08 um of margin for the pins' access wires, the outline is 80.244 x 80.730 um (6,478.1 um2). Utilisation reads 52.0% at placement and 56.5% after the clock tree and repairs (tile-route-4). An outline sized from synthesis area alone would read 57 to 59% after scan and placement (Design review, DR7). The project's utilisation script measures the tile's core at placement of the RTL-freeze run and requires 52% +/- 1 point.
 
 List depth
 ~~~~~~~~~~
@@ -536,25 +546,25 @@ Top size
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 25 25
 
-   * - Unit (estimate)
-     - Flops
-     - Cells
+   * - Unit
+     - Plan (estimate)
+     - Built
    * - Four lanes, lane input to products
-     - 1,450
-     - about 10,000
-   * - Bus stages B0 and B1 (2 x 257 shared, 2 x 48 masked framing, enables, reset)
-     - 640
-     - with repeaters
-   * - ``evt_ctrl``, ``cfg_dec``, reset, root gate enables
-     - 230
-     -
+     - 1,450 flops, about 10,000 cells
+     - 1,315 flops
+   * - Bus stages B0 and B1 (slots, masked framing, enables, reset)
+     - 640 flops
+     - 714 flops
+   * - ``evt_ctrl``, ``cfg_dec``, reset synchroniser
+     - 230 flops
+     - 445 flops
    * - Top total
-     - about 2,300
-     - 12,000 to 15,000
+     - about 2,300 flops, 12,000 to 15,000 cells
+     - 2,474 flops; 12,353 cells after synthesis and 16,057 placed (top-route-3), 18,304 routed (top-route-2)
 
-The bus stages hold about 640 flops (estimate), more than the first figure of 540, because each stage carries masked framing for each of its eight tiles.
+The built flops are those of the scan insertion of run top-route-3 (``reports/scan_chains.txt``), and its placed cells those of ``reports/place_summary.txt``. Cell counts leave out the tiles, the SRAMs, taps and fill. The B0 slot registers (247 flops) sit in ``lane_proj`` and are counted here with the bus stages, which register 247 bus bits each. ``cfg_dec`` holds 211 flops, most of them the 64-bit region word, registered at three stages as it travels with the tracks (section Configuration slots).
 
 Bus fanout and length
 ~~~~~~~~~~~~~~~~~~~~~

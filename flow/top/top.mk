@@ -119,9 +119,11 @@ top-rcx: top-route
 top-eco: top-rcx
 	$(call top_stage,eco,$(TOP_DIR)/eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef,$(TOP_BUILD)/5_eco.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
-# The ECO stage repairs the routed database; with TOP_ECO=0 the Vt step
-# reads the routed database instead
-TOP_ECO ?= 1
+# With TOP_ECO=1 the ECO stage repairs the routed database and the Vt step
+# reads its result; by default the Vt step reads the routed database, since
+# the ECO's detailed route has not yet run through on the top (top-eco-1
+# and top-eco-2 were stopped for the machine's memory)
+TOP_ECO ?= 0
 TOP_VT_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco.odb,5_route.odb)
 
 # Leakage and Vt step (flow/scripts/vt_recover.tcl): writes 5_vt.odb and

@@ -235,3 +235,40 @@ ECO on the routed top (top-eco-2, stopped)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/top/rcx.tcl`` and ``flow/top/eco.tcl`` on a copy of top-route-3's routed database, outside make, 6 threads, beside the top's sign-off and flat timing. rcx took 60 s. On the extracted wires repair_design fixed 19 slew violations (2 cells resized, 5 buffers on 18 nets), setup repair resized 4 cells, and hold repair found 155 endpoints and inserted 6 hold buffers (RSZ-0064): the bus-to-column and bus-to-tile hold misses have no room in setup at SS, since the same clock step makes them short at FF and long at SS. 115 cells changed and 228 nets lost their wires. The detailed route had reached 30% of its first pass (201 violations, 10 minutes) when the kernel stopped it for memory (15.8 GB, with sign-off and two flat sessions beside it). It wrote no database. The class needs the clock moved on extracted wires, not hold buffers.
+
+Sign-off of the top (top-signoff-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-top SIGNOFF_CORES=10`` (signoff 1.6d) on top-route-3 with tile-route-4's views, sign-off configuration of commit 235d91e (unchanged since; the pending rows were rewritten while it ran), started at 14:20 beside flat timing, the power ratio and top-eco-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result (seconds into the run)
+   * - lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, placement, crossings, lvs
+     - pass (lvs at 1,882 s)
+   * - electrical
+     - fails on one pin at SS in func and shift: ``place8989/Y`` 320.5 ps against 320 ps (2,477 s)
+   * - slack
+     - setup -3.0 ps at SS on 27 of 9,381 endpoints (lane input registers into the SRAMs' address and write-data pins); hold -32.3 ps at SS on 5, -31.4 ps at TT on 5, -37.5 ps at FF on 80 endpoints, in func and shift: ``window_b0_q`` and ``mask_b0_q`` of the bus stages into the column registers' ``sof_q`` and ``eof_q`` (2,477 s)
+   * - parasitics, corners, exceptions, constrained, sdc, grid, power, ir, macros, routing
+     - pass; static IR drop 1.53% (10.7 mV) on VDD and 1.18% (8.29 mV) on VSS with the bumps as sources (4,997 s); routing at 6,000 s
+   * - clocks
+     - open (rows in signoff/pending): port skew 96.1 ps at SS on 58 of 229 port registers and 59.0 ps at TT on 10, against 47.05 ps, ``u_evt_ctrl.window_q[15]_reg`` at 1,039 ps against a mean of 942.5 ps; FF passes. Clock slew 88.9 ps at TT on 22 of 2,474 pins against 60 ps, ``g_lane[1].u_lane_proj.valid_s4_q_reg``
+   * - drc
+     - pass (6,451 s): the top's DRC is judged for the first time, and passes
+   * - levels
+     - fails only on the stale pending row of top-route-1 ("nothing fails under the pending row proj_top:levels: remove the row"); the row is removed, so the tile's GDS and views inside the top now match its sign-off
+   * - goals, faults
+     - pass (17 faults)
+   * - verdict
+     - SIGNOFF FAIL proj_top: 26 passed; failed slack, electrical, levels; open clocks. About 110 minutes in all; 15 figures written to runs/signoff.csv
+
+The port skew is the same cause as the hold class: the port registers' branch, made of cells, was aligned on global routes, and on extracted wires the register tree, which sets the registers' mean, came 53 to 69 ps earlier against cells. The latest lane leaf (the error flags and a chain's end) adds its 62 ps of global route on top. Aligning the tree on extracted wires, as a clock ECO after routing, is the step that both classes need.
+
+Other checks on top-route-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Scan flush on the final databases (``make scan-flush-top SCAN_STAGE=6_final``): all 34 chains pass, the tiles' 32 of 1,459 flops through the top's ports and the top's two of 1,237, each coming out inverted after as many cycles as it holds flops; all 2,474 of the top's scan flops lie on one chain (549 s). The tile's two chains pass on tile-route-4's final database (56 s).
+2. Idle power (``make power-ratio``): 8.827 mW idle over 57.085 mW full load at TT is 15.5%, against 15%: FAIL. The top's own cells idle at 3.839 mW, 45.4% of their 8.459 mW at full load, and their clock tree at 2.888 mW, 83.3% of its 3.465 mW; on the first full pass they were 2.122 of 2.685 mW (14.4% in all). The rise is the top's clock tree: the lane branch's own tree and its chain of about 20 delay buffers, and the register tree's 209 delay buffers, all BUFx8, where a buffer inside a chain drives only the next one. Smaller buffers inside the chains, with BUFx8 kept where a chain drives a leaf, are the next step. Leakage with the default activity at SS: 1.0552 mW (top 0.0357, tiles 1.0195). The run took 2,275 s at TT.

@@ -89,7 +89,7 @@ Write the tile's timing views without a driving cell on ``clk``, because ``write
 Top ports
 ---------
 
-Port budgets count from the mean clock arrival at the registers (``at_mean_arrival clk`` of ``/opt/signoff/sdc.tcl``). Before the clock tree this gives ``-clock clk``. After it, the helper adds a ``-reference_pin`` at the register nearest the mean. Figures are the maximum and minimum delay in ps.
+Port budgets count from the mean clock arrival at the registers (``at_mean_arrival clk`` of ``/opt/signoff/sdc.tcl``). Before the clock tree this gives ``-clock clk``. After it, the procedure adds a ``-reference_pin`` at the register nearest the mean. Figures are the maximum and minimum delay in ps.
 
 .. list-table::
    :header-rows: 1

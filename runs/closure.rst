@@ -59,8 +59,8 @@ Global route of the routed run (top-grt-8)
 
 The insertion delay of the whole tree is about 1.13 ns at SS: the root gates' tree takes about 830 ps at SS to the tile pins on global routes, and every other branch is padded to the tiles' flops, 298 ps behind their pins. That is the cost of clocking the tiles from a west-edge port through a balanced tree that reaches the spine's middle first; a shorter common path (a trunk along the spine with taps per column) is the next structural step and was not tried.
 
-Tile hold buffers on shift paths (issue item 3, analysis only)
---------------------------------------------------------------
+Tile hold buffers on shift paths (analysis only)
+------------------------------------------------
 
 The tile's final netlist (tile-route-3) holds 1,405 hold cells. 1,028 of them drive a scan flop's SI pin, 70 a D pin, 254 the port buffers of the bus inputs and 46 a NOR2 of the input stage. The likely cause, reasoned from the tree report and not yet measured link by link: a chain link is a flop's QN on the next flop's SI through a short wire, about 25 ps at FF, and the tile's flops spread over 32 ps of clock arrival at SS across seventeen gated branches (363.1 to 395.6 ps, tile-route-3's tree report), so every link from an earlier branch to a later one needs the branch difference, the 8 ps hold uncertainty and the flow's 10 ps hold margin in delay. The chains are stitched by location, which mixes branches along a chain. Stitching each chain in order of its branches' arrival, latest first, would leave every link's capture no later than its launch; a lock-up latch is not called for, since the level has one clock and one tree. Neither was tried: the tile is signed off (tile-signoff-3), and a new stitch means a new tile route and sign-off and a new top around it.
 
@@ -194,7 +194,7 @@ Top clock tree: the port registers' branch (scratch runs, top-route-3)
 Scratch runs of the top's clock-tree and global-route stages, on views of the tile written from its clock-tree database (estimates), judged each change before the top was built. Their figures are on global routes.
 
 1. The lane branch was built by the tree builder along the west edge on M5, whose wires shrink less from SS to FF than cells: the lanes drifted 24 ps against the bus-stage registers from SS to FF (top-grt-8), and their inputs failed hold at FF by 30.5 ps (top-signoff-2). On a balanced binary tree of buffers of their own (bisection, 16 leaves), the lanes' delay lies in cells, like the register tree's pads: aligned to the tiles' flops as before, they stood 67, 67 and 66 ps before the mean of all registers at SS, TT and FF, a constant offset, so they track that mean (first scratch run).
-2. The reference of the track inputs' budgets and of sign-off's port skew is the mean of all the top's registers (the sign-off's budget helper), not the tiles' flops. The root gates' tree leaves the tiles 94 ps before the bus-stage registers at SS and 42 ps at FF before the root's alignment (top-route-3's global route), so the two references differ by corner. The lanes are now aligned to that mean less 15 ps.
+2. The reference of the track inputs' budgets and of sign-off's port skew is the mean of all the top's registers (the port-budget procedure that the SDC sources from sign-off), not the tiles' flops. The root gates' tree leaves the tiles 94 ps before the bus-stage registers at SS and 42 ps at FF before the root's alignment (top-route-3's global route), so the two references differ by corner. The lanes are now aligned to that mean less 15 ps.
 3. The tree stage measured a delay buffer as the first pad at the root, which drives the whole tree: 48.4 ps at SS, where a buffer inside a chain takes about 28 ps. The lanes, aligned by that figure, stood 150 ps early after the tree stage; the chains' own figure (measured after the siblings' pads) and a second round of alignment bring them within a buffer.
 4. The SRAMs are hung beside the nearest leaf buffer of the register tree. A column register's buffer counted as such a leaf: two SRAMs hung ahead of that buffer's pads were clocked about 300 ps before the register tree at SS, and the reset's paths into them missed setup by 31.4 ps. Column and lane buffers no longer count.
 5. The reset synchroniser's first flop stood 64.0 ps after the registers' mean at FF, and a top chain's end 48.7 ps before it at SS (top-signoff-2): both are port registers, and join the lanes' branch with the error flags and the chains' other ends (230 registers).

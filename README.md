@@ -43,7 +43,7 @@ Open (rows in signoff/pending; causes and attempts in runs/closure.rst):
 6. The idle ratio, 15.5% at TT against 15%: the delay chains of the top's tree are BUFx8 throughout, where a buffer inside a chain drives only the next one.
 7. The tile's 1,028 hold buffers on shift paths (analysis only); the faults of the flat timing, clock report and power ratio in sign-off; the four-state check on final netlists (it runs on the RTL); the release.
 
-The figures in this section come from the runs that they name: tile-route-4 and tile-signoff-4 on the tile flow of commit 3a7bce9 (unchanged since), top-route-3 on the top flow of commit e5cec9f and top-signoff-3 on the configuration of this commit, and the checks across the hierarchy (make flat-timing, clock-report, power-ratio with `HIER_TOP_SOURCE=flow`) on top-route-3's final views and tile-signoff-4's.
+The figures in this section come from the runs that they name: tile-route-4 and tile-signoff-4 on the tile flow of commit 3a7bce9 (unchanged since), top-route-3 on the top flow of commit e5cec9f and top-signoff-3 on the sign-off configuration of commit 235d91e (unchanged since but for its pending rows), and the checks across the hierarchy (make flat-timing, clock-report, power-ratio with `HIER_TOP_SOURCE=flow`) on top-route-3's final views and tile-signoff-4's.
 
 ## Build and test
 

@@ -1,14 +1,17 @@
 # Scan shift simulation and four-state reset check
 #
 #   make scan-flush-tile | scan-flush-top | xprop-tile | xprop-top
+#   make xprop-tile-netlist | xprop-top-netlist
 #
 # The scan flush reads build/LEVEL/$(SCAN_STAGE).odb, the placed database
 # unless SCAN_STAGE names another stage (6_final for the final database), or
 # the netlist that SCAN_TILE_NETLIST or SCAN_TOP_NETLIST names (a .v file).
 # The top's run simulates the tile's netlist in each tile instance. The
 # four-state check runs the RTL of a level in Icarus on the cases that
-# XPROP_TESTS names. Output goes to build/scan_check/. A missing database,
-# netlist or case fails the check.
+# XPROP_TESTS names, and the -netlist targets run it on the level's final
+# netlist (XPROP_TILE_NETLIST, XPROP_TOP_NETLIST), at the top with every tile
+# instance as the tile's netlist. Output goes to build/scan_check/. A missing
+# database, netlist, cell model or case fails the check.
 
 SHELL := /bin/bash
 BUILD_ROOT ?= build
@@ -28,7 +31,12 @@ SCAN_SHIFT_PERIOD_NS ?= 10.0
 XPROP_OUT ?= $(SCAN_OUT)/xprop
 XPROP_TESTS ?= reset
 
-.PHONY: scan-flush-tile scan-flush-top xprop-tile xprop-top
+# Final netlists of the four-state check on gate level
+XPROP_TILE_NETLIST ?= $(BUILD_ROOT)/proj_tile/6_final.v
+XPROP_TOP_NETLIST ?= $(BUILD_ROOT)/proj_top/6_final.v
+XPROP_NETLIST_OUT ?= $(XPROP_OUT)/netlist
+
+.PHONY: scan-flush-tile scan-flush-top xprop-tile xprop-top xprop-tile-netlist xprop-top-netlist
 
 # Run the flush of a level and keep its output
 #   $(1) level, $(2) its netlist or database, $(3) further arguments
@@ -60,36 +68,55 @@ define xprop_top_copy
 endef
 
 # Build a level's bench and run each case, judged by its last verdict
-#   $(1) level name, $(2) sources
+#   $(1) level name, $(2) sources, $(3) name of the run and its files
 define xprop_run
 	@mkdir -p $(XPROP_OUT)
-	@iverilog -g2012 -Itb -o $(XPROP_OUT)/$(1).vvp -s xprop_$(1)_tb $(2) tb/xprop_$(1)_tb.sv \
-	  > $(XPROP_OUT)/$(1)_build.log 2>&1 \
-	  || { grep -v 'sorry: constant selects' $(XPROP_OUT)/$(1)_build.log | tail -20; \
-	       echo "xprop $(1): FAIL, the bench does not build"; exit 1; }
+	@start=$$(date +%s.%N); \
+	iverilog -g2012 -Itb -o $(XPROP_OUT)/$(3).vvp -s xprop_$(1)_tb $(2) tb/xprop_$(1)_tb.sv \
+	  > $(XPROP_OUT)/$(3)_build.log 2>&1 \
+	  || { grep -v 'sorry: constant selects' $(XPROP_OUT)/$(3)_build.log | tail -20; \
+	       echo "xprop $(3): FAIL, the bench does not build"; exit 1; }; \
+	printf 'xprop %s: bench built in %.1f s\n' $(3) $$(awk "BEGIN { print $$(date +%s.%N) - $$start }")
 	@failed=""; \
 	for test in $(XPROP_TESTS); do \
-	  log=$(XPROP_OUT)/$(1)_$$test.log; \
+	  log=$(XPROP_OUT)/$(3)_$$test.log; \
 	  start=$$(date +%s.%N); \
-	  vvp -n $(XPROP_OUT)/$(1).vvp +test=$$test > $$log 2>&1 && code=0 || code=$$?; \
+	  vvp -n $(XPROP_OUT)/$(3).vvp +test=$$test > $$log 2>&1 && code=0 || code=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  verdict=$$(grep -E '^XPROP (PASS|FAIL)' $$log | tail -1); \
 	  grep -E '^(XPROP cycle|SUMMARY|CASE|WATCHDOG|no more)' $$log || true; \
 	  if [ $$code -eq 0 ] && [ "$$verdict" = "XPROP PASS" ]; then \
-	    printf 'xprop %s %s: PASS in %.1f s\n' $(1) $$test $$seconds; \
+	    printf 'xprop %s %s: PASS in %.1f s\n' $(3) $$test $$seconds; \
 	  else \
-	    printf 'xprop %s %s: FAIL (exit %s, %s) in %.1f s, see %s\n' $(1) $$test $$code "$${verdict:-no verdict}" \
+	    printf 'xprop %s %s: FAIL (exit %s, %s) in %.1f s, see %s\n' $(3) $$test $$code "$${verdict:-no verdict}" \
 	      $$seconds $$log; \
 	    failed="$$failed $$test"; \
 	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "xprop $(1): FAIL in$$failed"; exit 1; fi; \
-	echo "xprop $(1): PASS"
+	if [ -n "$$failed" ]; then echo "xprop $(3): FAIL in$$failed"; exit 1; fi; \
+	echo "xprop $(3): PASS"
 endef
 
 xprop-tile:
-	$(call xprop_run,tile,$(XPROP_TILE_RTL))
+	$(call xprop_run,tile,$(XPROP_TILE_RTL),tile)
 
 xprop-top:
 	$(xprop_top_copy)
-	$(call xprop_run,top,$(XPROP_TOP_RTL))
+	$(call xprop_run,top,$(XPROP_TOP_RTL),top)
+
+# Copy a level's final netlists and model their cells; sources.f lists the
+# package, the models and the copies for Icarus
+#   $(1) level, $(2) its netlist, $(3) further arguments
+define xprop_netlist_sources
+	@mkdir -p $(XPROP_NETLIST_OUT)
+	@set -o pipefail; python3 scripts/xprop_netlist.py --level $(1) --netlist $(2) $(3) \
+	  --out $(XPROP_NETLIST_OUT)/$(1) 2>&1 | tee $(XPROP_NETLIST_OUT)/$(1)_sources.txt
+endef
+
+xprop-tile-netlist:
+	$(call xprop_netlist_sources,proj_tile,$(XPROP_TILE_NETLIST))
+	$(call xprop_run,tile,-c $(XPROP_NETLIST_OUT)/proj_tile/sources.f,tile_netlist)
+
+xprop-top-netlist:
+	$(call xprop_netlist_sources,proj_top,$(XPROP_TOP_NETLIST),--tile-netlist $(XPROP_TILE_NETLIST))
+	$(call xprop_run,top,-c $(XPROP_NETLIST_OUT)/proj_top/sources.f,top_netlist)

@@ -298,3 +298,17 @@ Sign-off judges each level on its own, with the tile as a timing view in the top
 - ``make ir-sum`` adds the tile's and the top's worst static drop on each rail from their sign-off reports. It passes when the sum is at most 3% on each rail.
 
 ``HIER_SOURCE`` selects the views of both levels (``signoff``, the default, ``flow`` or ``placed``), and ``HIER_TILE_SOURCE`` or ``HIER_TOP_SOURCE`` those of one level. Figures from ``placed`` are estimates from the placement, and the checks say so in their last line. The checks run at most ``HIER_THREADS`` sessions at once (2 by default), with one thread each. A flat session needs about 10 GB, so keep it apart from a detailed route (First full pass, section The OOM kill).
+
+Four-state check on the netlists
+--------------------------------
+
+The four-state reset check starts a level in Icarus from the all-unknown state, runs its ``reset`` case, and fails on any unknown link bit or ``stat_err`` bit from the case's first compared cycle on. ``make xprop-tile`` and ``make xprop-top`` run it on the RTL. ``make xprop-tile-netlist`` runs the same bench on ``build/proj_tile/6_final.v``. ``make xprop-top-netlist`` runs it on ``build/proj_top/6_final.v``, with every tile instance simulated as the tile's final netlist and every SRAM as the project's model. The kit's cells are modelled from its TT Liberty, as in the scan flush, and the simulation has no delays. ``scan_en`` is held at 0. ``XPROP_TILE_NETLIST`` and ``XPROP_TOP_NETLIST`` select other netlists, and ``XPROP_TESTS`` other cases. A missing netlist, a cell without a model or a missing case fails the check. Output goes to ``build/scan_check/xprop/``.
+
+=====  ==============================================  ===============  =============  ==========  ======
+Level  Netlist                                         Cells            Cycles judged  Simulation  Result
+=====  ==============================================  ===============  =============  ==========  ======
+tile   tile-route-4                                    26,555           199            4.3 s       PASS
+top    top-route-3, each tile as tile-route-4          443,240 flat     650            128.7 s     PASS
+=====  ==============================================  ===============  =============  ==========  ======
+
+The top's run takes about 4 minutes in all: 78 s to build the bench, with a peak of 4.7 GB, and 129 s to simulate, with 2.2 GB. The tile's netlist also passes the other seven tile cases (``XPROP_TESTS`` with every case of ``tests/cases/tile``), in 134 s of simulation together.

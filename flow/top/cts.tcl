@@ -555,7 +555,6 @@ incr inserted [align_root { estimate_parasitics -placement }]
 # to a buffer short of it, which left them 82 ps before the tiles' flops in
 # the first routed top, over the 47 ps that sign-off allows the registers
 # on port paths about their mean.
-incr inserted [balance_lane_leaves { estimate_parasitics -placement }]
 incr inserted [align_lanes { estimate_parasitics -placement }]
 incr inserted [align_columns { estimate_parasitics -placement }]
 puts "Inserted $inserted delay buffers in the clock trees"

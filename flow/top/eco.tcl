@@ -3,16 +3,21 @@
 # Reads 5_route.odb, its extracted wires 5_route.spef (written by
 # flow/top/rcx.tcl in a session of its own, since extraction drops the
 # router's patches from the database in memory) and the views of the kit,
-# the SRAM and the tile at every corner. Reads the SDC with the tree built,
-# then repairs on those parasitics what the
-# estimates of global routing missed: slew and capacitance (the first
-# routed top had 6 signal pins up to 364 ps against 320 ps at SS after
-# extraction), hold at every corner and setup at SS. The cells that the
-# repairs leave unchanged are locked while the new and resized ones are
-# legalised; every net whose pins changed or moved loses its wires, and
-# global and detailed routing route those nets again beside the others.
-# Writes 5_eco.odb before it extracts the result again, with
-# reports/eco_*.txt (timing before and after, the nets rerouted, the
+# the SRAM and the tile at every corner. Reads the SDC with the tree built.
+# Corrects the clock tree where the extracted wires put it, with the
+# procedures of flow/top/clock_eco.tcl: splits the leaves whose flops lie
+# far apart or whose clock slew is over the limit, and brings the lane
+# input registers back to the registers' mean less their lead. Then
+# repairs on those parasitics what the estimates of global routing
+# missed: slew and capacitance (the first routed top had 6 signal pins up
+# to 364 ps against 320 ps at SS after extraction), setup at SS and hold
+# at every corner, and puts a delay cell at the load pin of each hold miss
+# that the repair leaves. The cells that the steps leave unchanged are
+# locked while the new and resized ones are legalised; every net whose
+# pins changed or moved loses its wires, and global and detailed routing
+# route those nets again beside the others. Writes 5_eco.odb before it
+# extracts the result again, with reports/eco_*.txt (timing before and
+# after, the clock balance before and after, the nets rerouted, the
 # router's passes in eco_detail_N.txt and its remaining violations in
 # eco_drc.rpt).
 
@@ -47,6 +52,78 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+# Hold misses that the repair leaves (RSZ-0064) get a delay cell at the
+# load pin alone. The repair buffers a driver's net for all its hold
+# loads and gives up where the driver's worst setup path has no room,
+# which left 149 of 155 endpoints in top-eco-2: scan inputs of the column
+# registers, whose chain predecessor also drives functional logic, and
+# the tiles' bus inputs, where one bus net reaches a pin that misses hold
+# and another that is tight in setup. A cell at the load pin delays that
+# pin's paths only. Each round times the endpoints within the margin at
+# every corner and gives each pin whose setup slack at SS is at least
+# hold_setup_ratio times its miss, plus the margin, the smallest delay
+# cell of hold_load_cells whose delay at FF covers the miss; pins with
+# less room are reported and left. Returns the cells added.
+# Delay cells with their delay at FF (ps), from the kit's RVT Liberty at
+# FF for a 10 ps input edge into 0.72 fF; at SS each takes about twice as
+# long (28.3, 42.2, 57.8 and 74.8 ps), hence the setup room asked for
+set hold_load_cells {HB1xp67_ASAP7_75t_R 14.8 HB2xp67_ASAP7_75t_R 21.7 HB3xp67_ASAP7_75t_R 29.4 HB4xp67_ASAP7_75t_R 37.8}
+set hold_setup_ratio 3
+set hold_load_rounds 3
+proc hold_misses { margin } {
+  global kit_corners
+  set pins [dict create]
+  foreach corner $kit_corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if { ![dict exists $pins $name] || $slack < [lindex [dict get $pins $name] 0] } {
+        dict set pins $name [list $slack $pin]
+      }
+    }
+  }
+  return $pins
+}
+proc repair_hold_at_loads { margin } {
+  global hold_load_cells hold_setup_ratio hold_load_rounds
+  set added 0
+  set cells [get_lib_cells -quiet [lmap cell [dict keys $hold_load_cells] { string cat */ $cell }]]
+  unset_dont_use $cells
+  for { set round 1 } { $round <= $hold_load_rounds } { incr round } {
+    set misses [hold_misses $margin]
+    set count 0
+    set left 0
+    dict for { name miss } $misses {
+      lassign $miss slack pin
+      set need [expr { $margin - $slack }]
+      set setup [get_property $pin slack_max]
+      if { $setup == "" || $setup < $hold_setup_ratio * $need + $margin } {
+        incr left
+        puts [format "Hold at %s: %.1f ps, setup %s ps; no room for a delay cell" $name $slack $setup]
+        continue
+      }
+      set choice [lindex [dict keys $hold_load_cells] end]
+      dict for { cell delay } $hold_load_cells {
+        if { $delay >= $need } {
+          set choice $cell
+          break
+        }
+      }
+      set net [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell $choice -net $net -load_pins $pin -buffer_name hold_load -net_name hold_load_net
+      incr count
+    }
+    incr added $count
+    puts "Hold at the load pins, round $round: [dict size $misses] endpoints within $margin ps, $count delay cells, $left without room"
+    if { $count == 0 } {
+      break
+    }
+  }
+  set_dont_use $cells
+  return $added
+}
+
 # Repairs on the extracted wires: slew and capacitance with a margin, as
 # on global routes, then setup at SS and hold at every corner. The timing
 # margins are 5 ps, not the level's 10: the wires are those that sign-off
@@ -57,9 +134,30 @@ foreach net [$block getNets] {
 set setup_margin 5
 set hold_margin 5
 global_route -start_incremental
+
+# The clock on the extracted wires: the balance before, the leaves split,
+# the lanes aligned. The balance after the changes is read again once the
+# result is extracted (reports/eco_balance.txt).
+source $::env(LEVEL_DIR)/clock_balance.tcl
+source $::env(LEVEL_DIR)/clock_eco.tcl
+find_port_buffer
+find_tiles
+find_tree_roots
+find_lane_registers_on_tree
+find_column_registers
+mark_port_registers
+read_tile_insertion
+set bus_registers [bus_stage_registers]
+measure_pad_delay
+report_balance $out/reports/eco_balance_routed.txt
+set split_buffers [split_clock_leaves]
+set lane_stages [align_lanes_routed]
+puts "Clock ECO: $split_buffers leaf buffers after the splits, $lane_stages delay buffers on the lane branch"
+
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+repair_hold_at_loads $hold_margin
 
 # Legalise the new and resized cells around the others, which stay put
 set changed_insts {}
@@ -154,5 +252,6 @@ write_checkpoint 5_eco.odb
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $out/reports/eco.spef
 read_constraints $out/reports/eco.spef
+report_balance $out/reports/eco_balance.txt
 report_clock_stage eco
 report_stage eco

@@ -72,7 +72,6 @@ set reroute {
 detailed_placement
 global_route -start_incremental
 set inserted [align_root $reroute]
-incr inserted [balance_lane_leaves $reroute]
 incr inserted [align_lanes $reroute]
 incr inserted [align_columns $reroute]
 incr inserted [trim_port_registers $reroute]

@@ -111,13 +111,14 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_stage,route,$(TOP_SCRIPTS)/route.tcl $(TOP_COMMON) $(TOP_BUILD)/5_grt.odb,$(TOP_BUILD)/5_route.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/route.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
-# Extraction of the routed top, then an ECO on the extracted wires: slew,
-# capacitance, setup and hold, with the changed nets routed again
+# Extraction of the routed top, then an ECO on the extracted wires: the
+# clock's leaves and lane branch, slew, capacitance, setup and hold, with
+# the changed nets routed again
 top-rcx: top-route
 	$(call top_stage,rcx,$(TOP_DIR)/rcx.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb,$(TOP_BUILD)/5_route.spef,$(TOP_OPENROAD) $(TOP_DIR)/rcx.tcl,$(TOP_OPENROAD_VERSION))
 
 top-eco: top-rcx
-	$(call top_stage,eco,$(TOP_DIR)/eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef,$(TOP_BUILD)/5_eco.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+	$(call top_stage,eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef,$(TOP_BUILD)/5_eco.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
 # With TOP_ECO=1 the ECO stage repairs the routed database and the Vt step
 # reads its result; by default the Vt step reads the routed database, since

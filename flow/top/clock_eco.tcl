@@ -1,0 +1,200 @@
+# Top clock ECO on extracted wires: procedures of the ECO stage
+#
+# Reads nothing itself. Sourced by flow/top/eco.tcl after
+# flow/top/clock_balance.tcl, once the routed database and its extracted
+# wires are loaded. The tree stage and global routing balance the clock on
+# estimated wires; these procedures correct the tree where the extracted
+# wires put it: they split the leaves whose flops lie far apart or whose
+# clock slew is over the limit, and move the lanes to the registers' mean
+# less their lead by taking delay buffers out of the lane branch's chain
+# or adding them. Each change is a cell added or removed beside the routed
+# wires; the ECO stage routes the nets that changed.
+
+# Leaf nets of the clock: nets that a buffer drives whose loads are all
+# flops or the tree builder's dummy loads (cells whose output drives
+# nothing), as {buffer sinks}. The root gates' tree is left out.
+proc is_dummy_load { inst } {
+  set net [output_net $inst]
+  return [expr { $net == "NULL" || [llength [input_loads $net]] == 0 }]
+}
+proc clock_leaves { } {
+  global block kit_icg kit_buffer_pattern
+  set leaves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![regexp $kit_buffer_pattern [[$driver getMaster] getName]]
+         || [string match root_gate_tree_* [$driver getName]] } {
+      continue
+    }
+    set loads [input_loads $net]
+    set sinks [lmap iterm $loads {
+      set inst [$iterm getInst]
+      expr { [[$inst getMaster] isSequential] && [$inst findITerm [lindex $kit_icg 3]] == "NULL"
+             || [is_dummy_load $inst] ? $iterm : [continue] }
+    }]
+    set flops [lmap iterm $sinks { expr { [[[$iterm getInst] getMaster] isSequential] ? $iterm : [continue] } }]
+    if { [llength $flops] > 0 && [llength $sinks] == [llength $loads] } {
+      lappend leaves [list $driver $sinks]
+    }
+  }
+  return $leaves
+}
+
+# Worst clock slew (ps, over the corners) at a leaf's flops
+proc leaf_slew { sinks } {
+  return [tcl::mathfunc::max {*}[lmap iterm $sinks {
+    expr { [[[$iterm getInst] getMaster] isSequential] ? [get_property [get_pins [pin_name $iterm]] slew_max] : [continue] }
+  }]]
+}
+
+# Split a leaf whose sinks spread over more than clock_leaf_span_um along
+# their longer side into as many groups of neighbours along that side as
+# the span needs, and at least least_groups, each on a buffer of the
+# leaf's cell at its middle, fed from the leaf's input net. Returns the
+# buffers added.
+set clock_leaf_span_um 30
+set clock_split_count 0
+proc split_leaf { inst flops least_groups } {
+  global block clock_leaf_span_um clock_split_count kit_buffer
+  set placed [lmap iterm $flops { list $iterm {*}[center $iterm] }]
+  set xs [lmap item $placed { lindex $item 1 }]
+  set ys [lmap item $placed { lindex $item 2 }]
+  set span_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set span_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set index [expr { $span_x >= $span_y ? 1 : 2 }]
+  set span [expr { max($span_x, $span_y) }]
+  set groups [expr { min([llength $flops], max($least_groups, int(ceil($span / double([ord::microns_to_dbu $clock_leaf_span_um]))))) }]
+  if { $groups < 2 } {
+    return 0
+  }
+  set sorted [lsort -integer -index $index $placed]
+  set input_net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
+  set master [$inst getMaster]
+  set old_name [$inst getName]
+  set old_net [output_net $inst]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set first [expr { $group * [llength $sorted] / $groups }]
+    set last [expr { ($group + 1) * [llength $sorted] / $groups - 1 }]
+    set members [lrange $sorted $first $last]
+    set sum_x 0
+    set sum_y 0
+    foreach item $members {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set name clock_split_$clock_split_count
+    incr clock_split_count
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $buffer setLocation [expr { $sum_x / [llength $members] - [$master getWidth] / 2 }] \
+      [expr { $sum_y / [llength $members] - [$master getHeight] / 2 }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm [lindex $kit_buffer 1]] connect $input_net
+    [$buffer findITerm [lindex $kit_buffer 2]] connect $net
+    foreach item $members {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $old_net
+  puts [format "Clock leaf %s: %d sinks over %.1f um split into %d buffers of %s" $old_name [llength $flops] \
+    [ord::dbu_to_microns $span] $groups [$master getName]]
+  return $groups
+}
+
+# Split the leaves that need it: each leaf of the lane branch whose flops
+# spread over more than clock_leaf_span_um, and each leaf of the register
+# tree with a flop whose clock slew exceeds clock_split_slew_ps at SS. The
+# tree stage's bisection puts the port registers that lie away from the
+# west edge on the lane leaf nearest them: one leaf of top-route-3 drove
+# 15 flops from x = 29 to 131 um over one wire, and its flops, the error
+# flags and a scan chain's end among them, arrived up to 99.5 ps after the
+# registers' mean at SS on extracted wires, where the other lanes arrived
+# 28 to 38 ps after it; their clock slew reached 87.6 ps. The tree
+# builder left leaves, with its dummy loads among the flops, that span 26
+# to 100 um with BUFx12 drivers, whose flops had 65 to 95 ps of clock
+# slew at SS and up to 88.9 ps at TT in sign-off, against 60 ps: a
+# stronger cell does not exist, a shorter wire does, so such a leaf is
+# split in two at least. Returns the buffers added.
+set clock_split_slew_ps 50
+proc split_clock_leaves { } {
+  global clock_split_slew_ps
+  set added 0
+  foreach leaf [clock_leaves] {
+    lassign $leaf inst flops
+    if { [leaf_slew $flops] > $clock_split_slew_ps } {
+      incr added [split_leaf $inst $flops 2]
+    } elseif { [string match lane_tree_* [$inst getName]] } {
+      incr added [split_leaf $inst $flops 1]
+    }
+  }
+  return $added
+}
+
+# Take a buffer out of a delay chain: its loads move to its input net
+proc remove_chain_buffer { inst } {
+  global kit_buffer
+  set input_net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
+  set net [output_net $inst]
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Median of a list of numbers
+proc median { values } {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr { [llength $sorted] / 2 }]]
+}
+
+# Bring the lane input registers' median to the registers' mean less the
+# lead, to the whole buffers nearest at every corner: take delay buffers
+# out of the chain that feeds lane_clock_buffer when the lanes are late,
+# add them when early. The median, not the mean, since the leaves that
+# split_clock_leaves rebuilt have no extracted wires yet. On global
+# routes the lanes stood at the mean less the lead; on top-route-3's
+# extracted wires the register tree, which sets the mean, came 46 ps
+# earlier against the tiles at every corner, and the lanes stood 40, 17
+# and 3 ps after the mean at SS, TT and FF. Returns the buffers removed
+# (negative) or added.
+proc align_lanes_routed { } {
+  global kit_corners port_register_lead_ps lane_buffer kit_buffer buffer_delay
+  set need [dict create]
+  foreach corner $kit_corners {
+    dict set need $corner [expr { [register_mean $corner] - $port_register_lead_ps - [median [lane_arrivals $corner]] }]
+  }
+  # Whole buffers nearest the need at every corner, among the counts that
+  # do not move the lanes past the need at SS: moving the lanes earlier
+  # costs the track inputs' setup at SS, which had 64.6 ps in top-signoff-3,
+  # and two buffers (67 ps at SS) where 52 ps were asked would leave it
+  # short; one short of the need costs only some of the hold at FF that the
+  # lead buys
+  set stages [whole_buffers $need]
+  while { $stages != 0 && abs($stages) * $buffer_delay(SS) > abs([dict get $need SS]) } {
+    set stages [expr { $stages > 0 ? $stages - 1 : $stages + 1 }]
+  }
+  puts [format "Lane input registers on extracted wires: median before the registers' mean less the lead by %s; %d delay buffers" \
+    [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
+  if { $stages > 0 } {
+    pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $stages
+  }
+  for { set removed 0 } { $removed < -$stages } { incr removed } {
+    set chain [driver_of [[$lane_buffer findITerm [lindex $kit_buffer 1]] getNet]]
+    if { $chain == "NULL" || ![string match clock_delay* [$chain getName]]
+         || [llength [input_loads [output_net $chain]]] != 1 } {
+      error "the lane branch has only $removed delay buffers of its own to take out, [expr { -$stages }] needed"
+    }
+    remove_chain_buffer $chain
+  }
+  return $stages
+}

@@ -83,4 +83,5 @@ results:
 	$(MAKE) top-gds
 	$(MAKE) signoff
 	$(MAKE) scan-flush-tile scan-flush-top SCAN_STAGE=6_final
+	$(MAKE) xprop-tile-netlist xprop-top-netlist
 	$(MAKE) flat-timing clock-report power-ratio ir-sum

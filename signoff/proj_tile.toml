@@ -179,3 +179,10 @@ name = "tile_xprop_count_reset"
 patch = "tests/faults/xprop_count_reset.patch"
 command = "make xprop-tile"
 says = "link 0 control valid x"
+
+[[fault]]
+name = "tile_xprop_netlist_valid_open"
+build = "python3 tests/faults/damage_netlist.py"
+command = "make xprop-tile-netlist"
+says = "link 0 control valid x"
+needs = ["build/proj_tile/6_final.v"]

@@ -198,3 +198,73 @@ proc align_lanes_routed { } {
   }
   return $stages
 }
+
+# Lift the nodes of the lane branch whose flops all arrive later than the
+# lanes' median by more than lane_late_ps at SS: each such node, the
+# highest of its subtree, takes its clock from a net higher up, skipping
+# the buffers above it, up to the output of lane_clock_buffer, as long as
+# each skip brings their delays at SS nearer its lateness. The west half of the
+# branch runs its wires from x = 6 to 131 um under two nodes, and on the
+# extracted wires of top-eco-3 the 28 flops below lane_tree_27 arrived
+# 43 to 54 ps after the registers' mean at SS, where the others arrived
+# within -1 to +15 ps, against the 47 ps that sign-off allows. The wire
+# from the new driver is about the length of the path it replaces.
+# Returns the nodes lifted.
+set lane_late_ps 25
+proc lift_late_lane_nodes { } {
+  global block lane_buffer lane_late_ps kit_buffer
+  set median [median [lane_arrivals SS]]
+  set late [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match lane_tree_* [$inst getName]] } {
+      continue
+    }
+    set flops [flops_below [output_net $inst]]
+    if { [llength $flops] == 0 } {
+      continue
+    }
+    set least [tcl::mathfunc::min {*}[lmap name $flops { clock_arrival [get_pins $name/CLK] SS }]]
+    if { $least - $median > $lane_late_ps } {
+      dict set late [$inst getName] [expr { $least - $median }]
+    }
+  }
+  set lifted 0
+  dict for { name lateness } $late {
+    set inst [$block findInst $name]
+    set parent [driver_of [[$inst findITerm [lindex $kit_buffer 1]] getNet]]
+    if { [dict exists $late [$parent getName]] } {
+      continue
+    }
+    # Climb while the buffers skipped stay within the lateness
+    set net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
+    set skipped 0.0
+    set path {}
+    while { 1 } {
+      set driver [driver_of $net]
+      if { $driver == "NULL" || $driver == $lane_buffer || ![string match lane_tree_* [$driver getName]] } {
+        break
+      }
+      set in [get_pins [$driver getName]/[lindex $kit_buffer 1]]
+      set out [get_pins [$driver getName]/[lindex $kit_buffer 2]]
+      set delay [expr { [clock_arrival $out SS] - [clock_arrival $in SS] }]
+      if { abs($lateness - $skipped - $delay) >= abs($lateness - $skipped) } {
+        break
+      }
+      set skipped [expr { $skipped + $delay }]
+      lappend path [$driver getName]
+      set net [[$driver findITerm [lindex $kit_buffer 1]] getNet]
+    }
+    if { [llength $path] == 0 } {
+      puts [format "Lane node %s: %.1f ps after the median at SS, no buffer above it to skip" $name $lateness]
+      continue
+    }
+    set iterm [$inst findITerm [lindex $kit_buffer 1]]
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "Lane node %s: %.1f ps after the median at SS; skips %s (%.1f ps), now on %s" $name $lateness \
+      [join $path ", "] $skipped [$net getName]]
+    incr lifted
+  }
+  return $lifted
+}
+

@@ -1,38 +1,47 @@
-# Top ECO on the routed database
+# Top ECO round on the routed database
 #
-# Reads 5_route.odb, its extracted wires 5_route.spef (written by
+# Reads the routed database ECO_INPUT (5_route.odb by default), its
+# extracted wires ECO_PARASITICS (5_route.spef, written by
 # flow/top/rcx.tcl in a session of its own, since extraction drops the
 # router's patches from the database in memory) and the views of the kit,
 # the SRAM and the tile at every corner. Reads the SDC with the tree built.
 # Corrects the clock tree where the extracted wires put it, with the
 # procedures of flow/top/clock_eco.tcl: splits the leaves whose flops lie
-# far apart or whose clock slew is over the limit, and brings the lane
-# input registers back to the registers' mean less their lead. Then
-# repairs on those parasitics what the estimates of global routing
-# missed: slew and capacitance (the first routed top had 6 signal pins up
-# to 364 ps against 320 ps at SS after extraction), setup at SS and hold
-# at every corner, and puts a delay cell at the load pin of each hold miss
-# that the repair leaves. The cells that the steps leave unchanged are
-# locked while the new and resized ones are legalised; every net whose
-# pins changed or moved loses its wires, and global and detailed routing
-# route those nets again beside the others. Writes 5_eco.odb before it
-# extracts the result again, with reports/eco_*.txt (timing before and
-# after, the clock balance before and after, the nets rerouted, the
-# router's passes in eco_detail_N.txt and its remaining violations in
-# eco_drc.rpt).
+# far apart or whose clock slew is over the limit, lifts the lane
+# branch's late nodes, and brings the lane input registers back to the
+# registers' mean less their lead. Then repairs on those parasitics what
+# the estimates of global routing missed: slew and capacitance (the first
+# routed top had 6 signal pins up to 364 ps against 320 ps at SS after
+# extraction), setup at SS and hold at every corner, and puts a delay cell
+# at the load pin of each hold miss that the repair leaves. The cells that
+# the steps leave unchanged are locked while the new and resized ones are
+# legalised; every net whose pins changed or moved loses its wires, and
+# global and detailed routing route those nets again beside the others.
+# Writes ECO_OUTPUT (5_eco.odb) and its extracted wires beside it
+# (5_eco.spef), which the next round reads, with reports/ECO_NAME_*.txt
+# (timing before and after, the clock balance before and after, the nets
+# rerouted, the router's passes in ECO_NAME_detail_N.txt and its remaining
+# violations in ECO_NAME_drc.rpt). A round ends where the detailed router
+# leaves the extracted wires: top-eco-3's first round left one hold miss
+# of 1.8 ps at SS and lanes 54 ps after the registers' mean, which the
+# estimates before its routing had not shown, hence a second round.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+set eco_input [expr { [info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb" }]
+set eco_parasitics [expr { [info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "5_route.spef" }]
+set eco_output [expr { [info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco.odb" }]
+set eco_name [expr { [info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco" }]
 read_libraries
-load_layout 5_route.odb
+load_layout $eco_input
 set_repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_parasitic_models
 
 # Extracted wires, and the SDC with the tree built
 set ::clock_tree_built 1
-read_constraints $out/5_route.spef
-report_clock_stage eco_routed
-report_stage eco_routed
+read_constraints $out/$eco_parasitics
+report_clock_stage ${eco_name}_routed
+report_stage ${eco_name}_routed
 
 # The placement and connections before the repairs
 set block [ord::get_db_block]
@@ -50,6 +59,31 @@ foreach net [$block getNets] {
     continue
   }
   set pins_before([$net getName]) [net_pins $net]
+}
+
+# Run a repair; where it stops on a net whose global route it cannot
+# follow (RSZ-0074), a repair that is not required is left, with the
+# reason in the log and in reports/ECO_NAME_nets.txt. The second round of
+# top-eco-3 stopped so in its setup repair, on the two-pin net of a lane
+# projection register, whose path had +4.6 ps at SS against the 5 ps
+# margin; keeping the net and its cells out of the repair did not help,
+# since the repair times the net again. Hold that the repair leaves is
+# taken up by the delay cells at the load pins.
+set repair_skipped {}
+proc repair_step { name command required } {
+  global out eco_name repair_skipped
+  set log $out/reports/${eco_name}_repair_$name.txt
+  if { ![catch { tee -file $log $command } message] } {
+    return
+  }
+  set file [open $log]
+  set found [regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} [read $file] -> net_name]
+  close $file
+  if { $required || !$found } {
+    error "repair $name failed ($message), see $log"
+  }
+  lappend repair_skipped "$name (RSZ-0074 on net $net_name)"
+  puts "ECO: repair $name stopped on net $net_name (RSZ-0074) and is left; timing after the round shows what it would have repaired"
 }
 
 # Hold misses that the repair leaves (RSZ-0064) get a delay cell at the
@@ -133,11 +167,19 @@ proc repair_hold_at_loads { margin } {
 # +11.0 ps at FF, inserted 99 hold buffers (scratch run on tile-route-3).
 set setup_margin 5
 set hold_margin 5
+
+# The database holds the guides of the last full global route: the
+# router's updates for an earlier round's nets are not saved with the
+# detailed routes (DRT-0245), and the second round's setup repair of
+# top-eco-3 stopped on a net whose guides reached one of its two pins
+# (RSZ-0074). Each round routes globally afresh before the repairs read
+# the global routes; the detailed wires stay.
+global_route -congestion_report_file $out/reports/${eco_name}_congestion_start.rpt
 global_route -start_incremental
 
 # The clock on the extracted wires: the balance before, the leaves split,
 # the lanes aligned. The balance after the changes is read again once the
-# result is extracted (reports/eco_balance.txt).
+# result is extracted (reports/ECO_NAME_balance.txt).
 source $::env(LEVEL_DIR)/clock_balance.tcl
 source $::env(LEVEL_DIR)/clock_eco.tcl
 find_port_buffer
@@ -149,14 +191,15 @@ mark_port_registers
 read_tile_insertion
 set bus_registers [bus_stage_registers]
 measure_pad_delay
-report_balance $out/reports/eco_balance_routed.txt
+report_balance $out/reports/${eco_name}_balance_routed.txt
 set split_buffers [split_clock_leaves]
+set lifted [lift_late_lane_nodes]
 set lane_stages [align_lanes_routed]
-puts "Clock ECO: $split_buffers leaf buffers after the splits, $lane_stages delay buffers on the lane branch"
+puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $lane_stages delay buffers on the lane branch"
 
-repair_design -slew_margin $route_slew_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_hold
+repair_step design [list repair_design -slew_margin $route_slew_margin] 1
+repair_step setup [list repair_timing -setup -setup_margin $setup_margin] 0
+repair_step hold [list repair_hold] 0
 repair_hold_at_loads $hold_margin
 
 # Legalise the new and resized cells around the others, which stay put
@@ -207,8 +250,9 @@ foreach net [$block getNets] {
     lappend rerouted $name
   }
 }
-set report [open $out/reports/eco_nets.txt w]
+set report [open $out/reports/${eco_name}_nets.txt w]
 puts $report "[llength $changed_insts] cells new or resized, [llength $rerouted] nets rerouted"
+puts $report "Repairs left: [expr { [llength $repair_skipped] ? [join $repair_skipped {, }] : {none} }]"
 puts $report [join $rerouted \n]
 close $report
 puts "ECO: [llength $changed_insts] cells new or resized, [llength $rerouted] nets rerouted"
@@ -218,10 +262,10 @@ puts "ECO: [llength $changed_insts] cells new or resized, [llength $rerouted] ne
 # (DRT-1231), on a net that was not touched: that net loses its wires too,
 # and the router runs again, at most eco_route_attempts times.
 set eco_route_attempts 4
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/${eco_name}_congestion.rpt
 for { set attempt 1 } { 1 } { incr attempt } {
-  set detail $out/reports/eco_detail_$attempt.txt
-  if { ![catch { tee -file $detail [list detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1] } message] } {
+  set detail $out/reports/${eco_name}_detail_$attempt.txt
+  if { ![catch { tee -file $detail [list detailed_route -output_drc $out/reports/${eco_name}_drc.rpt -verbose 1] } message] } {
     break
   }
   # The error carries only its number; the pins are in the router's output
@@ -245,13 +289,14 @@ for { set attempt 1 } { 1 } { incr attempt } {
     puts "ECO: $name had no access point; [$net getName] loses its wires, routing again on its guides"
   }
 }
-check_antennas -report_file $out/reports/eco_antennas.txt
-write_checkpoint 5_eco.odb
+check_antennas -report_file $out/reports/${eco_name}_antennas.txt
+write_checkpoint $eco_output
 
 # Time the repaired database on its own extracted wires
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $out/reports/eco.spef
-read_constraints $out/reports/eco.spef
-report_balance $out/reports/eco_balance.txt
-report_clock_stage eco
-report_stage eco
+set spef $out/[file rootname $eco_output].spef
+write_spef $spef
+read_constraints $spef
+report_balance $out/reports/${eco_name}_balance.txt
+report_clock_stage $eco_name
+report_stage $eco_name

@@ -1,7 +1,7 @@
 # Projector top flow, one target for each stage
 #
 #   make top-synth | top-floorplan | top-scan | top-pdn | top-place
-#        | top-cts | top-grt | top-route | top-rcx | top-eco | top-vt | top-final
+#        | top-cts | top-grt | top-route | top-rcx | top-eco | top-eco2 | top-vt | top-final
 #        | top-gds
 #
 # The stages run the shared scripts of flow/scripts with the top's settings
@@ -80,7 +80,7 @@ define top_stage
 endef
 
 .PHONY: top-kit top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route \
-  top-rcx top-eco top-vt top-final top-gds
+  top-rcx top-eco top-eco2 top-vt top-final top-gds
 
 # Take the stamp of the unpacked Liberty from the kit target
 top-kit: kit
@@ -120,18 +120,24 @@ top-rcx: top-route
 top-eco: top-rcx
 	$(call top_stage,eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef,$(TOP_BUILD)/5_eco.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
-# With TOP_ECO=1 the ECO stage repairs the routed database and the Vt step
-# reads its result; by default the Vt step reads the routed database, since
-# the ECO's detailed route has not yet run through on the top (top-eco-1
-# and top-eco-2 were stopped for the machine's memory)
-TOP_ECO ?= 0
-TOP_VT_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco.odb,5_route.odb)
+# A second ECO round on the first round's result and its extracted wires:
+# the detailed router moves the wires that a round's repairs were timed
+# on, and top-eco-3's first round left one hold miss of 1.8 ps at SS and
+# late lanes that only its own extraction showed
+top-eco2: top-eco
+	$(call top_stage,eco2,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/5_eco.spef,$(TOP_BUILD)/5_eco2.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) ECO_INPUT=5_eco.odb ECO_PARASITICS=5_eco.spef ECO_OUTPUT=5_eco2.odb ECO_NAME=eco2 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+
+# With TOP_ECO=1, the default, the two ECO rounds repair the routed
+# database and the Vt step reads the second round's result; TOP_ECO=0
+# reads the routed database as top-route-3 did
+TOP_ECO ?= 1
+TOP_VT_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco2.odb,5_route.odb)
 
 # Leakage and Vt step (flow/scripts/vt_recover.tcl): writes 5_vt.odb and
 # reports/vt_*.txt. The final stage reads 5_vt.odb, so that the signed-off
 # database is the recovered one (Requirements, item 7: close first, then
 # the Vt mix with no loss of setup or hold).
-top-vt: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
+top-vt: $(if $(filter 1,$(TOP_ECO)),top-eco2,top-route)
 	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_BUILD)/$(TOP_VT_INPUT),$(TOP_BUILD)/5_vt.odb,env VT_INPUT=$(TOP_VT_INPUT) VT_OUTPUT=5_vt.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
 
 top-final: top-vt

@@ -272,3 +272,53 @@ Other checks on top-route-3
 
 1. Scan flush on the final databases (``make scan-flush-top SCAN_STAGE=6_final``): all 34 chains pass, the tiles' 32 of 1,459 flops through the top's ports and the top's two of 1,237, each coming out inverted after as many cycles as it holds flops; all 2,474 of the top's scan flops lie on one chain (549 s). The tile's two chains pass on tile-route-4's final database (56 s).
 2. Idle power (``make power-ratio``): 8.827 mW idle over 57.085 mW full load at TT is 15.5%, against 15%: FAIL. The top's own cells idle at 3.839 mW, 45.4% of their 8.459 mW at full load, and their clock tree at 2.888 mW, 83.3% of its 3.465 mW; on the first full pass they were 2.122 of 2.685 mW (14.4% in all). The rise is the top's clock tree: the lane branch's own tree and its chain of about 20 delay buffers, and the register tree's 209 delay buffers, all BUFx8, where a buffer inside a chain drives only the next one. Smaller buffers inside the chains, with BUFx8 kept where a chain drives a leaf, are the next step. Leakage with the default activity at SS: 1.0552 mW (top 0.0357, tiles 1.0195). The run took 2,275 s at TT.
+
+Clock ECO on extracted wires (top-eco-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's clock was aligned on global routes, and the extracted wires moved it (section Routed top (top-route-3)). The ECO stage now corrects the tree where the extracted wires put it, then repairs slew, setup and hold on those wires, and routes the changed nets again; it runs in two rounds, since each round's detailed route moves the wires that its repairs were timed on. Both rounds ran through make on top-route-3's routed database (``make top-eco``, flow of commit 97d1644; ``make -o top-eco top-eco2``, flow of commit 8d54f5e), 8 threads for the stages and 12 for detailed routing.
+
+What the extracted wires showed, before the first round (``reports/eco_balance_routed.txt``, and probes of the same database):
+
+1. The register tree stood 45.7 / 46.6 / 47.3 ps before the tiles' flops at SS / TT / FF: a constant step, so wire and not cells, which padding with buffers (33.5 / 23.6 / 17.6 ps each at SS / TT / FF) cannot match at every corner. Moving the register tree later would have cost the bus paths into the tiles their setup at SS (+6.3 ps at ``u_tile_15/bus_data[73]``). The ECO leaves the step and repairs the hold paths across it instead, where setup has room (up to 600 ps on the tiles' static bus fields).
+2. The lane input registers stood 28 to 99 ps after the registers' mean at SS, against the 47 ps that sign-off allows: all of them 40 ps late, since the mean fell with the register tree, and the flops of one leaf, ``lane_tree_29``, 15 flops from x = 29 to 131 um on one wire, up to 99.5 ps late.
+3. The clock pins over the slew limit sat on leaves of 26 to 101 um with BUFx12 drivers (up to 95.3 ps at SS), some with the tree builder's dummy loads among their flops; no stronger cell exists.
+4. Swapping the BUFx8 inside the delay chains for smaller cells, the cure for the idle ratio, changes every chain's delay: BUFx4 made the registers 21 ps later at SS, BUFx2 45 ps earlier (scratch probes). It needs the tree stage's balance and is left to the next rebuild of the top.
+
+First round (``make top-eco``, 4,083 s, peak 19.0 GB):
+
+1. Clock: 11 leaves split into 30 buffers, each group of neighbouring flops on a buffer of the leaf's cell at its middle; the lane branch one delay buffer shorter (its median stood 52.2 / 30.2 / 16.6 ps after the registers' mean less the 15 ps lead; two buffers, 67 ps at SS, would have taken the track inputs' setup).
+2. Repairs on the extracted wires: 19 slew violations (2 cells resized, 5 buffers); no setup violation; hold at 175 endpoints, 141 hold buffers, no endpoint left (no RSZ-0064, where top-eco-2 placed 6 of 155).
+3. 178 cells new or resized, 332 nets rerouted. Detailed route 63.2 minutes: 1,086 violations after the first pass, 447, 445, then 0.
+4. After, extracted: setup +4.6 ps at SS; hold +3.9 ps at FF, +1.6 ps at TT, -1.8 ps at SS on one lane input (``g_lane[0].u_lane_in.data_q[61]_reg``). The lanes stood -0.6 to +54.3 ps about the registers' mean at SS: the 28 flops below ``lane_tree_27`` came 43 to 54 ps late, the others -1 to +15 ps. No register clock pin over 50 ps of slew at SS.
+
+Second round (``make -o top-eco top-eco2``, the first round's stamp belonging to commit 97d1644's script):
+
+1. The database's global routes were those of the last full global route, since the router's updates of a round's nets are not saved (DRT-0245). The first try of the round stopped in its setup repair on a net whose route reached one of its two pins (RSZ-0074); a fresh global route did not mend it, nor did keeping the net and its cells out of the repair. The round now leaves a repair that is not required when it stops so, with the reason in ``reports/eco2_nets.txt``: the setup repair, whose path had +4.6 ps against the 5 ps margin.
+2. Clock: ``lane_tree_27``, whose flops came 35.0 ps after the lanes' median at SS, takes its clock from ``lane_tree_15``'s net and skips ``lane_tree_23`` (41.3 ps at SS). Lane median 16.7 / 5.4 ps after the mean less the lead at SS / TT, 1.8 ps before it at FF: no buffer moved.
+3. Repairs: 14 slew violations (1 cell resized); hold at 11 endpoints, 9 hold buffers; no delay cell at a load pin was needed in either round. 11 cells new or resized, 24 nets rerouted. Detailed route 61.2 minutes: 357 violations after the first pass, 310, 310, then 0; peak 19.0 GB; the round took 3,950 s.
+4. After, extracted (``reports/eco2_summary.txt``, ``eco2_balance.txt``): setup +4.2 ps at SS; hold +4.4 ps at FF, +5.6 ps at SS, +12.1 ps at TT. The lanes lie -0.5 to +19.5 ps about the registers' mean at SS, -11.6 to +2.9 ps at TT and -18.6 to -7.2 ps at FF, where the first round left them up to 54.3 ps late. The bus-stage registers still stand 46 ps before the tiles' flops at every corner; their paths into the tiles and the column registers meet hold through the rounds' hold buffers.
+
+The detailed router sweeps the whole die in its first two passes whatever the ECO changed: 28 and 25 minutes for the first round's 332 nets, about as long for the second round's 24. An ECO round costs about 70 minutes for that reason.
+
+The Vt step after the second round moved 32 cells (RVT 70.2% to 70.4%, SLVT 0.5% to 0.4%), where on top-route-3 it moved 5,345. With the worst setup slack now positive (+4.16 ps at SS), each of its first two rounds chose the same 5,463 cells, found setup, hold at FF and a slew beyond their bounds, took the whole round back, and chose the same cells again. The mix still meets its limits (SLVT at most 25%, RVT at least 35%), and the top's own cells leak little beside the tiles; a round that follows a whole take-back with a smaller choice is for the next rebuild, since flow/scripts/vt_recover.tcl is also a stage input of the signed-off tile.
+
+Tile with its bus inputs timed at the top's edge (scratch run tile-scratch-t1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat setup miss into the tiles (section Routed top (top-route-3), item 2) has its fix tried on a copy of the tile flow, outside the build folder (4 threads, make with ``LEVEL_BUILD``, ``SDC_FILE`` and ``LEVEL_DIR`` pointing to the copies): the tile's SDC times the bus inputs with a 150 ps edge for setup (the top gives them 140.6 ps at SS from repeaters shared by four tiles) and with BUFx2's edge for hold, and the nets from the bus pins to their port buffers are kept out of the repairs, so that the tile's hold delay lands after its port buffers. Nothing of it is committed yet.
+
+1. The tree stage inserted 1,354 hold buffers (1,047 in tile-route-4): the delay now sits on each port buffer's branches rather than once at the pin.
+2. Final, extracted: setup +17.0 ps at SS (+12.1 in tile-route-4), hold +12.7 ps at FF, +29.7 at SS, +18.2 at TT; 26,559 cells.
+3. A bus input's path now runs pin, port buffer (BUFx2), hold buffer (HB4xp67), flop; the hold buffer no longer sees the top's slow edge.
+
+Checks across the hierarchy on top-eco-3 (``HIER_SOURCE=flow``: top-eco-3's final netlist and parasitics with tile-route-4's in the sixteen instances, 443,413 leaf cells):
+
+1. Flat timing (``make flat-timing``): func SS setup -40.7 ps on 72 endpoints (TNS -534.3 ps; was -117.2 on top-route-3), the bus into the tiles -39.8 ps; func FF hold -6.2 ps on 12 endpoints (TNS -27.1 ps; was -37.5), all on the bus into the tiles, where the top's own timing against the tile's view reads +4.4 ps; SS hold +5.6 ps. Shift: setup +415.0 ps at SS and +441.1 ps at FF, hold as func. About 15 minutes a session.
+2. The same top with the scratch tile of section Tile with its bus inputs timed at the top's edge (tile-scratch-t1): the bus into the tiles passes setup at SS, +41.9 ps (was -39.8 ps with tile-route-4), and misses hold at FF by 19.4 ps, since the top's hold repair was timed against tile-route-4's views; a top rebuilt around the new tile's views repairs against its pins. The worst flat setup, -42.3 ps at SS on 87 endpoints, is then the track inputs into the lane registers: flat, the SDC's port budgets count from the mean of all registers, the tiles' flops among them (the reference register is a tile flop at 1,059 ps at SS), where the top's own SDC and sign-off count from the top's registers (997 ps). The top's registers stand 46 ps before the tiles' flops at every corner, so the lanes, aligned to the top's mean, are 42 to 62 ps early against the flat mean.
+3. Clock report (``make clock-report``): port registers (the lanes and the tiles' link registers) within 41.9 ps of their mean at SS (pass), 48.6 ps at TT and 54.1 ps at FF (fail; 44.5 / 32.6 / 41.6 ps on top-route-3); bus and tile registers up to 101.2 / 83.2 / 74.4 ps from it (fail). The lanes now sit on the top's registers' mean, which sign-off's port skew asks for, and the tiles' link registers 46 ps later: the same step as item 2.
+4. Four-state check on the final netlists (``make xprop-top-netlist``, 443,413 cells flat): PASS, 650 cycles judged, 143.0 s of simulation; see doc/integration.rst, section Four-state check on the netlists.
+5. Idle power (``make power-ratio``): 8.890 mW idle over 57.218 mW full load at TT is 15.5%, against 15%: FAIL, as on top-route-3 (8.827 of 57.085 mW). The top's clock tree idles at 2.936 mW (2.888 on top-route-3): the ECO's 30 split leaf buffers and 150 hold buffers added little, and the delay chains of BUFx8 remain the cause. Leakage with the default activity at SS: 1.1024 mW (1.0552 mW on top-route-3, whose Vt step moved 5,345 of the top's cells to RVT where this one moved 32). 1,756 s at TT.
+6. Scan flush and IR sum: see section Sign-off of the top (top-signoff-4).
+
+One cause stands behind items 2 and 3 and the clock report's table: the register tree's wires, against the root gates' tree's, put the top's registers 45.7 / 46.6 / 47.3 ps before the tiles' flops at SS / TT / FF on extracted wires, a step of wire that delay buffers cannot match at every corner. The next rebuild of the top is to take it at the tree: the bus-stage and lane registers balanced against the tiles on a trunk of the root gates' tree's kind (repeated wire), or the register tree's upper levels routed and estimated on the same layers as the root gates' tree, with the new tile's views read from the start.

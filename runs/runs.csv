@@ -25,3 +25,6 @@ tile-route-4,2026-12-21,3a7bce9,proj_tile,final,12.1,0.0,12.7,0,0,26555,56.5,reb
 top-scratch-lanes,2026-12-21,3a7bce9+wc,proj_top,grt,3.1,0.0,10.2,0,,18445,,scratch top on the tile's clock-tree views (estimates): lane branch on a balanced tree of its own tracks the registers' mean (67/67/66 ps before it at SS/TT/FF aligned to the tiles); SRAM beside a column buffer missed setup by 31.4 ps
 top-route-3,2026-12-21,e5cec9f,proj_top,final,-3.0,-40.5,-37.5,0,0,18352,1.5,make top-gds TOP_ECO=0 around tile-route-4; route 12 threads 61.6 min 15.0 GB; Vt step RVT 98.9%; hold at the bus stages into the column registers; track inputs +1.3 ps at FF; 6690 s synthesis to GDS
 top-eco-2,2026-12-21,31a7aca,proj_top,eco,-3.0,-40.5,-37.5,,,,,outside make 6 threads on top-route-3: 19 slew violations fixed; setup repair resized 4 cells; hold repair 6 buffers of 155 endpoints (RSZ-0064); detailed route stopped by the kernel for memory at 30% of its first pass
+top-eco-3a,2026-12-21,97d1644,proj_top,eco,4.6,0.0,-1.8,,0,18516,1.5,make top-eco on top-route-3 (first ECO round on extracted wires): 11 clock leaves split into 30 buffers; lane chain one buffer shorter; 141 hold buffers; 332 nets rerouted; detailed route 63 min 12 threads (1086 447 445 0 violations); hold +3.9 FF +1.6 TT -1.8 SS; lanes -0.6 to +54.3 ps about the registers' mean at SS; 4083 s peak 19.0 GB
+top-eco-3,2026-12-21,8d54f5e,proj_top,final,4.2,0.0,4.4,,0,18525,1.5,make -o top-eco top-gds (second ECO round on top-eco-3a's extracted wires): lane_tree_27 lifted past one buffer; 9 hold buffers; 24 nets rerouted; detailed route 61 min (357 310 310 0); hold +4.4 FF +5.6 SS +12.1 TT; lanes -18.6 to +19.5 ps about the mean at every corner; Vt step moved 32 cells (RVT 70.4% SLVT 0.4%); 3950 s peak 19.0 GB
+tile-scratch-t1,2026-12-21,8d54f5e+wc,proj_tile,final,17.0,0.0,12.7,0,,26559,,scratch tile outside the build folder 4 threads: bus inputs timed with a 150 ps edge for setup and BUFx2 for hold; nets from bus pins to port buffers kept out of repairs so hold delay sits after the port buffers; 1354 hold buffers at the tree stage (1047 in tile-route-4); hold FF +12.7 SS +29.7 TT +18.2

@@ -2,7 +2,7 @@
 #
 # M1 and M2 rails on every row, joined by M5 straps. The straps are the
 # tile's supply pins, so that the top joins them from its M6 straps
-# (Architecture, section Floorplan). The pins keep clear of the straps'
+# (Specification, section Floorplan). The pins keep clear of the straps'
 # tracks, from the same strap settings.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -2,7 +2,7 @@
 #
 # The tile is placed R0 in the top row and MX in the bottom row, so its south
 # edge always faces the spine and its north edge the die's outer edge
-# (Architecture, section Floorplan). Every pin is on M5. Bus slots keep their
+# (Specification, section Floorplan). Every pin is on M5. Bus slots keep their
 # lane order from west to east, so that the spine's bus wires drop straight
 # onto them, and the control pins sit around the clock pin at mid-edge.
 

@@ -8,7 +8,7 @@ set scan_out_port scan_out
 
 # Synthesis
 
-# Flops, clock gates and tie cells are RVT (Architecture, section Vt plan).
+# Flops, clock gates and tie cells are RVT (Specification, section Vt plan).
 # Logic maps to RVT and LVT only, so that SLVT enters only where placement
 # repair finds a path that needs it.
 set synth_flavours {RVT LVT}
@@ -58,7 +58,7 @@ set core_aspect 1.0
 # Four rows between core and die, for the pins' access wires
 set core_margin 1.08
 
-# Pins on M5 (Architecture, section Floorplan), longer than M5's minimum
+# Pins on M5 (Specification, section Floorplan), longer than M5's minimum
 # area needs (0.083 um)
 set pin_layer M5
 set pin_length 0.3
@@ -72,7 +72,7 @@ set strap_offset 1.5
 
 # Scan
 
-# Chains hold at most 3,000 flops (Architecture, section Ports)
+# Chains hold at most 3,000 flops (Specification, section Modes and scan)
 set scan_max_chain 3000
 
 # Placement
@@ -97,7 +97,7 @@ set scan_column_width 2.5
 
 # Clock tree
 
-# Clock buffers are RVT (Architecture, section Vt plan), and the root is
+# Clock buffers are RVT (Specification, section Vt plan), and the root is
 # the strongest of them
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R

@@ -35,21 +35,7 @@ if {$::constraint_mode eq "func"} {
 }
 
 # Drivers and loads
-# Bus inputs: the top drives them over long wires from repeaters shared by
-# up to four tiles, with edges of 140.6 ps at SS (flat timing of
-# top-route-3). Setup is timed with a 150 ps edge, so that the tile's view
-# holds for the top's edge; hold with the fast edge of a BUFx2, which gives
-# the shortest delay
-set bus_inputs [get_ports {bus_valid* bus_sof bus_eof bus_cfg bus_data*}]
-set other_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match bus_* [get_full_name $port]]} {
-    lappend other_inputs $port
-  }
-}
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $other_inputs
-set_driving_cell -min -lib_cell BUFx2_ASAP7_75t_R -pin Y $bus_inputs
-set_input_transition -max 150 $bus_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 if {$::clock_port_driven} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }

@@ -306,11 +306,12 @@ The Vt step after the second round moved 32 cells (RVT 70.2% to 70.4%, SLVT 0.5%
 Tile with its bus inputs timed at the top's edge (scratch run tile-scratch-t1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flat setup miss into the tiles (section Routed top (top-route-3), item 2) has its fix tried on a copy of the tile flow, outside the build folder (4 threads, make with ``LEVEL_BUILD``, ``SDC_FILE`` and ``LEVEL_DIR`` pointing to the copies): the tile's SDC times the bus inputs with a 150 ps edge for setup (the top gives them 140.6 ps at SS from repeaters shared by four tiles) and with BUFx2's edge for hold, and the nets from the bus pins to their port buffers are kept out of the repairs, so that the tile's hold delay lands after its port buffers. Nothing of it is committed yet.
+The flat setup miss into the tiles (section Routed top (top-route-3), item 2) has its fix tried on a copy of the tile flow, outside the build folder (4 threads, make with ``LEVEL_BUILD``, ``SDC_FILE`` and ``LEVEL_DIR`` pointing to the copies): the tile's SDC times the bus inputs with a 150 ps edge for setup (the top gives them 140.6 ps at SS from repeaters shared by four tiles) and with BUFx2's edge for hold, and the nets from the bus pins to their port buffers are kept out of the repairs, so that the tile's hold delay lands after its port buffers. It was committed and then taken back (item 4).
 
 1. The tree stage inserted 1,354 hold buffers (1,047 in tile-route-4): the delay now sits on each port buffer's branches rather than once at the pin.
 2. Final, extracted: setup +17.0 ps at SS (+12.1 in tile-route-4), hold +12.7 ps at FF, +29.7 at SS, +18.2 at TT; 26,559 cells.
 3. A bus input's path now runs pin, port buffer (BUFx2), hold buffer (HB4xp67), flop; the hold buffer no longer sees the top's slow edge.
+4. Commit 4609511 put the SDC change and the step (flow/tile/pre_global_place.tcl) into the tile flow. The CI dry run of that commit failed at ``signoff run signoff/proj_tile.toml --early``. Its sdc check wants ``set_driving_cell`` at both min and max on every input ("bus_cfg, bus_data[0], bus_data[100] and 249 more: no set_driving_cell for both edges, min and max"), and ``set_input_transition -max`` does not count. The next commit took both changes back. The next attempt keeps a driving cell at both edges and picks, for max, a cell and input edge that give the top's 140 to 150 ps at the pin.
 
 Checks across the hierarchy on top-eco-3 (``HIER_SOURCE=flow``: top-eco-3's final netlist and parasitics with tile-route-4's in the sixteen instances, 443,413 leaf cells):
 
@@ -322,3 +323,34 @@ Checks across the hierarchy on top-eco-3 (``HIER_SOURCE=flow``: top-eco-3's fina
 6. Scan flush and IR sum: see section Sign-off of the top (top-signoff-4).
 
 One cause stands behind items 2 and 3 and the clock report's table: the register tree's wires, against the root gates' tree's, put the top's registers 45.7 / 46.6 / 47.3 ps before the tiles' flops at SS / TT / FF on extracted wires, a step of wire that delay buffers cannot match at every corner. The next rebuild of the top is to take it at the tree: the bus-stage and lane registers balanced against the tiles on a trunk of the root gates' tree's kind (repeated wire), or the register tree's upper levels routed and estimated on the same layers as the root gates' tree, with the new tile's views read from the start.
+
+Sign-off of the top (top-signoff-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-top SIGNOFF_CORES=10`` (signoff 1.6d) on top-eco-3 with tile-route-4's views, sign-off configuration of commit 8d54f5e (no pending row), started at 21:08 beside flat timing, the clock report, the power ratio, the top's netlist four-state check and, from 21:20 to 21:51, the tile's sign-off run tile-signoff-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result (seconds into the run)
+   * - lock, design, size, bench, coverage, structure, equiv, rtl, gatesim, mutants, placement, crossings
+     - pass (mutants at 856 s, crossings at 973 s)
+   * - power, lvs, grid
+     - pass: 56.51 mW on the workload at TT (1,895 s); LVS at 2,309 s
+   * - parasitics, electrical, slack, corners
+     - pass (2,922 s): setup +4.16 ps at SS (``g_lane[1].u_lane_proj.eta_entry_s3_q[0]_reg`` into ``eta_off_s4_q[11]_reg``), hold +5.58 ps at SS, +4.41 ps at FF; worst signal slew 288.6 ps at SS against 320 ps
+   * - macros, ir
+     - pass: static IR drop 1.53% (10.7 mV) on VDD and 1.18% (8.27 mV) on VSS (4,543 s)
+   * - clocks, exceptions, constrained, sdc
+     - pass (4,712 s): port skew 19.9 / 15.7 / 17.6 ps at SS / TT / FF against 47.05 ps, 0 of 229 port registers over; clock slew 40.7 ps at TT against 60 ps, 0 of 2,474 pins over
+   * - routing, drc
+     - pass (5,472 s and 5,660 s)
+   * - levels
+     - fails: "proj_tile: no run of its own has judged this GDS". The tile's sign-off run tile-signoff-5 wrote build/signoff/proj_tile from 21:20 to 21:51, inside this run. ``signoff run signoff/proj_top.toml --only levels`` afterwards, with nothing beside it, passes (1 of 1, 47 s), also with the tile's SDC of the head of main in the working copy (44 s)
+   * - goals, faults
+     - pass (17 faults)
+   * - verdict
+     - SIGNOFF FAIL proj_top: 29 passed; failed levels. About 95 minutes
+
+A sign-off run of one level must not share the machine's build/signoff folders with a run of the other: the top's levels reads the tile's.

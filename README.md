@@ -12,7 +12,7 @@ The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PAS
 
 **RTL freeze.** The RTL is frozen at commit 3561751 (rtl/ is unchanged since). Later RTL changes need a reason from a report, a review or a failing test, named in their commit.
 
-**The tile flow at the head of main is ahead of the signed-off tile.** The tile's SDC now times its bus inputs with the top's slow edge (150 ps for setup), and flow/tile/pre_global_place.tcl keeps the nets from the bus pins to their port buffers out of repairs, so that the tile's hold delay sits behind its port buffers. A scratch run of the tile tried this (tile-scratch-t1: setup +17.0 ps at SS, hold +12.7 ps at FF), and with it the bus into the tiles passes flat setup. A `make` at the head of main rebuilds the tile, and the top after it. tile-route-4, top-eco-3 and their sign-off runs come from the commits named at the end of this section.
+**A fix for the flat timing into the tiles was tried, not yet taken.** A scratch run of the tile (tile-scratch-t1) timed its bus inputs with the top's slow edge, 150 ps for setup, in its SDC. A new step, flow/tile/pre_global_place.tcl, kept the nets from the bus pins to their port buffers out of repairs, so that the tile's hold delay sits behind its port buffers. The scratch tile closed at setup +17.0 ps at SS and hold +12.7 ps at FF. With it in the top, the bus into the tiles passes flat setup. Commit 4609511 carried both changes. The next commit took them back: sign-off's SDC check wants `set_driving_cell` at both min and max on every input, and `set_input_transition` does not count. The next attempt gives the bus inputs a driving cell whose edge matches the top's. The tile flow of the head of main is that of tile-route-4, apart from comments.
 
 ![Routed tile, tile-route-3 (tile-route-4 has the same layout, with the Vt step's cells)](runs/pictures/proj_tile_route.png)
 
@@ -38,7 +38,7 @@ Closed: the tile's whole sign-off, now with the fault of the four-state check on
 
 Open (causes and attempts in runs/closure.rst; signoff/pending holds no row, since every check of both levels passes alone):
 
-1. Flat timing: setup -40.7 ps at SS on the bus into the tiles and on the track inputs, hold -6.2 ps at FF on the bus into the tiles. The tile's view times its bus pins with a fast edge, and the top's edge (140.6 ps at SS) slows the tile's hold buffer at each pin; the fix is in the tile flow at the head of main (above), and the top must be rebuilt around its views. The track inputs miss because flat timing counts their budgets from the mean of all registers, the tiles' flops among them, and the top's registers stand 46 ps before the tiles' flops.
+1. Flat timing: setup -40.7 ps at SS on the bus into the tiles and on the track inputs, hold -6.2 ps at FF on the bus into the tiles. The tile's view times its bus pins with a fast edge, and the top's edge (140.6 ps at SS) slows the tile's hold buffer at each pin. The fix tried in the scratch tile (above) still needs a form that sign-off's SDC check accepts, and the top must then be rebuilt around the new views. The track inputs miss because flat timing counts their budgets from the mean of all registers, the tiles' flops among them, and the top's registers stand 46 ps before the tiles' flops.
 2. The project's clock report: port registers 48.6 / 54.1 ps from their mean at TT / FF and bus-stage registers up to 101.2 ps at SS, against 47 ps. The same 46 ps step between the register tree and the tiles' flops, at every corner, which is wire and not cells: the tree stage's structure, not padding, is to take it.
 3. The idle ratio, 15.5% at TT against 15%: the top's delay chains of BUFx8. Smaller cells inside the chains change every chain's delay (BUFx2 made the registers 45 ps earlier at SS in a probe), so the change belongs to the tree stage at the next rebuild of the top.
 4. The Vt step moved 32 of the top's cells, where it moved 5,345 on top-route-3: once the worst setup slack is positive its rounds choose the same cells after a whole take-back. Its script is also the signed-off tile's, so the change waits for the next rebuild.

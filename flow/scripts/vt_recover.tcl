@@ -65,6 +65,14 @@ set takeback_margin 1.5
 set max_rounds 10
 set max_tries 2
 
+# A round whose every swap was taken back leaves its cells' tries as they
+# were, and the next round takes only this share of the cells that it would
+# choose, those that use the least of their budgets first; a round that
+# keeps swaps doubles the count again. Without it, a round after a whole
+# take-back chose the same cells and failed the same way (the top's step on
+# top-eco-3, whose first two rounds chose the same 5,463 cells).
+set retry_share 0.25
+
 # Passes of take-backs in a round: those that take back on a failing setup
 # path only what covers its shortfall, then those that take back every swap
 # on it, then one that takes back the whole round. Each pass finds paths
@@ -305,7 +313,7 @@ proc swap_cell { name master } {
 # within its slack above the bound. A cell on no such path takes a share of
 # its own slack. Cells go in order of the largest share of a budget that
 # they use.
-proc choose_cells { bound } {
+proc choose_cells { bound limit } {
   global movable step_growth own_share tries max_tries block
   set open [dict create]
   foreach name $movable {
@@ -403,6 +411,9 @@ proc choose_cells { bound } {
   set used [lrepeat [llength $budgets] 0.0]
   set chosen [dict create]
   foreach entry [lsort -real -index 0 $ranked] {
+    if { $limit != "" && [dict size $chosen] >= $limit } {
+      break
+    }
     lassign $entry pressure name cell_charges
     set fits 1
     foreach charge $cell_charges {
@@ -493,21 +504,25 @@ proc cells_to_take_back { broken live whole_paths } {
   return [dict keys $found]
 }
 
-# Put cells back on the masters they had at the start of the round
-proc take_back { names live_var } {
+# Put cells back on the masters they had at the start of the round; a
+# take-back of the whole round counts no try against its cells
+proc take_back { names live_var whole_round } {
   global tries block db
   upvar $live_var live
   foreach name $names {
     swap_cell $name [$db findMaster [dict get $live $name]]
     dict unset live $name
-    incr tries($name)
+    if { !$whole_round } {
+      incr tries($name)
+    }
   }
 }
 
 # Move cells in rounds until a round finds no cell to move
+set limit ""
 for { set round 1 } { $round <= $max_rounds } { incr round } {
   set round_start [clock seconds]
-  set chosen [choose_cells [dict get $bounds setup_SS]]
+  set chosen [choose_cells [dict get $bounds setup_SS] $limit]
   if { [dict size $chosen] == 0 } {
     puts "Round $round: no cell has room to move"
     break
@@ -532,12 +547,19 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
       error "vt_recover: [join $broken {, }] beyond bound with every swap of round $round taken back"
     }
     set names [cells_to_take_back $broken $live [expr { $pass > $shortfall_passes }]]
-    if { [llength $names] == 0 || $pass >= $takeback_passes } {
+    set whole_round [expr { [llength $names] == 0 || $pass >= $takeback_passes }]
+    if { $whole_round } {
       set names [dict keys $live]
     }
     puts "Round $round, pass $pass: [join $broken {, }] beyond bound, [llength $names] swaps taken back"
     incr taken [llength $names]
-    take_back $names live
+    take_back $names live $whole_round
+  }
+  if { [dict size $live] == 0 } {
+    set limit [expr { max(1, int(ceil($retry_share * [dict size $chosen]))) }]
+    puts "Round $round: every swap taken back; the next round takes at most $limit cells"
+  } elseif { $limit != "" } {
+    set limit [expr { 2 * $limit }]
   }
   puts [format "Round %d: %d cells chosen, %d kept, %d taken back; setup at SS %.2f ps, hold at FF %.2f ps; %d s" \
     $round [dict size $chosen] [dict size $live] $taken [dict get $figures setup_SS] \

@@ -225,7 +225,7 @@ proc align_columns { update } {
       }
       set stages [whole_buffers $need]
       if { $stages > 0 } {
-        pad [list [$buffer findITerm [lindex $kit_buffer 1]]] $stages
+        pad [list [$buffer findITerm [lindex $kit_buffer 1]]] $stages $::cts_track_cell
         incr count $stages
       }
       if { $pass == 2 || $stages > 0 } {
@@ -456,14 +456,56 @@ proc plan_net { net } {
 # from one count, so a shared name gave 79 nets an instance's name, and
 # OpenSTA's SPEF reader then dropped their resistors in the flat timing of
 # an earlier clock-tree database of the top
-proc pad { pins count } {
-  global cts_delay_buffer
+#
+# A chain that drives flops or several pins ends in one cts_delay_buffer,
+# with cts_chain_cell above it, each of which drives the next cell of the
+# chain alone; a chain that drives one pin of a tree cell is all
+# cts_chain_cell. A buffer inside a chain needs no drive: of the top's clock power at
+# TT (default activity, top-eco-3), the 164 BUFx8 inside the chains took
+# 0.668 mW, 4.1 uW each. Where a chain's end already drives the pins
+# alone, the new cells go above it.
+proc pad { pins count { cell "" } } {
+  global cts_delay_buffer cts_chain_cell kit_buffer
+  if { $count <= 0 } {
+    return
+  }
+  if { $cell == "" } {
+    set cell $cts_chain_cell
+  }
   lassign [center [lindex $pins 0]] x y
-  for { set stage 0 } { $stage < $count } { incr stage } {
-    insert_buffer -buffer_cell $cts_delay_buffer -net [get_nets [[[lindex $pins 0] getNet] getName]] \
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set net [[lindex $pins 0] getNet]
+  set driver [driver_of $net]
+  set chain_end ""
+  if { [llength $pins] == 1 && [string match clock_delay* [[[lindex $pins 0] getInst] getName]] } {
+    # The pin is the input of a chain's first cell: the new cells go above
+    # it, inside the chain
+    set chain_end [[lindex $pins 0] getInst]
+  } elseif { $driver != "NULL" && [string match clock_delay* [$driver getName]]
+       && [llength [input_loads $net]] == [llength $pins] } {
+    set chain_end $driver
+  } elseif { [llength $pins] == 1 && ![[[[lindex $pins 0] getInst] getMaster] isSequential] } {
+    # One pin of a tree cell beside the chain: a chain cell drives it, and
+    # every stage is a chain cell. In the first tree built with chains of
+    # BUFx2, 78 chains ended in a BUFx8 at 5.1 uW each at TT, most of them
+    # on one buffer's input (scratch run of the top)
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -load_pins [get_pins [pin_name [lindex $pins 0]]] \
+      -location $location -buffer_name clock_delay -net_name clock_delay_net
+    set chain_end [driver_of [[lindex $pins 0] getNet]]
+    incr count -1
+  } else {
+    insert_buffer -buffer_cell $cts_delay_buffer -net [get_nets [$net getName]] \
       -load_pins [lmap iterm $pins { get_pins [pin_name $iterm] }] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_delay -net_name clock_delay_net
+      -location $location -buffer_name clock_delay -net_name clock_delay_net
+    set chain_end [driver_of [[lindex $pins 0] getNet]]
+    incr count -1
+  }
+  set end_input [$chain_end findITerm [lindex $kit_buffer 1]]
+  for { set stage 0 } { $stage < $count } { incr stage } {
+    insert_buffer -buffer_cell $cell -net [get_nets [[$end_input getNet] getName]] \
+      -load_pins [get_pins [pin_name $end_input]] \
+      -location $location -buffer_name clock_delay -net_name clock_delay_net
   }
 }
 
@@ -515,13 +557,16 @@ proc whole_buffers { need } {
   return [lindex $best 0]
 }
 
-# Delay of one buffer of the chains at every corner (ps), the mean over the
-# chains' buffers, into buffer_delay, and that at SS into step
+# Delay of one inner cell of the chains at every corner (ps): of the
+# tracking cell's inner cells into buffer_delay, by which the alignments
+# count, and of the chain cell's at SS into step, by which the siblings'
+# balance counts. Each falls back on the mean of all inner cells while no
+# chain of its cell stands.
 proc measure_pad_delay { } {
-  global block buffer_delay step kit_corners kit_buffer
+  global block buffer_delay step kit_corners kit_buffer cts_chain_cell cts_track_cell
   set delays [dict create]
   foreach inst [$block getInsts] {
-    # Buffers inside a chain, whose load is the next buffer; the last of a
+    # Cells inside a chain, whose load is the next cell; the last of a
     # chain also drives its branch's wire
     if { ![string match clock_delay* [$inst getName]] } {
       continue
@@ -530,25 +575,32 @@ proc measure_pad_delay { } {
     if { [llength $loads] != 1 || ![string match clock_delay* [[[lindex $loads 0] getInst] getName]] } {
       continue
     }
+    set master [[$inst getMaster] getName]
     set in [get_pins [$inst getName]/[lindex $kit_buffer 1]]
     set out [get_pins [$inst getName]/[lindex $kit_buffer 2]]
     foreach corner $kit_corners {
-      dict lappend delays $corner [expr { [clock_arrival $out $corner] - [clock_arrival $in $corner] }]
+      set delay [expr { [clock_arrival $out $corner] - [clock_arrival $in $corner] }]
+      dict lappend delays all,$corner $delay
+      dict lappend delays $master,$corner $delay
     }
   }
   if { [dict size $delays] == 0 } {
     error "the clock tree has no delay buffers to measure"
   }
   foreach corner $kit_corners {
-    set buffer_delay($corner) [mean [dict get $delays $corner]]
-    puts [format "Delay buffer: %.1f ps at %s, mean of %d" $buffer_delay($corner) $corner [llength [dict get $delays $corner]]]
+    foreach { name cell } [list buffer_delay $cts_track_cell chain_delay $cts_chain_cell] {
+      set key [expr { [dict exists $delays $cell,$corner] ? "$cell,$corner" : "all,$corner" }]
+      set ${name}($corner) [mean [dict get $delays $key]]
+      puts [format "Delay of an inner %s: %.1f ps at %s, mean of %d" [lindex [split $key ,] 0] \
+        [set ${name}($corner)] $corner [llength [dict get $delays $key]]]
+    }
   }
-  set step $buffer_delay(SS)
+  set step $chain_delay(SS)
 }
 
 # Whole buffers for the root: as whole_buffers, among the counts that
-# leave the bus-stage registers no more than root_hold_slack_ps before the
-# tiles' flops at FF. The root gates' tree has more wire than the register
+# leave the bus-stage registers no more than root_hold_slack_ps before
+# their aim (the tiles' flops less the lead) at FF. The root gates' tree has more wire than the register
 # tree, so the tiles' flops fall behind the registers from SS to FF (by
 # 40 ps on global routes, top-grt-3); the balance then leans to hold at
 # FF, where the bus paths into the tiles have no slack to spare, and away
@@ -607,6 +659,9 @@ proc balance_siblings { rounds update } {
     }
     if { $count > 0 } {
       uplevel #0 $update
+      # The step starts as the root's buffer, which drives the whole tree;
+      # once chains stand, it is the mean of their inner cells
+      catch { measure_pad_delay }
     }
     incr inserted $count
     puts [format "Siblings, %s pass: latest register %.1f ps at SS; %d delay buffers" $pass $latest $count]
@@ -616,8 +671,9 @@ proc balance_siblings { rounds update } {
 }
 
 # Move the register tree, or if it is late the root gates' tree, by whole
-# buffers so that the bus-stage registers' mean meets the tiles' flops
-# (root_buffers), in at most two rounds after the siblings are balanced:
+# buffers so that the bus-stage registers' mean meets the tiles' flops less
+# bus_stage_lead_ps (root_buffers), in at most two rounds after the
+# siblings are balanced:
 # aligning the root in the same rounds as the siblings overshot by 97 ps
 # at SS (top-cts-5), since the siblings' pads moved the mean after the
 # root's need was read. Returns the buffers added.
@@ -627,13 +683,13 @@ proc align_root { update } {
   foreach round {1 2} {
     set root_need [dict create]
     foreach corner $kit_corners {
-      dict set root_need $corner [expr { [mean [tile_arrivals $corner]] - [mean [bus_arrivals $corner]] }]
+      dict set root_need $corner [expr { [mean [tile_arrivals $corner]] - $::bus_stage_lead_ps - [mean [bus_arrivals $corner]] }]
     }
     set stages [root_buffers $root_need]
     if { $stages > 0 } {
-      pad [root_loads] $stages
+      pad [root_loads] $stages $::cts_track_cell
     } elseif { $stages < 0 } {
-      pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$stages }]
+      pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$stages }] $::cts_track_cell
     }
     puts [format "Root: tiles after the bus-stage mean by %s; %d delay buffers" \
       [join [lmap { corner value } $root_need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
@@ -676,7 +732,7 @@ proc align_lanes { update } {
     # is faster than the chains' mean: 5 buffers moved the lanes 140 ps at
     # SS and 72 ps at FF where the mean gave 169 and 88 (scratch run of
     # the top), hence a second round
-    pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $lane_stages
+    pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $lane_stages $::cts_track_cell
     uplevel #0 $update
     incr inserted $lane_stages
   }
@@ -699,8 +755,8 @@ proc align_lanes { update } {
     if { [llength $others] == 0 } {
       error "the lane input registers' branch shares no net with the register tree"
     }
-    pad $others [expr { -$lane_stages }]
-    pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$lane_stages }]
+    pad $others [expr { -$lane_stages }] $::cts_track_cell
+    pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$lane_stages }] $::cts_track_cell
     uplevel #0 $update
   }
   puts [format "Lane input registers: before the registers' mean less the lead by %s; %d delay buffers (a negative count delays every other branch)" \
@@ -831,7 +887,7 @@ proc trim_port_registers { update } {
     }
     set stages [whole_buffers $need]
     if { $stages > 0 } {
-      pad [list $iterm] $stages
+      pad [list $iterm] $stages $::cts_track_cell
       incr inserted $stages
     }
     puts [format "Port register %s: before the mean by %s; %d delay buffers" [pin_name $iterm] \

@@ -5,9 +5,9 @@
 # wires are loaded. The tree stage and global routing balance the clock on
 # estimated wires; these procedures correct the tree where the extracted
 # wires put it: they split the leaves whose flops lie far apart or whose
-# clock slew is over the limit, and move the lanes to the registers' mean
-# less their lead by taking delay buffers out of the lane branch's chain
-# or adding them. Each change is a cell added or removed beside the routed
+# clock slew is over the limit, move the register tree to the tiles' flops
+# less the bus-stage lead, and move the lanes to the registers' mean less
+# their lead, by taking cells out of the chains or adding them. Each change is a cell added or removed beside the routed
 # wires; the ECO stage routes the nets that changed.
 
 # Leaf nets of the clock: nets that a buffer drives whose loads are all
@@ -151,6 +151,59 @@ proc remove_chain_buffer { inst } {
   odb::dbNet_destroy $net
 }
 
+# Bring the bus-stage registers' mean to the tiles' flops less
+# bus_stage_lead_ps on the extracted wires, by whole cells of the chains
+# (root_buffers): add cells above the register tree when it is early, take
+# inner cells out of the register tree's root chain when it is late, and
+# delay the root gates' tree when that chain has none left. Global routes
+# read the tree stage's chains and the builder's nets slower than their
+# extracted wires, and by more than the root gates' tree: on top-route-3
+# the bus-stage registers stood 7.1 ps after the tiles' flops at SS on
+# global routes and 68.8 ps before them once extracted. Returns the cells
+# added (positive) or taken out (negative).
+proc align_root_routed { } {
+  global kit_corners bus_stage_lead_ps root_net root_gate_buffer kit_buffer cts_track_cell
+  set need [dict create]
+  foreach corner $kit_corners {
+    dict set need $corner [expr { [mean [tile_arrivals $corner]] - $bus_stage_lead_ps - [mean [bus_arrivals $corner]] }]
+  }
+  set stages [root_buffers $need]
+  puts [format "Register tree on extracted wires: bus-stage mean before the tiles' flops less the lead by %s; %d cells" \
+    [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
+  if { $stages > 0 } {
+    pad [root_loads] $stages $cts_track_cell
+    return $stages
+  }
+  # Inner cells of the register tree's root chain: cells of a chain below
+  # the port buffer, each driving only the next cell of the chain
+  set removed 0
+  while { $removed < -$stages } {
+    set inner ""
+    foreach iterm [root_loads] {
+      set inst [$iterm getInst]
+      while { [string match clock_delay* [$inst getName]] } {
+        set loads [input_loads [output_net $inst]]
+        if { [llength $loads] != 1 || ![string match clock_delay* [[[lindex $loads 0] getInst] getName]] } {
+          break
+        }
+        set inner $inst
+        set inst [[lindex $loads 0] getInst]
+      }
+    }
+    if { $inner == "" } {
+      break
+    }
+    remove_chain_buffer $inner
+    incr removed
+  }
+  if { $removed < -$stages } {
+    pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$stages - $removed }] $cts_track_cell
+    puts [format "Register tree: %d inner cells taken out of its root chain, %d cells on the root gates' tree" \
+      $removed [expr { -$stages - $removed }]]
+  }
+  return $stages
+}
+
 # Median of a list of numbers
 proc median { values } {
   set sorted [lsort -real $values]
@@ -168,7 +221,7 @@ proc median { values } {
 # and 3 ps after the mean at SS, TT and FF. Returns the buffers removed
 # (negative) or added.
 proc align_lanes_routed { } {
-  global kit_corners port_register_lead_ps lane_buffer kit_buffer buffer_delay
+  global kit_corners port_register_lead_ps lane_buffer kit_buffer buffer_delay cts_track_cell
   set need [dict create]
   foreach corner $kit_corners {
     dict set need $corner [expr { [register_mean $corner] - $port_register_lead_ps - [median [lane_arrivals $corner]] }]
@@ -186,7 +239,7 @@ proc align_lanes_routed { } {
   puts [format "Lane input registers on extracted wires: median before the registers' mean less the lead by %s; %d delay buffers" \
     [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
   if { $stages > 0 } {
-    pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $stages
+    pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $stages $cts_track_cell
   }
   for { set removed 0 } { $removed < -$stages } { incr removed } {
     set chain [driver_of [[$lane_buffer findITerm [lindex $kit_buffer 1]] getNet]]

@@ -371,9 +371,30 @@ set other_flavours [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
 set_dont_use $other_flavours
 
 # Build the register tree from the port buffer, then join the root gates'
-# tree and the lane branch to the port buffer
+# tree and the lane branch to the port buffer.
+#
+# -no_insertion_delay: the builder takes the stage gates' clock pins for
+# macros, builds them a tree apart from the registers' and delays the
+# registers' tree to match theirs; in top-route-3 that was a chain of 41
+# BUFx12 ahead of the registers' tree, which global routes read 80.6 ps
+# slower at TT than the extracted wires (about 2 ps a stage), the largest
+# part of the 46 ps by which the registers stood before the tiles' flops
+# once extracted. (-delay_buffer_derate 0 leaves that chain in this
+# build.) The gates' pins then join the registers' tree, and the siblings'
+# balance below pads the earlier branches with chains of cts_chain_cell.
+# -apply_ndr none: the builder's double-spaced upper nets read 4.1 ps a
+# stage slower at TT on global routes than extracted, against 1.1 ps for
+# the nets without the rule (a scratch probe on top-route-3).
+# -dont_use_dummy_load, -tree_buf and -sink_clustering_buffer BUFx8: the
+# builder's 340 BUFx12 and 186 dummy loads took 2.47 mW of the tree's
+# 4.14 mW at TT (default activity, placement estimates, scratch runs of
+# the tree stage on top-route-3's placement); with BUFx8 and no dummy
+# loads they take 2.13 mW, and the tree 3.85 mW against 4.48 mW for
+# top-route-3's tree built the earlier way. The siblings' balance takes
+# the skew that the dummy loads evened out.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none \
+  -dont_use_dummy_load -tree_buf $cts_leaf_buffer -sink_clustering_buffer $cts_leaf_buffer
 report_cts -out_file $out/reports/cts_tree.txt
 [$root_gate_buffer findITerm [lindex $kit_buffer 1]] connect $root_net
 [$lane_buffer findITerm [lindex $kit_buffer 1]] connect $root_net
@@ -518,27 +539,22 @@ mark_port_registers
 find_column_registers
 set bus_registers [bus_stage_registers]
 
-# Delay of one buffer of the chains at every corner, from a first one at
-# the root, which moves every register alike
-foreach corner $kit_corners {
-  set before($corner) [mean [lane_arrivals $corner]]
-}
-pad [root_loads] 1
+# Delay of an inner cell of the chains at every corner, from a first chain
+# of three at the root, which moves every register alike: its end, which
+# drives the root's loads, and two cells of the tracking kind, whose delay
+# the alignments count by until chains of their own stand
+pad [root_loads] 3 $cts_track_cell
 estimate_parasitics -placement
-foreach corner $kit_corners {
-  set buffer_delay($corner) [expr { [mean [lane_arrivals $corner]] - $before($corner) }]
-  puts [format "Delay buffer: %.1f ps at %s" $buffer_delay($corner) $corner]
-}
-set step $buffer_delay(SS)
+measure_pad_delay
 if { $step < 5 } {
-  error "a delay buffer delays the register tree by [format %.1f $step] ps, too little to pad with"
+  error "an inner chain cell delays by [format %.1f $step] ps, too little to pad with"
 }
 
 # Siblings to the latest, and the bus-stage registers' mean to the tiles'
 # flops. An earlier version aligned the latest register with the tiles'
 # flops, which left the bus-stage registers 44 to 55 ps before them
 # (top-grt-2) and their paths into the tiles short of hold at FF.
-set inserted [expr { 1 + [balance_siblings $cts_pad_rounds { estimate_parasitics -placement }] }]
+set inserted [expr { 3 + [balance_siblings $cts_pad_rounds { estimate_parasitics -placement }] }]
 
 # The buffer at the root drives the whole tree, so it is slower than a
 # buffer inside a chain, which drives the next: 48.4 ps against about 20

@@ -8,8 +8,9 @@
 # Corrects the clock tree where the extracted wires put it, with the
 # procedures of flow/top/clock_eco.tcl: splits the leaves whose flops lie
 # far apart or whose clock slew is over the limit, lifts the lane
-# branch's late nodes, and brings the lane input registers back to the
-# registers' mean less their lead. Then repairs on those parasitics what
+# branch's late nodes, brings the bus-stage registers to the tiles' flops
+# less their lead and the lane input registers back to the registers' mean
+# less their lead. Then repairs on those parasitics what
 # the estimates of global routing missed: slew and capacitance (the first
 # routed top had 6 signal pins up to 364 ps against 320 ps at SS after
 # extraction), setup at SS and hold at every corner, and puts a delay cell
@@ -194,8 +195,9 @@ measure_pad_delay
 report_balance $out/reports/${eco_name}_balance_routed.txt
 set split_buffers [split_clock_leaves]
 set lifted [lift_late_lane_nodes]
+set root_stages [align_root_routed]
 set lane_stages [align_lanes_routed]
-puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $lane_stages delay buffers on the lane branch"
+puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch"
 
 repair_step design [list repair_design -slew_margin $route_slew_margin] 1
 repair_step setup [list repair_timing -setup -setup_margin $setup_margin] 0
@@ -257,15 +259,83 @@ puts $report [join $rerouted \n]
 close $report
 puts "ECO: [llength $changed_insts] cells new or resized, [llength $rerouted] nets rerouted"
 
+# Detailed routing of the nets without wires, step by step. On a routed
+# database the router's own schedule opens with two passes over the whole
+# die that leave every routed net in place (its incremental mode): in
+# top-eco-3's second round they took 25.6 and 25.8 minutes on 12 threads
+# for 24 nets, and the second took the violations only from 357 to 310.
+# Here one such pass routes the nets, and passes that rip up and reroute
+# only around the remaining violations follow, with the costs of the
+# router's own schedule from its fourth pass on (window size, offset,
+# maze iterations, shape, marker and fixed-shape costs, marker decay,
+# rip-up mode 0 for violations only or 2 for nets near them, following the
+# guides or not), until no violation is left; violations left at the end
+# of the list stop the stage. The router's costs: a route shape 8, a
+# marker 32.
+set eco_route_steps {
+  {7  0 3  8   0  8 0.95 3 1}
+  {7 -1 8  8  32 16 0.95 0 0}
+  {7 -2 8  8  32 16 0.95 0 0}
+  {7 -3 8  8  32 16 0.95 0 0}
+  {7 -4 8  8  32 16 0.95 0 0}
+  {7 -5 8  8  32 16 0.95 0 0}
+  {7 -6 8  8  32 16 0.95 0 0}
+  {7  0 8 16  32 24 0.95 0 0}
+  {7 -1 8 16  32 24 0.95 0 0}
+  {7 -2 8 16  32 24 0.95 0 0}
+  {7 -3 8 16  32 24 0.95 0 0}
+  {7 -4 8 16  32 24 0.95 0 0}
+  {7 -5 8 16  32 32 0.95 0 0}
+  {7 -6 8 16  32 32 0.95 0 0}
+  {7  0 8 32  32 32 0.95 0 0}
+  {7 -1 8 32  32 32 0.95 0 0}
+  {7 -2 8 32  32 80 0.95 0 0}
+  {7 -3 8 32  32 80 0.95 0 0}
+  {7 -4 8 32  32 80 0.95 0 0}
+  {7 -5 8  8  32 80 0.95 2 0}
+  {7 -6 8 32  32 80 0.95 0 0}
+  {7  0 8 64  64 80 0.95 0 0}
+  {7 -1 8 64  64 80 0.95 0 0}
+  {7 -2 8 64  64 80 0.95 0 0}
+  {7 -3 8 64  64 80 0.95 0 0}
+  {7 -4 8  8  32 400 0.95 2 0}
+  {7 -5 8 64  64 400 0.95 0 0}
+  {7 -6 8 64  64 400 0.95 0 0}
+}
+proc eco_detailed_route { drc_report } {
+  global eco_route_steps
+  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  set step 0
+  foreach args $eco_route_steps {
+    drt::step_dr {*}$args
+    incr step
+    set violations [detailed_route_num_drvs]
+    puts "ECO detailed route, step $step ([join $args { }]): $violations violations"
+    if { $violations == 0 } {
+      break
+    }
+  }
+  drt::step_end
+  if { $violations > 0 } {
+    error "the ECO's detailed route left $violations violations after [llength $eco_route_steps] steps"
+  }
+}
+
 # Route the stale nets again, globally and in detail. The detailed router
 # can stop on a pin that the new cells left without an access point
 # (DRT-1231), on a net that was not touched: that net loses its wires too,
 # and the router runs again, at most eco_route_attempts times.
 set eco_route_attempts 4
 global_route -end_incremental -congestion_report_file $out/reports/${eco_name}_congestion.rpt
-for { set attempt 1 } { 1 } { incr attempt } {
+if { [llength $rerouted] == 0 } {
+  # A round that changed nothing keeps every wire: its detailed route
+  # would sweep the die for nothing
+  puts "ECO: no net lost its wires; no detailed routing"
+  set eco_route_attempts 0
+}
+for { set attempt 1 } { $eco_route_attempts > 0 } { incr attempt } {
   set detail $out/reports/${eco_name}_detail_$attempt.txt
-  if { ![catch { tee -file $detail [list detailed_route -output_drc $out/reports/${eco_name}_drc.rpt -verbose 1] } message] } {
+  if { ![catch { tee -file $detail [list eco_detailed_route $out/reports/${eco_name}_drc.rpt] } message] } {
     break
   }
   # The error carries only its number; the pins are in the router's output

@@ -186,6 +186,11 @@ set sram_clock_pin clk
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 
+# The tree builder's tree and leaf buffer, which drives a leaf's flops
+# within the clock slew limit at a third less power than BUFx12 (scratch
+# runs of the tree stage; flow/top/cts.tcl)
+set cts_leaf_buffer BUFx8_ASAP7_75t_R
+
 # The root gates' tree is repeated at most this far apart (um) along its
 # trunk and every branch, so that its delay lies in cells and scales across
 # corners like the padded register tree. With buffers 120 um apart on the
@@ -205,14 +210,52 @@ set lane_leaf_buffer BUFx8_ASAP7_75t_R
 set lane_leaf_size 20
 
 # The delays that balance the register tree and align it with the tiles'
-# flops are chains of an RVT clock buffer, so that they track the tile's
-# tree of RVT buffers across corners. BUFx8 also drives a leaf's registers
-# within the clock slew limit. A branch is padded when it arrives earlier
+# flops are chains of RVT buffers, so that they track the tile's tree of
+# RVT buffers across corners. Each chain ends in a BUFx8, which drives a
+# leaf's registers within the clock slew limit, and the cells above it are
+# cts_chain_cell (below). A branch is padded when it arrives earlier
 # than the latest of its siblings by more than the tolerance (ps), a fifth
 # of the 47 ps allowed, in at most this many rounds of timing.
 set cts_delay_buffer BUFx8_ASAP7_75t_R
+
+# Inside a chain, where a cell drives only the next one, BUFx2: with the
+# inner cells of top-route-3's chains swapped (a scratch probe), a stage
+# took 27.5 / 18.8 / 13.7 ps at SS / TT / FF on extracted wires against
+# BUFx8's 33.5 / 23.6 / 17.6, at a quarter of BUFx8's internal energy a
+# transition (0.137 against 0.54 fJ at SS). Global routes read a BUFx2
+# stage 1.7 ps slow at SS (BUFx8 1.0 ps). HB1xp67 costs less again (0.063
+# fJ) but global routes read its stage 4.0 ps slow at SS and its delay
+# grows 2.1 times from FF to SS, against the tiles' tree's 1.9.
+set cts_chain_cell BUFx2_ASAP7_75t_R
+
+# The chains that align one structure against another (the port
+# registers' branch against the registers' mean, the column registers and
+# the register tree against the tiles' flops) are long, up to 620 ps at
+# SS, and must track them across corners: BUFx4, whose stage grows 1.93
+# times from FF to SS (36.0 / 25.0 / 18.6 ps at SS / TT / FF on extracted
+# wires, scratch probe on top-route-3) against BUFx2's 2.01 and BUFx8's
+# 1.90, the tiles' tree's 1.86 and the registers' mean's 1.80. With BUFx2
+# there, the lanes moved 65 ps against the registers' mean from SS to FF
+# on global routes and the column registers 18 ps against the tiles'
+# flops (scratch run of the top), against 24 and under 1 ps with BUFx8
+# (top-route-3).
+set cts_track_cell BUFx4_ASAP7_75t_R
 set cts_balance_tolerance_ps 10
 set cts_pad_rounds 4
+
+# The bus-stage registers, which launch the bus into the tiles, are aimed
+# this far (ps) before the tiles' flops at every corner. The tile's view
+# times its bus pins with the sharp edge of the SDC's BUFx2, but the top
+# drives them from repeaters shared by four tiles, with edges of 140 to
+# 314 ps at SS (top-route-3, top-eco-3), under which the tile's port
+# buffer takes up to 84 ps at SS against 28 ps (its Liberty table). In
+# flat timing of top-eco-3 with the scratch tile tile-scratch-t1, the bus
+# into the tiles kept 41.9 ps at SS where the top's own view read 79.2 ps,
+# with the register tree 46 ps before the tiles' flops; aligned, the bus
+# would keep about -4 ps flat. The lead stays within the 47 ps that the
+# clock report allows about the port registers' mean, and the bus paths
+# into the tiles are long enough to cover it in hold at FF.
+set bus_stage_lead_ps 20
 
 # Repair margins in ps, as in the tile. Hold is repaired at FF 10 ps beyond
 # the SDC's 8 ps uncertainty, since extracted wires differ from the

@@ -51,6 +51,10 @@ LATCH = re.compile(r"^(DLL|DHL)")
 # Clock gates of the kit, all of one kind: a latch open while CLK is low
 CLOCK_GATE_KIND = "latch_posedge_precontrol"
 
+# Longest run of buffers, inverters and latches searched for a scan input
+# beyond a fork, far beyond any repeater chain that placement builds
+REACH_DEPTH = 64
+
 # Pattern: 0011 repeated, a single 1 between zeros that fixes the alignment,
 # then the chain's number, so that no two chains carry the same bits
 PATTERN_REPEATS = 8
@@ -61,6 +65,7 @@ PATTERN_TAIL = 4
 # Cycles shifted beyond the longest chain and the pattern
 SHIFT_MARGIN = 16
 
+# A tool run that takes longer has hung: the top's simulation takes about 5 minutes
 TOOL_TIMEOUT_S = 900
 
 
@@ -71,9 +76,9 @@ def fail_exit(level, message):
 
 
 def package_constant(name):
-    text = PACKAGE.read_text()
+    """An integer constant of proj_pkg, whose expression may use the constants before it."""
     values = {}
-    for match in re.finditer(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+    for match in re.finditer(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", PACKAGE.read_text()):
         expression = match.group(2)
         for known, value in values.items():
             expression = re.sub(rf"\b{known}\b", str(value), expression)
@@ -85,12 +90,12 @@ def package_constant(name):
 
 
 def run_tool(command, log, cwd=None, env=None):
+    """Runs a tool with its output in log; returns (whether it passed, seconds)."""
     start = time.time()
     with open(log, "w") as handle:
         try:
-            result = subprocess.run(command, cwd=cwd, env=env, stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=TOOL_TIMEOUT_S)
-            ok = result.returncode == 0
+            ok = subprocess.run(command, cwd=cwd, env=env, stdout=handle, stderr=subprocess.STDOUT,
+                                timeout=TOOL_TIMEOUT_S).returncode == 0
         except subprocess.TimeoutExpired:
             handle.write(f"\ntimed out after {TOOL_TIMEOUT_S} s\n")
             ok = False
@@ -105,33 +110,26 @@ def tail(log, lines=8):
     return "\n".join("      " + line for line in text[-lines:])
 
 
+def bit_range(msb, lsb):
+    """Bits from msb to lsb, in either direction."""
+    step = -1 if msb >= lsb else 1
+    return range(msb, lsb + step, step)
+
+
 # Verilog netlists
 
 TOKEN = re.compile(r"\s*(?:(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+)|(\d+)|(\S))")
+TOKEN_KINDS = ("id", "id", "const", "num", "punct")
 
 
 def tokens_of(text):
+    """(kind, value) of each token, comments left out; escaped names lose their backslash."""
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"(^|\s)//[^\n]*", " ", text)
     tokens = []
-    position = 0
-    length = len(text)
-    while position < length:
-        match = TOKEN.match(text, position)
-        if not match:
-            break
-        escaped, name, constant, number, other = match.groups()
-        if escaped is not None:
-            tokens.append(("id", escaped[1:]))
-        elif name is not None:
-            tokens.append(("id", name))
-        elif constant is not None:
-            tokens.append(("const", constant))
-        elif number is not None:
-            tokens.append(("num", int(number)))
-        elif other is not None:
-            tokens.append(("punct", other))
-        position = match.end()
+    for match in TOKEN.finditer(text):
+        kind, value = TOKEN_KINDS[match.lastindex - 1], match.group(match.lastindex)
+        tokens.append((kind, value[1:] if match.lastindex == 1 else int(value) if kind == "num" else value))
     return tokens
 
 
@@ -145,6 +143,8 @@ class Module:
 
 
 class Parser:
+    """Structural netlists: declarations, instances and plain assigns."""
+
     def __init__(self, tokens):
         self.tokens = tokens
         self.index = 0
@@ -161,67 +161,54 @@ class Parser:
         self.index += 1
         return token[1]
 
+    def next_is(self, value):
+        """Takes the next token if it is value."""
+        if self.peek()[1] == value:
+            self.index += 1
+            return True
+        return False
+
     def range(self):
         self.take("[")
         msb = self.take()
-        if self.peek()[1] == ":":
-            self.take(":")
-            lsb = self.take()
-            self.take("]")
-            return msb, lsb
+        lsb = self.take() if self.next_is(":") else None
         self.take("]")
-        return msb, None
+        return msb, lsb
 
     def expression(self, module):
         """Bits of an expression, most significant first."""
         kind, value = self.peek()
-        if value == "{":
-            self.take("{")
-            bits = []
-            while True:
+        if self.next_is("{"):
+            bits = self.expression(module)
+            while self.next_is(","):
                 bits.extend(self.expression(module))
-                if self.peek()[1] == ",":
-                    self.take(",")
-                    continue
-                self.take("}")
-                return bits
-        if kind == "const":
-            self.take()
-            return [("const", value)]
+            self.take("}")
+            return bits
         name = self.take()
+        if kind == "const":
+            return [("const", value)]
         if self.peek()[1] == "[":
             msb, lsb = self.range()
-            if lsb is None:
-                return [(name, msb)]
-            step = -1 if msb >= lsb else 1
-            return [(name, bit) for bit in range(msb, lsb + step, step)]
-        declared = module.ranges.get(name)
-        if declared:
-            msb, lsb = declared
-            step = -1 if msb >= lsb else 1
-            return [(name, bit) for bit in range(msb, lsb + step, step)]
-        return [(name, None)]
+        elif name in module.ranges:
+            msb, lsb = module.ranges[name]
+        else:
+            return [(name, None)]
+        return [(name, msb)] if lsb is None else [(name, bit) for bit in bit_range(msb, lsb)]
 
     def declaration(self, module, keyword):
-        declared = None
-        if self.peek()[1] == "[":
-            declared = self.range()
+        declared = self.range() if self.peek()[1] == "[" else None
         while True:
             name = self.take()
             if declared:
                 module.ranges[name] = declared
-            if keyword in ("input", "output", "inout"):
-                msb, lsb = declared if declared else (None, None)
-                module.ports[name] = (keyword, msb, lsb)
-            if self.peek()[1] == ",":
-                self.take(",")
-                continue
-            self.take(";")
-            return
+            if keyword != "wire":
+                module.ports[name] = (keyword, *(declared or (None, None)))
+            if not self.next_is(","):
+                self.take(";")
+                return
 
     def instance(self, module, cell):
-        if self.peek()[1] == "#":
-            self.take("#")
+        if self.next_is("#"):
             self.skip_group()
         name = self.take()
         self.take("(")
@@ -233,8 +220,7 @@ class Parser:
             bits = [] if self.peek()[1] == ")" else self.expression(module)
             self.take(")")
             connections.append((pin, bits))
-            if self.peek()[1] == ",":
-                self.take(",")
+            self.next_is(",")
         self.take(")")
         self.take(";")
         module.instances.append((cell, name, connections))
@@ -243,12 +229,9 @@ class Parser:
         depth = 0
         while True:
             value = self.take()
-            if value == "(":
-                depth += 1
-            elif value == ")":
-                depth -= 1
-                if depth == 0:
-                    return
+            depth += (value == "(") - (value == ")")
+            if value == ")" and depth == 0:
+                return
 
     def modules(self):
         found = {}
@@ -257,7 +240,7 @@ class Parser:
             module = Module(self.take())
             self.skip_group()
             self.take(";")
-            while self.peek()[1] != "endmodule":
+            while not self.next_is("endmodule"):
                 keyword = self.take()
                 if keyword in ("input", "output", "inout", "wire"):
                     self.declaration(module, keyword)
@@ -269,7 +252,6 @@ class Parser:
                     module.assigns.extend(zip(targets, sources))
                 else:
                     self.instance(module, keyword)
-            self.take("endmodule")
             found[module.name] = module
         return found
 
@@ -278,9 +260,7 @@ def port_directions(text):
     """Ports of every module in a model file: {module: {port: (direction, msb, lsb)}}."""
     found = {}
     tokens = tokens_of(text)
-    module = None
-    direction = None
-    declared = None
+    module = direction = declared = None
     index = 0
     while index < len(tokens):
         kind, value = tokens[index]
@@ -299,16 +279,13 @@ def port_directions(text):
             while tokens[close][1] != "]":
                 close += 1
             inside = [token[1] for token in tokens[index + 1:close]]
-            if len(inside) == 3 and isinstance(inside[0], int) and isinstance(inside[2], int):
-                declared = (inside[0], inside[2])
-            else:
-                declared = ("unknown", None)
+            plain = len(inside) == 3 and isinstance(inside[0], int) and isinstance(inside[2], int)
+            declared = (inside[0], inside[2]) if plain else ("unknown", None)
             index = close
         elif direction and value in (";", ")"):
             direction = None
         elif direction and kind == "id" and value not in ("wire", "logic", "reg", "signed"):
-            msb, lsb = declared if declared else (None, None)
-            module[value] = (direction, msb, lsb)
+            module[value] = (direction, *(declared or (None, None)))
         index += 1
     return found
 
@@ -317,11 +294,10 @@ def pin_bits(ports, pin, bits):
     """Keys (pin, index) for the bits of a connection, most significant first."""
     if len(bits) == 1 and (pin not in ports or ports[pin][1] is None):
         return [(pin, None)]
-    msb, lsb = (ports[pin][1], ports[pin][2]) if pin in ports else (None, None)
+    msb, lsb = ports[pin][1:] if pin in ports else (None, None)
     if not isinstance(msb, int):
         msb, lsb = len(bits) - 1, 0
-    step = -1 if msb >= lsb else 1
-    return [(pin, bit) for bit in range(msb, lsb + step, step)]
+    return [(pin, bit) for bit in bit_range(msb, lsb)]
 
 
 # Chain tracing
@@ -342,7 +318,6 @@ class Tracer:
     def __init__(self, module, models, blocks):
         """blocks: {cell: {entry chain: Chain}} for hardened blocks traced before."""
         self.module = module
-        self.models = models
         self.blocks = blocks
         self.loads = {}
         self.outputs = {}
@@ -351,8 +326,8 @@ class Tracer:
             ports = models.get(cell, {})
             self.cells[position] = (cell, name)
             for pin, bits in connections:
+                direction = ports.get(pin, ("unknown",))[0]
                 for key, net in zip(pin_bits(ports, pin, bits), bits):
-                    direction = ports.get(pin, ("unknown",))[0]
                     if direction == "input":
                         self.loads.setdefault(net, []).append((position, key))
                     elif direction == "output":
@@ -366,59 +341,45 @@ class Tracer:
         self.reach_memo = {}
 
     def port_indices(self, port):
-        direction, msb, lsb = self.module.ports[port]
-        if msb is None:
-            return [None]
-        step = -1 if msb >= lsb else 1
-        return sorted(range(msb, lsb + step, step))
-
-    def output_net(self, position, pin):
-        return self.outputs.get((position, (pin, None)))
+        _, msb, lsb = self.module.ports[port]
+        return [None] if msb is None else sorted(bit_range(msb, lsb))
 
     def step_of(self, position, key):
         """What a load is on a scan path: (kind, output net), or None if it is not one."""
         cell, _ = self.cells[position]
-        pin, index = key
-        if cell == "assign":
-            return "buffer", self.output_net(position, "Y")
+        pin = key[0]
         if cell in self.blocks and pin == SCAN_IN:
             return "block", None
         if SCAN_FLOP.match(cell) and pin == "SI":
-            if (position, ("QN", None)) in self.outputs:
-                return "flop_inverting", self.output_net(position, "QN")
-            return "flop", self.output_net(position, "Q")
-        if BUFFER.match(cell) and pin == "A":
-            return "buffer", self.output_net(position, "Y")
-        if INVERTER.match(cell) and pin == "A":
-            return "inverter", self.output_net(position, "Y")
-        if LATCH.match(cell) and pin == "D":
-            return "latch", self.output_net(position, "Q")
+            inverting = (position, ("QN", None)) in self.outputs
+            return ("flop_inverting" if inverting else "flop"), self.outputs.get((position, ("QN" if inverting else "Q", None)))
+        kinds = (("buffer", cell == "assign" or (BUFFER.match(cell) and pin == "A"), "Y"),
+                 ("inverter", INVERTER.match(cell) and pin == "A", "Y"),
+                 ("latch", LATCH.match(cell) and pin == "D", "Q"))
+        for kind, matches, output in kinds:
+            if matches:
+                return kind, self.outputs.get((position, (output, None)))
         return None
 
     def reaches_scan(self, net, depth=0):
         """Whether a net leads through buffers, inverters or latches to a scan input or scan_out."""
         if net in self.reach_memo:
             return self.reach_memo[net]
-        if depth > 64 or net is None:
+        if depth > REACH_DEPTH or net is None:
             return False
         self.reach_memo[net] = False
         found = net in self.scan_out_bits
         for position, key in self.loads.get(net, []):
             step = self.step_of(position, key)
-            if step is None:
-                continue
-            kind, output = step
-            if kind in ("block", "flop", "flop_inverting"):
-                found = True
-            elif self.reaches_scan(output, depth + 1):
-                found = True
+            if step is not None:
+                kind, output = step
+                found |= kind in ("block", "flop", "flop_inverting") or self.reaches_scan(output, depth + 1)
         self.reach_memo[net] = found
         return found
 
     def next_steps(self, net):
-        steps = []
-        if net in self.scan_out_bits:
-            steps.append(("port", None, None, None))
+        """Scan steps that a net drives: repeaters and latches only where they lead on to a scan input."""
+        steps = [("port", None, None, None)] if net in self.scan_out_bits else []
         for position, key in self.loads.get(net, []):
             step = self.step_of(position, key)
             if step is None:
@@ -431,7 +392,7 @@ class Tracer:
 
     def trace(self, number):
         chain = Chain(number)
-        net = (SCAN_IN, number) if self.module.ports[SCAN_IN][1] is not None else (SCAN_IN, None)
+        net = (SCAN_IN, number if self.module.ports[SCAN_IN][1] is not None else None)
         seen = set()
         while True:
             if net in seen:
@@ -444,8 +405,7 @@ class Tracer:
                                f"no scan input, buffer or {SCAN_OUT} bit takes it")
                 return chain
             if len(steps) > 1:
-                names = ", ".join(self.step_name(step) for step in steps[:4])
-                chain.error = f"net {net_name(net)} forks to {names}"
+                chain.error = f"net {net_name(net)} forks to {', '.join(self.step_name(step) for step in steps[:4])}"
                 return chain
             kind, position, key, output = steps[0]
             if kind == "port":
@@ -536,13 +496,11 @@ def make_models(flow_home, folder):
     # CLK is low holds ENA or SE, as the Liberty's statetable gives
     gates = {}
     for library in libraries:
-        opener = gzip.open if library.suffix == ".gz" else open
         cell = None
-        with opener(library, "rt") as handle:
+        with (gzip.open if library.suffix == ".gz" else open)(library, "rt") as handle:
             for line in handle:
                 match = re.match(r"\s*cell\s*\(\s*(\w+)\s*\)", line)
-                if match:
-                    cell = match.group(1)
+                cell = match.group(1) if match else cell
                 match = re.match(r"\s*clock_gating_integrated_cell\s*:\s*\"?(\w+)", line)
                 if match and cell:
                     gates[cell] = match.group(1)
@@ -563,10 +521,8 @@ def model_netlists(flow_home, netlists, folder, sram):
     module, and a connected cell without a model."""
     files, seconds = make_models(flow_home, folder)
     models = {}
-    for file in files:
+    for file in files + ([SRAM_MODEL] if sram else []):
         models.update(port_directions(file.read_text()))
-    if sram:
-        models.update(port_directions(SRAM_MODEL.read_text()))
     modules = {}
     for name, netlist in netlists.items():
         try:
@@ -591,35 +547,25 @@ def model_netlists(flow_home, netlists, folder, sram):
     return files + [stub_file], models, modules, sorted(stubs), seconds
 
 
-# Chain model of a tile
-
 def write_chain_model(path, module, chains):
     """A tile that holds only its traced chains: each a shift register on the tile's clock, enabled by scan_en."""
-    declarations = []
-    for port, (direction, msb, lsb) in sorted(module.ports.items()):
-        width = f" [{msb}:{lsb}]" if msb is not None else ""
-        declarations.append(f"  {direction}{width} {port};")
-    body = []
-    driven = set()
+    lines = [f"  {direction}{f' [{msb}:{lsb}]' if msb is not None else ''} {port};"
+             for port, (direction, msb, lsb) in sorted(module.ports.items())]
     for number, chain in sorted(chains.items()):
-        exit = chain.exit
-        body.append(f"  reg [{chain.flops - 1}:0] chain_{number};")
-        body.append(f"  always @(posedge {CLOCK})")
-        body.append(f"    if ({SCAN_ENABLE}) chain_{number} <= {{chain_{number}[{chain.flops - 2}:0], {SCAN_IN}[{number}]}};")
-        body.append(f"  assign {SCAN_OUT}[{exit}] = chain_{number}[{chain.flops - 1}] ^ 1'b{chain.inverting % 2};")
-        driven.add(exit)
+        lines += [f"  reg [{chain.flops - 1}:0] chain_{number};",
+                  f"  always @(posedge {CLOCK})",
+                  f"    if ({SCAN_ENABLE}) chain_{number} <= {{chain_{number}[{chain.flops - 2}:0], {SCAN_IN}[{number}]}};",
+                  f"  assign {SCAN_OUT}[{chain.exit}] = chain_{number}[{chain.flops - 1}] ^ 1'b{chain.inverting % 2};"]
+    driven = {chain.exit for chain in chains.values()}
     for port, (direction, msb, lsb) in sorted(module.ports.items()):
-        if direction != "output":
-            continue
-        if port == SCAN_OUT:
-            for index in sorted(set(range(min(msb, lsb), max(msb, lsb) + 1)) - driven):
-                body.append(f"  assign {SCAN_OUT}[{index}] = 1'b0;")
-        else:
-            body.append(f"  assign {port} = '0;")
+        if direction == "output" and port == SCAN_OUT:
+            lines += [f"  assign {SCAN_OUT}[{index}] = 1'b0;"
+                      for index in sorted(set(range(min(msb, lsb), max(msb, lsb) + 1)) - driven)]
+        elif direction == "output":
+            lines.append(f"  assign {port} = '0;")
     path.write_text(f"// generated by scripts/scan_flush.py: the scan chains of {module.name} traced from its "
                     f"netlist, do not edit\n"
-                    f"module {module.name} ({', '.join(sorted(module.ports))});\n"
-                    + "\n".join(declarations + body) + "\nendmodule\n")
+                    f"module {module.name} ({', '.join(sorted(module.ports))});\n" + "\n".join(lines) + "\nendmodule\n")
 
 
 # Bench
@@ -628,27 +574,14 @@ def pattern(chain):
     bits = [0, 0, 1, 1] * PATTERN_REPEATS
     bits += [0] * MARK_GAP + [1] + [0] * MARK_GAP
     bits += [(chain >> bit) & 1 for bit in reversed(range(CHAIN_NUMBER_BITS))]
-    bits += [0] * PATTERN_TAIL
-    return bits
+    return bits + [0] * PATTERN_TAIL
 
 
 def write_bench(folder, module, chains, cycles, period_ns):
     """Bench that holds scan_en at 1, drives every scan_in bit from stream.mem and logs scan_out."""
-    connections = []
-    for port, (direction, msb, lsb) in sorted(module.ports.items()):
-        if port == CLOCK:
-            connections.append(f"    .{port}(clk)")
-        elif port == SCAN_ENABLE:
-            connections.append(f"    .{port}(1'b1)")
-        elif port == SCAN_IN:
-            connections.append(f"    .{port}(scan_in)")
-        elif port == SCAN_OUT:
-            connections.append(f"    .{port}(scan_out)")
-        elif port == RESET:
-            connections.append(f"    .{port}(1'b1)")
-        elif direction == "input":
-            connections.append(f"    .{port}('0)")
-    ports = ",\n".join(connections)
+    driven = {CLOCK: "clk", SCAN_ENABLE: "1'b1", SCAN_IN: "scan_in", SCAN_OUT: "scan_out", RESET: "1'b1"}
+    ports = ",\n".join("    .{}({})".format(port, driven.get(port, "'0")) for port, (direction, _, _)
+                       in sorted(module.ports.items()) if port in driven or direction == "input")
     bench = f"""// generated by scripts/scan_flush.py, do not edit
 `timescale 1ns/1ps
 
@@ -687,29 +620,18 @@ module scan_flush_tb;
 endmodule
 """
     (folder / "scan_flush_tb.sv").write_text(bench)
-    lines = []
-    for cycle in range(cycles):
-        word = []
-        for chain in reversed(range(chains)):
-            bits = pattern(chain)
-            word.append(str(bits[cycle]) if cycle < len(bits) else "0")
-        lines.append("".join(word))
-    (folder / "stream.mem").write_text("\n".join(lines) + "\n")
-
-
-def find_lag(outputs, bits, inverted):
-    for lag in range(0, len(outputs) - len(bits) + 1):
-        if all(outputs[lag + i] == str(bit ^ inverted) for i, bit in enumerate(bits)):
-            return lag
-    return None
+    patterns = [pattern(chain) for chain in reversed(range(chains))]
+    (folder / "stream.mem").write_text("".join("".join(str(bits[cycle]) if cycle < len(bits) else "0"
+                                                       for bits in patterns) + "\n" for cycle in range(cycles)))
 
 
 def where_seen(outputs, bits, inverted):
     """Where the pattern came out, trying the expected inversion first; None if it never did."""
     for flip in (inverted, 1 - inverted):
-        lag = find_lag(outputs, bits, flip)
-        if lag is not None:
-            return f"the pattern came out after {lag} cycles, {'inverted' if flip else 'not inverted'}"
+        wanted = [str(bit ^ flip) for bit in bits]
+        for lag in range(len(outputs) - len(bits) + 1):
+            if outputs[lag:lag + len(bits)] == wanted:
+                return f"the pattern came out after {lag} cycles, {'inverted' if flip else 'not inverted'}"
     return None
 
 
@@ -717,8 +639,8 @@ def simulate(level, out, sources, result):
     """Build and run the bench in Icarus, whose four states leave a flop that the pattern never reaches
     unknown; returns whether scan_out.txt was written."""
     out = out.resolve()
-    (out / "scan_out.txt").unlink(missing_ok=True)
     binary = out / "scan_flush.vvp"
+    (out / "scan_out.txt").unlink(missing_ok=True)
     binary.unlink(missing_ok=True)
     ok, seconds = run_tool(["iverilog", "-g2012", "-o", str(binary), "-s", "scan_flush_tb"] + sources,
                            out / "build.log")
@@ -758,29 +680,24 @@ def main():
     if level == TOP and not args.tile_netlist:
         fail_exit(level, "the top needs the tile's netlist or database (--tile-netlist)")
 
-    # Netlists, written from the databases where a database is given
-    sources = [(level, Path(args.netlist))]
-    if level == TOP:
-        sources.insert(0, (TILE, Path(args.tile_netlist)))
+    # Write a netlist from each database given
+    sources = ([(TILE, Path(args.tile_netlist))] if level == TOP else []) + [(level, Path(args.netlist))]
     netlists = {}
     for name, source in sources:
         if not source.exists():
             fail_exit(level, f"{source} does not exist")
+        netlists[name] = source
         if source.suffix == ".odb":
-            netlist = out / f"{name}.v"
-            environment = dict(os.environ, FLUSH_DB=str(source), FLUSH_NETLIST=str(netlist))
+            netlists[name] = out / f"{name}.v"
+            log = out / f"{name}_netlist.log"
+            environment = dict(os.environ, FLUSH_DB=str(source), FLUSH_NETLIST=str(netlists[name]))
             ok, seconds = run_tool(["openroad", "-no_init", "-exit", "-threads", "1",
-                                    str(ROOT / "scripts" / "scan_flush.tcl")], out / f"{name}_netlist.log",
-                                   env=environment)
-            if not ok or not netlist.exists():
-                fail_exit(level, f"no netlist from {source}, see {out / f'{name}_netlist.log'}\n"
-                          f"{tail(out / f'{name}_netlist.log')}")
-            print(f"scan_flush {level}: wrote {netlist} from {source} in {seconds:.1f} s")
-        else:
-            netlist = source
-        netlists[name] = netlist
+                                    str(ROOT / "scripts" / "scan_flush.tcl")], log, env=environment)
+            if not ok or not netlists[name].exists():
+                fail_exit(level, f"no netlist from {source}, see {log}\n{tail(log)}")
+            print(f"scan_flush {level}: wrote {netlists[name]} from {source} in {seconds:.1f} s")
 
-    # Cell models, and every connected cell of the netlists given one
+    # Model every connected cell of the netlists
     try:
         model_files, models, modules, stubs, seconds = model_netlists(flow_home, netlists, out / "models",
                                                                       level == TOP)
@@ -791,13 +708,13 @@ def main():
     print(f"scan_flush {level}: parsed {sum(len(m.instances) for m in modules.values())} instances "
           f"in {len(modules)} netlists, physical cells without logic: {', '.join(stubs) or 'none'}")
 
-    # Trace the chains, the tile's first at the top
     items = []
 
     def result(status, item, text):
         items.append(status)
         print(f"{status:<4}  {item:<20} {text}")
 
+    # Trace the chains, the tile's first at the top
     blocks = {}
     tile_chains = package_constant("TILE_SCAN_CHAINS")
     if level == TOP:
@@ -818,41 +735,29 @@ def main():
 
     # The top's hook-up: chain k runs through tile k / TILE_SCAN_CHAINS at its
     # own chain k mod TILE_SCAN_CHAINS, and the top's own chains through no tile
+    def tile_text(passes):
+        return ", ".join(f"{name} {SCAN_IN}[{entry}] to {SCAN_OUT}[{exit}]" for name, entry, exit in passes) or "no tile"
+
     if level == TOP:
         tiles = package_constant("TILES")
         for number, chain in chains.items():
-            if chain.error:
-                continue
-            if number < tiles * tile_chains:
-                tile = TILE_INSTANCE.format(number // tile_chains)
-                wanted = [(tile, number % tile_chains, number % tile_chains)]
-            else:
-                wanted = []
-            if chain.blocks != wanted:
-                passed = ", ".join(f"{name} {SCAN_IN}[{entry}] to {SCAN_OUT}[{exit}]"
-                                   for name, entry, exit in chain.blocks) or "no tile"
-                hoped = (f"{wanted[0][0]} {SCAN_IN}[{wanted[0][1]}] to {SCAN_OUT}[{wanted[0][2]}]"
-                         if wanted else "no tile")
-                chain.error = f"passes {passed}, not {hoped}"
+            inner = number % tile_chains
+            wanted = [(TILE_INSTANCE.format(number // tile_chains), inner, inner)] if number < tiles * tile_chains else []
+            if chain.error is None and chain.blocks != wanted:
+                chain.error = f"passes {tile_text(chain.blocks)}, not {tile_text(wanted)}"
     for number, chain in chains.items():
         if chain.error is None and chain.exit != number:
             chain.error = f"reaches {SCAN_OUT}[{chain.exit}]"
         elif chain.error is None and chain.flops == 0:
             chain.error = f"reaches {SCAN_OUT}[{chain.exit}] through no flop"
 
-    # Every scan flop of the level on one chain
     own_flops = tracer.scan_flops()
     on_chains = [name for chain in chains.values() for name in chain.members]
-    twice = len(on_chains) - len(set(on_chains))
-    missing = len(set(own_flops) - set(on_chains))
-    traced = time.time()
-    print(f"scan_flush {level}: traced {len(chains)} chains in {traced - parsed:.1f} s")
+    print(f"scan_flush {level}: traced {len(chains)} chains in {time.time() - parsed:.1f} s")
 
-    # Simulate
-    lengths = [chain.flops for chain in chains.values() if chain.error is None]
-    longest = max(lengths + [max([chain.flops for chain in chains.values()] + [0])])
-    length = len(pattern(0))
-    cycles = longest + length + SHIFT_MARGIN
+    # Simulate every chain from the unknown state, for the longest chain and the pattern
+    longest = max([chain.flops for chain in chains.values()] + [0])
+    cycles = longest + len(pattern(0)) + SHIFT_MARGIN
     write_bench(out, module, len(chain_numbers), cycles, args.period_ns)
     sources = [str(file.resolve()) for file in model_files]
     if level == TOP and args.tile_model == "chains":
@@ -865,22 +770,18 @@ def main():
         sources += [str(SRAM_MODEL), str(netlists[TILE].resolve())]
     sources += [str(netlists[level].resolve()), str((out / "scan_flush_tb.sv").resolve())]
     simulated = simulate(level, out, sources, result)
+    words = []
     if simulated:
         print(f"scan_flush {level}: shifted {cycles} cycles at {args.period_ns:g} ns with scan_en 1 from the unknown state")
-
-    # Judge each chain
-    if simulated:
         words = (out / "scan_out.txt").read_text().split()
         if len(words) != cycles or any(len(word) != len(chain_numbers) for word in words):
             result("FAIL", "simulation", f"scan_out.txt has {len(words)} words, not {cycles} of "
                    f"{len(chain_numbers)} bits")
             simulated = False
+
+    # Judge each chain: its pattern must come out after as many cycles as it has flops
     for number, chain in sorted(chains.items()):
         item = f"chain {number}"
-        route = f"{SCAN_IN}[{number}] -> {SCAN_OUT}[{chain.exit if chain.exit is not None else '?'}]"
-        if chain.blocks:
-            model = " (chain model)" if args.tile_model == "chains" else ""
-            route += " through " + ", ".join(f"{name} chain {entry}{model}" for name, entry, _ in chain.blocks)
         bits = pattern(number)
         outputs = [word[len(chain_numbers) - 1 - number] for word in words] if simulated else []
         if chain.error:
@@ -888,7 +789,11 @@ def main():
             result("FAIL", item, f"{SCAN_IN}[{number}]: {chain.error}{seen}")
             continue
         inverted = chain.inverting % 2
-        text = (f"{route}, {chain.flops} flops, {chain.inverting} inverting stages"
+        model = " (chain model)" if args.tile_model == "chains" else ""
+        text = (f"{SCAN_IN}[{number}] -> {SCAN_OUT}[{chain.exit}]"
+                + (" through " + ", ".join(f"{name} chain {entry}{model}" for name, entry, _ in chain.blocks)
+                   if chain.blocks else "")
+                + f", {chain.flops} flops, {chain.inverting} inverting stages"
                 + (f", {chain.latches} lock-up latches" if chain.latches else "")
                 + f", out {'inverted' if inverted else 'not inverted'} after {chain.flops} cycles")
         if not simulated:
@@ -906,13 +811,15 @@ def main():
         result("FAIL", item, f"{text}; {seen}")
 
     # Every scan flop of the level on exactly one chain
-    status = "PASS" if missing == 0 and twice == 0 else "FAIL"
-    result(status, "scan flops", f"{len(own_flops)} scan flops in {level}'s own netlist, "
+    missing = len(set(own_flops) - set(on_chains))
+    twice = len(on_chains) - len(set(on_chains))
+    result("PASS" if missing == 0 and twice == 0 else "FAIL", "scan flops",
+           f"{len(own_flops)} scan flops in {level}'s own netlist, "
            f"{len(set(on_chains) & set(own_flops))} on a chain, {missing} on none, {twice} on two")
 
     failures = items.count("FAIL")
-    verdict = "PASS" if failures == 0 else "FAIL"
-    print(f"scan_flush {level}: {verdict}, {len(items)} items, {failures} failing, {time.time() - start:.0f} s")
+    print(f"scan_flush {level}: {'PASS' if failures == 0 else 'FAIL'}, {len(items)} items, {failures} failing, "
+          f"{time.time() - start:.0f} s")
     sys.exit(0 if failures == 0 else 1)
 
 

@@ -201,7 +201,25 @@ puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane node
 
 repair_step design [list repair_design -slew_margin $route_slew_margin] 1
 repair_step setup [list repair_timing -setup -setup_margin $setup_margin] 0
-repair_step hold [list repair_hold] 0
+# Hold repair keeps this much setup slack (ps) at SS on the paths that it
+# delays: a round's detailed route moves the wires that its repairs were
+# timed on, and in top-route-4's second round 22 hold buffers placed
+# against +5.5 ps of estimated setup left -30.7 ps once routed and
+# extracted (an HB4xp67 after a lane input register's output, 184.5 ps at
+# SS under that output's 146 ps edge)
+set eco_hold_setup_guard_ps 40
+proc eco_repair_hold { } {
+  global hold_margin hold_delay_cells eco_hold_setup_guard_ps
+  set cells [get_lib_cells -quiet [lmap pattern $hold_delay_cells { string cat */ $pattern }]]
+  if { [llength $cells] > 0 } {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_guard_ps
+  if { [llength $cells] > 0 } {
+    set_dont_use $cells
+  }
+}
+repair_step hold [list eco_repair_hold] 0
 repair_hold_at_loads $hold_margin
 
 # Legalise the new and resized cells around the others, which stay put

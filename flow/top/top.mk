@@ -80,7 +80,7 @@ define top_stage
 endef
 
 .PHONY: top-kit top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route \
-  top-rcx top-eco top-eco2 top-vt top-final top-gds
+  top-rcx top-eco top-eco2 top-eco3 top-vt top-final top-gds
 
 # Take the stamp of the unpacked Liberty from the kit target
 top-kit: kit
@@ -127,17 +127,24 @@ top-eco: top-rcx
 top-eco2: top-eco
 	$(call top_stage,eco2,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/5_eco.spef,$(TOP_BUILD)/5_eco2.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) ECO_INPUT=5_eco.odb ECO_PARASITICS=5_eco.spef ECO_OUTPUT=5_eco2.odb ECO_NAME=eco2 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
-# With TOP_ECO=1, the default, the two ECO rounds repair the routed
-# database and the Vt step reads the second round's result; TOP_ECO=0
+# A third round on the second round's result: in top-route-4 the second
+# round's hold buffers, placed against estimated setup, left -30.7 ps of
+# setup at SS once routed; the third repairs setup on the extracted wires,
+# and its hold repair keeps setup room for its own route
+top-eco3: top-eco2
+	$(call top_stage,eco3,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco2.odb $(TOP_BUILD)/5_eco2.spef,$(TOP_BUILD)/5_eco3.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) ECO_INPUT=5_eco2.odb ECO_PARASITICS=5_eco2.spef ECO_OUTPUT=5_eco3.odb ECO_NAME=eco3 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+
+# With TOP_ECO=1, the default, the three ECO rounds repair the routed
+# database and the Vt step reads the third round's result; TOP_ECO=0
 # reads the routed database as top-route-3 did
 TOP_ECO ?= 1
-TOP_VT_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco2.odb,5_route.odb)
+TOP_VT_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco3.odb,5_route.odb)
 
 # Leakage and Vt step (flow/scripts/vt_recover.tcl): writes 5_vt.odb and
 # reports/vt_*.txt. The final stage reads 5_vt.odb, so that the signed-off
 # database is the recovered one (Requirements, item 7: close first, then
 # the Vt mix with no loss of setup or hold).
-top-vt: $(if $(filter 1,$(TOP_ECO)),top-eco2,top-route)
+top-vt: $(if $(filter 1,$(TOP_ECO)),top-eco3,top-route)
 	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_BUILD)/$(TOP_VT_INPUT),$(TOP_BUILD)/5_vt.odb,env VT_INPUT=$(TOP_VT_INPUT) VT_OUTPUT=5_vt.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
 
 top-final: top-vt

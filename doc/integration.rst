@@ -3,7 +3,7 @@ Integration notes
 
 The projector is one hard block, ``proj_top``, that holds sixteen instances of the hardened region tile ``proj_tile``, eight map SRAMs and the spine logic. It has one clock, one reset and no analog pins. Its ports, formats and framing are given in the Interface, and its floorplan, clocking and power grid in the Specification. These notes give what you need to place the block in the correlator ASIC.
 
-Each figure names the run that produced it and its corner. The tile is run tile-route-4, whose final stage reads the database of the Vt step; its sign-off run tile-signoff-5 ends in SIGNOFF PASS. The top is run top-eco-3: top-route-3, built around tile-route-4's views, LEF and GDS, after two ECO rounds on its extracted wires; floorplan, pins and grid are top-route-3's, which the ECO keeps. Its sign-off run top-signoff-4 passed 29 of 30 checks, slack, clocks, electrical and DRC among them, and failed levels only because the tile's sign-off ran again into the folder that the top's run read; levels passes when run alone. The top is not yet signed off, and flat timing across the hierarchy fails (section Checks across the hierarchy).
+Each figure names the run that produced it and its corner. The tile is run tile-route-5, whose final stage reads the database of the Vt step; its sign-off run tile-signoff-6 ends in SIGNOFF PASS. The top is run top-route-4, built through make around tile-route-5's views, LEF and GDS, after three ECO rounds on its extracted wires; its floorplan, pins and grid are those of top-route-3, from the same scripts. The top's sign-off and the flat timing across the hierarchy are given in the README's table of targets and in runs/closure.rst; flat timing fails on the bus into the tiles (section Port budgets).
 
 Views
 -----
@@ -27,8 +27,8 @@ Outline and floorplan
 =============  ===================================  ==========================================  ============
 Level          Outline                              Core                                        Run
 =============  ===================================  ==========================================  ============
-``proj_tile``  80.244 x 80.730 um (6,478.1 um2)     78.084 x 78.570 um, 1.08 um inside           tile-route-4
-``proj_top``   732.132 x 248.400 um (181,862 um2)   (1.080, 1.080) to (731.052, 247.320) um      top-route-3
+``proj_tile``  80.244 x 80.730 um (6,478.1 um2)     78.084 x 78.570 um, 1.08 um inside           tile-route-5
+``proj_top``   732.132 x 248.400 um (181,862 um2)   (1.080, 1.080) to (731.052, 247.320) um      top-route-4
 =============  ===================================  ==========================================  ============
 
 The die area is held to 182,000 um2 by the top's sign-off limits. Coordinates below are from the die's lower left corner (top-route-3, ``reports/floorplan.txt``).
@@ -38,7 +38,7 @@ The die area is held to 182,000 um2 by the top's sign-off limits. Coordinates be
 3. The spine's rows run from y = 94.230 to 154.170 um. Its west end holds four lane groups of 58.260 um (x = 11.340 to 244.380 um), each with its phi and eta SRAM (8.360 x 42.000 um) back to back at y = 103.680 to 145.680 um.
 4. Powered port-buffer bands 10.26 um deep run along the north, south and west edges.
 
-The tile routes on M1 to M5, and its LEF blocks M1 to M5 (tile-route-4). The top routes signals on M2 to M7 and its clock on M5 to M7. M8 and M9 carry only the power mesh. The top uses every layer from M1 to M9, so its LEF blocks them all and you route over the block on no layer.
+The tile routes on M1 to M5, and its LEF blocks M1 to M5 (tile-route-5). The top routes signals on M2 to M7 and its clock on M5 to M7. M8 and M9 carry only the power mesh. The top uses every layer from M1 to M9, so its LEF blocks them all and you route over the block on no layer.
 
 Pins
 ----
@@ -101,10 +101,10 @@ The insertion delay from a clock pin to the registers behind it is given below i
      - FF
      - Run
    * - tile ``clk`` to the tile's flops
-     - 274.3 / 321.5
-     - 194.2 / 227.1
-     - 148.1 / 172.2
-     - tile-route-4
+     - 274.3 / 322.0
+     - 194.2 / 227.5
+     - 148.2 / 172.4
+     - tile-route-5
    * - top ``clk`` to the top's own registers
      - 866.1 / 939.4 / 994.6
      - 610.7 / 666.1 / 724.9
@@ -151,21 +151,21 @@ Ports                                      ``func``, max / min     ``shift``, ma
      - Hold slack, FF
      - Run
    * - track inputs into the lane input registers
-     - +64.6 ps (``trk0_data[0]``)
-     - +1.3 ps (``trk0_data[61]``)
-     - top-route-3
+     - +7.0 ps (``trk3_data[5]``)
+     - met; the top's worst hold slack at FF is +5.3 ps (``u_tile_10``)
+     - top-route-4
    * - tiles' links to the ``lnkT`` ports, flat
-     - +243.5 ps
-     - +56.5 ps
-     - top-route-3
+     - +245.1 ps
+     - +50.3 ps
+     - top-route-4
    * - ``stat_err`` and ``scan_out``
-     - met (output items of top-signoff-3's slack check)
-     - met (top-signoff-3)
-     - top-route-3
+     - met (flow's final timing)
+     - met
+     - top-route-4
    * - bus and reset into the tiles, flat
-     - bus -117.2 ps, reset +28.6 ps
-     - bus -33.0 ps, reset +28.1 ps
-     - top-route-3
+     - bus -64.1 ps, reset +5.9 ps
+     - bus -2.8 ps, reset +34.7 ps
+     - top-route-4
    * - the tile alone, its outputs
      - +133.7 ps, to ``scan_out[1]``
      - +54.7 ps, to ``lnk_data[39]``
@@ -272,11 +272,11 @@ The block has 34 scan chains, with ``scan_en`` at the west edge. Every flop is a
    * - 2T and 2T + 1 (T = 0 to 15)
      - tile T
      - ``scan_in`` and ``scan_out`` bits 2T and 2T + 1, on the north edge in the columns of tiles 0 to 7 and on the south edge in those of tiles 8 to 15
-     - 1,459 flops each (tile-route-4, ``reports/scan.txt``)
+     - 1,459 flops each (tile-route-5, ``reports/scan.txt``; ``make scan-flush-tile SCAN_STAGE=6_final``: PASS)
    * - 32 and 33
      - top
      - ``scan_in`` and ``scan_out`` bits 32 and 33, on the west edge
-     - 1,237 flops each at scan insertion (top-route-3, ``reports/scan.txt``). 1,237 flops each on the final database, with 1,237 inverting stages (``make scan-flush-top SCAN_STAGE=6_final`` on top-route-3)
+     - 1,237 flops each at scan insertion (top-route-4, ``reports/scan.txt``). 1,237 flops each on the final database, with 1,237 inverting stages (``make scan-flush-top SCAN_STAGE=6_final`` on top-route-4: PASS, 35 items, 506 s)
 
 To shift the chains:
 
@@ -307,8 +307,8 @@ The four-state reset check starts a level in Icarus from the all-unknown state, 
 =====  ==============================================  ===============  =============  ==========  ======
 Level  Netlist                                         Cells            Cycles judged  Simulation  Result
 =====  ==============================================  ===============  =============  ==========  ======
-tile   tile-route-4                                    26,555           199            4.3 s       PASS
-top    top-eco-3, each tile as tile-route-4            443,413 flat     650            143.0 s     PASS
+tile   tile-route-5                                    26,528           199            7.3 s       PASS
+top    top-route-4, each tile as tile-route-5          442,755 flat     650            135.9 s     PASS
 =====  ==============================================  ===============  =============  ==========  ======
 
 The top's run takes about 4 minutes in all: 78 s to build the bench, with a peak of 4.7 GB, and 129 s to simulate, with 2.2 GB. The tile's netlist also passes the other seven tile cases (``XPROP_TESTS`` with every case of ``tests/cases/tile``), in 134 s of simulation together.

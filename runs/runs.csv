@@ -28,3 +28,8 @@ top-eco-2,2026-12-21,31a7aca,proj_top,eco,-3.0,-40.5,-37.5,,,,,outside make 6 th
 top-eco-3a,2026-12-21,97d1644,proj_top,eco,4.6,0.0,-1.8,,0,18516,1.5,make top-eco on top-route-3 (first ECO round on extracted wires): 11 clock leaves split into 30 buffers; lane chain one buffer shorter; 141 hold buffers; 332 nets rerouted; detailed route 63 min 12 threads (1086 447 445 0 violations); hold +3.9 FF +1.6 TT -1.8 SS; lanes -0.6 to +54.3 ps about the registers' mean at SS; 4083 s peak 19.0 GB
 top-eco-3,2026-12-21,8d54f5e,proj_top,final,4.2,0.0,4.4,,0,18525,1.5,make -o top-eco top-gds (second ECO round on top-eco-3a's extracted wires): lane_tree_27 lifted past one buffer; 9 hold buffers; 24 nets rerouted; detailed route 61 min (357 310 310 0); hold +4.4 FF +5.6 SS +12.1 TT; lanes -18.6 to +19.5 ps about the mean at every corner; Vt step moved 32 cells (RVT 70.4% SLVT 0.4%); 3950 s peak 19.0 GB
 tile-scratch-t1,2026-12-21,8d54f5e+wc,proj_tile,final,17.0,0.0,12.7,0,,26559,,scratch tile outside the build folder 4 threads: bus inputs timed with a 150 ps edge for setup and BUFx2 for hold; nets from bus pins to port buffers kept out of repairs so hold delay sits after the port buffers; 1354 hold buffers at the tree stage (1047 in tile-route-4); hold FF +12.7 SS +29.7 TT +18.2
+tile-route-5,2026-12-22,7a55434,proj_tile,final,15.6,0.0,12.8,0,0,26528,56.5,make LEVEL=proj_tile gds views from committed files; bus inputs' pin nets dont-touch so the hold delay sits behind the port buffers; 1354 hold buffers; route 8 threads 3475 s 11.2 GB; Vt step RVT 76.3->95.0% SLVT 1.6->0.5% in three rounds; SS setup and FF hold from sign-off (tile-signoff-6: SIGNOFF PASS 22 min 5 cores); see runs/closure.rst
+top-scratch-x2,2026-12-22,41f39f1+wc,proj_top,grt,-15.6,-26.7,,0,,,,scratch tree stage and global route on top-route-3's placement with tile-route-4's views: builder without its latency chain or double-spaced nets; BUFx2 chains; clock power 4.16 mW at TT (placement estimates) against 4.48; lanes move 65 ps against the registers' mean from SS to FF
+top-scratch-x4,2026-12-22,41f39f1+wc,proj_top,grt,-5.3,-5.3,,0,,18374,,as top-scratch-x2 with BUFx4 in the aligning chains (lanes columns root); clock power 4.14 mW; lanes move 12 ps from SS to FF
+top-scratch-x5,2026-12-22,41f39f1+wc,proj_top,grt,2.2,0.0,,0,,,,as top-scratch-x4 without the builder's dummy loads; clock power 4.02 mW
+top-scratch-x6,2026-12-22,41f39f1+wc,proj_top,cts,,,,,,,,as top-scratch-x5 with BUFx8 for the builder's tree and leaves; clock power 3.85 mW; the tree of commit 7a55434

@@ -446,18 +446,20 @@ In ``shift`` the same tree runs at 10 ns. All gates are open, and lock-up latche
 As built
 ~~~~~~~~
 
-The top's tree of commit e5cec9f (``flow/top/cts.tcl``, ``flow/top/clock_balance.tcl``, ``flow/top/grt.tcl``), built in run top-route-3, has these levels, from the port buffer:
+The top's tree of commit 7a55434 (``flow/top/cts.tcl``, ``flow/top/clock_balance.tcl``, ``flow/top/grt.tcl``, ``flow/top/clock_eco.tcl``), built in run top-route-4, has these levels, from the port buffer:
 
 1. The root gates' tree: an H-tree of BUFx12 along the spine's middle, repeated at most 100 um apart, from a driver beside the port buffer to the spine's middle and out to each of the eight columns; at each column's tap, the two root gates (ICGx4) of the column's tiles. The path to a tile pin runs about 690 um.
-2. The tile's own tree behind its ``clk`` pin: 297.9 / 210.7 / 160.2 ps at SS / TT / FF, the middle of its clock-tree arcs (tile-route-4's views).
-3. Column registers: the valid, framing and reset flops of each column's two tiles and the enable flops of its root gates hang on the column's tap through one BUFx12 per cluster and a chain of BUFx8 delay buffers that brings them to the tiles' flops. They share the tiles' path up to the tap and differ from it only in cells.
-4. The register tree: the tree builder's tree of the top's other flops and gates below the port buffer, each branch padded with BUFx8 delay buffers to its latest sibling, and the whole moved by whole buffers so that the bus-stage registers' mean meets the tiles' flops, leaning to hold at FF. Each of its leaf buffers that stood more than 10 um from the middle of its flops is moved there after the tree is built (17 in top-route-3).
-5. The port registers' branch: the 230 registers on port paths (the lane input registers, the error flags, the reset synchroniser's first flop and the ends of the top's own chains) on a balanced binary tree of their own, built by bisection: BUFx12 nodes and 16 BUFx8 leaves of at most 20 registers, under one BUFx12 at their middle. A chain of BUFx8 delay buffers at its root brings the branch to 15 ps before the mean of all the top's registers, in two rounds. Its delay lies in cells, as does the register tree's, so the branch tracks that mean at every corner: on global routes the lanes stood 67, 67 and 66 ps before it at SS, TT and FF in a scratch run aligned to the tiles instead. From commit 31a7aca the branch's earlier leaves are padded to its latest leaf first; top-route-3 was built without that step.
+2. The tile's own tree behind its ``clk`` pin: 298.2 / 210.9 / 160.3 ps at SS / TT / FF, the middle of its clock-tree arcs (tile-route-5's views).
+3. Column registers: the valid, framing and reset flops of each column's two tiles and the enable flops of its root gates hang on the column's tap through one BUFx12 per cluster and a chain that brings them to the tiles' flops. They share the tiles' path up to the tap and differ from it only in cells.
+4. The register tree: the tree builder's tree of the top's other flops and gates below the port buffer, built without the builder's latency balancing between gates and registers, without double-spaced nets and dummy loads, of BUFx8 (BUFx12 at its root); each branch padded to its latest sibling, and the whole moved by whole cells so that the bus-stage registers' mean stands 20 ps before the tiles' flops, leaning to hold at FF. Each of its leaf buffers that stood more than 10 um from the middle of its flops is moved there after the tree is built.
+5. The port registers' branch: the registers on port paths (the lane input registers, the error flags, the reset synchroniser's first flop and the ends of the top's own chains) on a balanced binary tree of their own, built by bisection: BUFx12 nodes and BUFx8 leaves of at most 20 registers, under one BUFx12 at their middle. A chain at its root brings the branch to 15 ps before the mean of all the top's registers.
 6. Each map SRAM on a BUFx8 of its own beside the nearest leaf buffer of the register tree, never beside a column register's buffer or on the port registers' branch.
 
-On global routes of top-route-3 (``reports/grt_balance_repaired.txt``), the mean of all 2,498 registers is 1,065.7 / 754.2 / 573.7 ps at SS / TT / FF, the lane input registers' mean 1,076.4 / 750.0 / 560.6 ps and their latest 1,127.5 / 786.4 / 589.4 ps, and the tiles' flops lie 7.1 / 15.7 / 20.7 ps after the bus-stage registers' mean. The routed figures are those of the project's clock report in the run record of the top's closure.
+The delays are chains. A chain that drives flops or several pins ends in a BUFx8; inside it, and in a chain that drives one pin of a tree cell, the siblings' chains are BUFx2 and the chains that align one structure to another (the lanes, the columns, the root) are BUFx4, which grow with the corner as the tiles' tree does (``flow/top/settings.tcl``). The tree stage balances on placement estimates, global routing again on global routes (the root, the lanes and the columns), and the ECO stage on extracted wires: it splits leaves whose flops spread or whose clock slew is over, lifts late nodes of the lanes' branch, and moves the register tree and the lanes by whole cells.
 
-This departs from the plan above in four points. The root gates' enable flops are clocked with the tiles' flops from the column tap, not on the gate's early branch: on the early branch their inputs, which come across the spine through logic, would lose the gate's delay and the tile's insertion. No lock-up latch is built: the level has one clock and one tree, and hold buffers on the shift paths stand in. The tiles are clocked through a balanced H-tree, whose length from the west edge sets the insertion delay; a trunk along the spine with taps per column would shorten the common path and was not tried. The port registers are balanced against the mean of the top's own registers, the reference of the port budgets and of sign-off's port skew, and not against the tiles' flops; the root gates' tree, whose long wires shrink less from SS to FF than cells, moves the tiles against the bus-stage registers by about 50 ps from SS to FF (94.0 ps before them at SS and 42.1 ps at FF on top-route-3's global routes, before the root's alignment), so the two references differ by corner.
+The figures of the built tree, on extracted wires, are those of the project's clock report in the run record of the top's closure.
+
+This departs from the plan above in four points. The root gates' enable flops are clocked with the tiles' flops from the column tap, not on the gate's early branch: on the early branch their inputs, which come across the spine through logic, would lose the gate's delay and the tile's insertion. No lock-up latch is built: the level has one clock and one tree, and hold buffers on the shift paths stand in. The tiles are clocked through a balanced H-tree, whose length from the west edge sets the insertion delay; a trunk along the spine with taps per column would shorten the common path and was not tried. The bus-stage registers lead the tiles' flops by 20 ps on purpose: the tile's view times its bus pins with a sharp edge, and the top's repeaters, each shared by four tiles, give them edges of 140 to 314 ps at SS, under which the tile's port buffer is slower than the view says.
 
 Power grid and IR drop
 ----------------------

@@ -33,3 +33,4 @@ top-scratch-x2,2026-12-22,41f39f1+wc,proj_top,grt,-15.6,-26.7,,0,,,,scratch tree
 top-scratch-x4,2026-12-22,41f39f1+wc,proj_top,grt,-5.3,-5.3,,0,,18374,,as top-scratch-x2 with BUFx4 in the aligning chains (lanes columns root); clock power 4.14 mW; lanes move 12 ps from SS to FF
 top-scratch-x5,2026-12-22,41f39f1+wc,proj_top,grt,2.2,0.0,,0,,,,as top-scratch-x4 without the builder's dummy loads; clock power 4.02 mW
 top-scratch-x6,2026-12-22,41f39f1+wc,proj_top,cts,,,,,,,,as top-scratch-x5 with BUFx8 for the builder's tree and leaves; clock power 3.85 mW; the tree of commit 7a55434
+top-route-4,2026-12-22,7a55434+53cc9b2,proj_top,final,5.6,0.0,5.3,0,,18299,1.5,make top-gds around tile-route-5 then make -o top-eco -o top-eco2 top-gds for the third ECO round; new tree (no latency chain or double spacing or dummy loads; BUFx8 leaves; BUFx2/BUFx4 chains); route 12 threads 19 min 7.2 GB; ECO rounds 1780/1674/727 s; Vt RVT 98.4%; SS setup and hold from top-signoff-5 (clocks fails on port skew at FF 47.96 ps); flat -64.1 ps SS setup and -2.8 ps FF hold on the bus into the tiles; idle ratio 14.8%; see runs/closure.rst

@@ -8,7 +8,7 @@ The specification is [spec/projector.rst](spec/projector.rst). Ports, words and 
 
 ## Status
 
-The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PASS (run tile-signoff-6, 28 checks with 15 faults, on tile-route-5). The top is not yet signed off. Its sign-off run on top-route-4 (top-signoff-5) had not ended when these records were written (its DRC, levels, goals and faults were still running). Every check that had ended passes but one: clocks, whose port skew at FF is 47.96 ps against 47.05 ps on 7 of 229 port registers (item 2 of Open). Slack passes (setup +5.6 ps at SS, hold +5.3 ps at FF and +14.3 ps at SS), and so do electrical, LVS, IR drop, routing, bench, coverage, mutants, equivalence and the rest. top-route-4 is the top built through make around tile-route-5's views, LEF and GDS, with the reworked clock tree and three ECO rounds on its extracted wires. The idle power ratio now passes (14.8% at TT). The block is not finished: flat timing across the hierarchy fails on the bus into the tiles, the project's clock report fails by 2 to 15 ps, and release 1.0 has not been made. The closure work and its runs are in [runs/closure.rst](runs/closure.rst) (section Both levels rebuilt), the first full pass in [runs/first_pass.rst](runs/first_pass.rst), and every run in [runs/runs.csv](runs/runs.csv).
+The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PASS (run tile-signoff-6, 28 checks with 15 faults, on tile-route-5). The top is not yet signed off. Its sign-off run on top-route-4 (top-signoff-5) ends in SIGNOFF FAIL with 29 checks passed, DRC, LVS, levels and 17 faults among them, and one failed: clocks, whose port skew at FF is 47.96 ps against 47.05 ps on 7 of 229 port registers (item 2 of Open). Slack passes (setup +5.6 ps at SS, hold +5.3 ps at FF and +14.3 ps at SS), and so do electrical, LVS, IR drop, routing, bench, coverage, mutants, equivalence and the rest. top-route-4 is the top built through make around tile-route-5's views, LEF and GDS, with the reworked clock tree and three ECO rounds on its extracted wires. The idle power ratio now passes (14.8% at TT). The block is not finished: flat timing across the hierarchy fails on the bus into the tiles, the project's clock report fails by 2 to 15 ps, and release 1.0 has not been made. The closure work and its runs are in [runs/closure.rst](runs/closure.rst) (section Both levels rebuilt), the first full pass in [runs/first_pass.rst](runs/first_pass.rst), and every run in [runs/runs.csv](runs/runs.csv).
 
 **RTL freeze.** The RTL is frozen at commit 3561751 (rtl/ is unchanged since). Later RTL changes need a reason from a report, a review or a failing test, named in their commit.
 
@@ -30,7 +30,7 @@ The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PAS
 | Mutants caught | 26 of 30, 14 of 20 control | tile 30 and 18; top passes | tile-signoff-6, top-signoff-5 |
 | Idle power over full load | at most 15% | 14.8% at TT (8.345 of 56.475 mW): passes; the top's own clock tree idles at 2.409 mW, against 2.936 mW on top-eco-3 | make power-ratio on top-route-4 with tile-route-5 |
 | Static IR drop | 3% per rail | tile 0.105% on VDD and 0.106% on VSS (its goal 0.6%); top 1.53% on VDD and 1.18% on VSS (its goal 2.4%) | tile-signoff-6, top-signoff-5 |
-| SIGNOFF PASS, tile and top | required | tile SIGNOFF PASS; top: clocks fails on port skew at FF by 0.9 ps, every other check that had ended passes (run still going at the time of writing) | tile-signoff-6, top-signoff-5 |
+| SIGNOFF PASS, tile and top | required | tile SIGNOFF PASS; top SIGNOFF FAIL on clocks alone, port skew at FF 0.9 ps over (29 checks pass) | tile-signoff-6, top-signoff-5 |
 
 Closed in this round: the idle power ratio (15.5% to 14.8%), by a clock tree without the tree builder's latency chain, double-spaced nets and dummy loads, with BUFx8 leaves and chains of BUFx2 and BUFx4 inside (the top's tree 3.85 mW at TT against 4.48 mW on the same placement); the 46 ps step between the register tree and the tiles' flops, which came from global routes reading that latency chain and the double-spaced nets slow (on top-route-4's extracted wires the bus-stage registers stand within 4 ps of their aim at every corner); the top's detailed route, 19 minutes and 7.2 GB against 62 minutes and 15.0 GB; the ECO rounds, 12 to 30 minutes each against about 70, with the detailed route in steps; the Vt step, which moved 5,298 of the top's cells (RVT 98.4%) where it had repeated one choice and moved 32; the tile's hold delay on its bus inputs, now behind the port buffers (tile-route-5); the scan flush and four-state checks on both final levels (PASS); the floorplan check and scan flush cut down and compared item by item with their earlier versions and faults.
 

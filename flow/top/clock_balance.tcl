@@ -813,11 +813,13 @@ proc report_balance { file } {
 # branch aligns, are left out. scan_en and rst_n are left out too: scan_en
 # reaches every scan flop in the flow's constraints, and rst_n meets only
 # the reset synchroniser, which has no port budget.
-proc port_register_pins { } {
+proc port_register_pins { { with_lanes 0 } } {
   global lane_registers
   set lane [dict create]
-  foreach name $lane_registers {
-    dict set lane $name 1
+  if { !$with_lanes } {
+    foreach name $lane_registers {
+      dict set lane $name 1
+    }
   }
   set inputs [get_ports -quiet {trk* scan_in*}]
   set outputs [get_ports -quiet {lnk* stat_err* scan_out*}]
@@ -856,11 +858,16 @@ proc register_mean { corner } {
 # it covers the move from global routes to extracted wires. One register
 # of the top's scan chains, u_evt_ctrl.window_q[15]_reg, stood 48.7 ps
 # before the mean at SS in top-signoff-2. A port register after the mean
-# is reported only: a pad cannot make it earlier. Returns the buffers added.
+# is reported only: a pad cannot make it earlier. With with_lanes, as in
+# the ECO on extracted wires, the lane input registers are trimmed too,
+# each against the mean less their lead: the lanes' branch aligns their
+# median only, and in top-signoff-5 seven lane registers of one leaf at
+# the far end of lane 0 stood 47.96 ps before the mean at FF, against 47.05
+# ps. Returns the buffers added.
 set port_trim_ps 30
-proc trim_port_registers { update } {
-  global kit_corners port_trim_ps
-  set pins [port_register_pins]
+proc trim_port_registers { update { with_lanes 0 } } {
+  global kit_corners port_trim_ps port_register port_register_lead_ps
+  set pins [port_register_pins $with_lanes]
   set means [dict create]
   foreach corner $kit_corners {
     dict set means $corner [register_mean $corner]
@@ -871,8 +878,9 @@ proc trim_port_registers { update } {
     set pin [get_pins [pin_name $iterm]]
     set need [dict create]
     set early 0
+    set lead [expr { [info exists port_register([[$iterm getInst] getName])] ? $port_register_lead_ps : 0 }]
     foreach corner $kit_corners {
-      set value [expr { [dict get $means $corner] - [clock_arrival $pin $corner] }]
+      set value [expr { [dict get $means $corner] - $lead - [clock_arrival $pin $corner] }]
       dict set need $corner $value
       if { $value > $port_trim_ps } {
         set early 1

@@ -119,14 +119,17 @@ foreach tile $tiles gate_pin $root_pins {
   dict lappend column_pins $x $gate_pin
 }
 set tree_buffers 0
-proc tree_buffer { x input_net } {
+proc tree_buffer { x input_net { y "" } } {
   global block root_gate_tree_buffer spine_middle tree_buffers kit_buffer
+  if { $y == "" } {
+    set y $spine_middle
+  }
   set master [[ord::get_db] findMaster $root_gate_tree_buffer]
   set inst [odb::dbInst_create $block $master root_gate_tree_$tree_buffers]
   set net [odb::dbNet_create $block root_gate_tree_net_$tree_buffers]
   incr tree_buffers
   $net setSigType CLOCK
-  $inst setLocation [expr { int($x - [$master getWidth] / 2) }] [expr { int($spine_middle) }]
+  $inst setLocation [expr { int($x - [$master getWidth] / 2) }] [expr { int($y) }]
   $inst setPlacementStatus PLACED
   if { $input_net != "NULL" } {
     [$inst findITerm [lindex $kit_buffer 1]] connect $input_net
@@ -136,23 +139,24 @@ proc tree_buffer { x input_net } {
 }
 
 # Repeat the wire from x_from to x_to in equal steps of at most the
-# repeater spacing; returns the net that reaches x_to
-proc tree_repeaters { x_from x_to input_net } {
+# repeater spacing, on the row at y (the spine's middle by default);
+# returns the net that reaches x_to
+proc tree_repeaters { x_from x_to input_net { y "" } } {
   global root_gate_repeater_step
   set length [expr { abs($x_to - $x_from) }]
   set segments [expr { max(1, int(ceil($length / double([ord::microns_to_dbu $root_gate_repeater_step])))) }]
   set net $input_net
   for { set index 1 } { $index < $segments } { incr index } {
     set x [expr { $x_from + ($x_to - $x_from) * $index / double($segments) }]
-    set net [[[tree_buffer $x $net] getFirstOutput] getNet]
+    set net [[[tree_buffer $x $net $y] getFirstOutput] getNet]
   }
   return $net
 }
 set column_nets [dict create]
-proc tree_branch { columns input_net x_from } {
+proc tree_branch { columns input_net x_from { y_from "" } } {
   global column_pins column_nets
   set x [expr { ([lindex $columns 0] + [lindex $columns end]) / 2 }]
-  set net [tree_repeaters $x_from $x $input_net]
+  set net [tree_repeaters $x_from $x $input_net $y_from]
   set net [[[tree_buffer $x $net] getFirstOutput] getNet]
   if { [llength $columns] == 1 } {
     foreach iterm [dict get $column_pins [lindex $columns 0]] {
@@ -168,8 +172,12 @@ proc tree_branch { columns input_net x_from } {
 set columns [lsort -integer [dict keys $column_pins]]
 lassign [$port_buffer getLocation] x y
 set driver_x [expr { $x + [[$port_buffer getMaster] getWidth] / 2 }]
-set root_gate_buffer [tree_buffer $driver_x NULL]
-tree_branch $columns [[$root_gate_buffer getFirstOutput] getNet] $driver_x
+# The trunk, from the driver to the middle, runs root_gate_trunk_rows
+# rows north of the branches, so that its wires do not lie beside the
+# west half's
+set trunk_y [expr { $spine_middle + $root_gate_trunk_rows * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+set root_gate_buffer [tree_buffer $driver_x NULL $trunk_y]
+tree_branch $columns [[$root_gate_buffer getFirstOutput] getNet] $driver_x $trunk_y
 detailed_placement
 puts "Built the root gates' tree of $tree_buffers buffers over [llength $columns] columns"
 

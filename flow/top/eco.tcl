@@ -10,7 +10,8 @@
 # far apart or whose clock slew is over the limit, lifts the lane
 # branch's late nodes, brings the bus-stage registers to the tiles' flops
 # less their lead and the lane input registers back to the registers' mean
-# less their lead. Then repairs on those parasitics what
+# less their lead, and pads each port register, lane registers included,
+# that stands far before that mean. Then repairs on those parasitics what
 # the estimates of global routing missed: slew and capacitance (the first
 # routed top had 6 signal pins up to 364 ps against 320 ps at SS after
 # extraction), setup at SS and hold at every corner, and puts a delay cell
@@ -197,7 +198,8 @@ set split_buffers [split_clock_leaves]
 set lifted [lift_late_lane_nodes]
 set root_stages [align_root_routed]
 set lane_stages [align_lanes_routed]
-puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch"
+set trim_buffers [trim_port_registers {} 1]
+puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch, $trim_buffers on early port registers"
 
 repair_step design [list repair_design -slew_margin $route_slew_margin] 1
 repair_step setup [list repair_timing -setup -setup_margin $setup_margin] 0

@@ -202,6 +202,15 @@ set root_gate_repeater_step 100
 # Buffer of the root gates' tree, the register tree's root buffer
 set root_gate_tree_buffer $cts_root_buffer
 
+# Rows (0.27 um each) between the trunk of the root gates' tree and its
+# branches. The trunk runs from the port buffer at the west edge to the
+# middle of the columns, over the west half's branches; on one row, their
+# M6 wires lay side by side, and on top-route-4's extracted wires the west
+# half's nets took 0.18 to 0.23 fF/um against 0.11 to 0.13 fF/um in the
+# east, so that the tiles of columns 0 to 3 were clocked 43 ps after those
+# of columns 4 to 7 at SS and 30 ps at FF. 16 rows are 4.32 um.
+set root_gate_trunk_rows 16
+
 # The lane branch's own tree (flow/top/cts.tcl): nodes of the root buffer,
 # leaves of BUFx8, which drives its registers within the clock slew limit
 # as it does a padded leaf, and at most this many registers a leaf

@@ -827,16 +827,24 @@ proc port_register_pins { { with_lanes 0 } } {
                     [get_fanin -to $outputs -flat -startpoints_only -only_cells]]
   set pins {}
   foreach cell $cells {
-    set name [get_full_name $cell]
-    set inst [[ord::get_db_block] findInst $name]
-    if { $inst == "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]
-         || [dict exists $lane $name] } {
+    # The database escapes brackets in instance names (data_q\[0\]_reg)
+    # and the timer does not, so a lookup by the timer's name finds no
+    # bracketed register: map the timer's instance to the database's.
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst == "NULL" || $inst == "" } {
+      error "port register [get_full_name $cell] has no database instance"
+    }
+    if { [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]
+         || [dict exists $lane [$inst getName]] } {
       continue
     }
     set clock [$inst findITerm CLK]
     if { $clock != "NULL" } {
       lappend pins $clock
     }
+  }
+  if { [llength $pins] == 0 } {
+    error "no port registers found behind the track and scan ports"
   }
   return [lsort -unique $pins]
 }

@@ -827,6 +827,11 @@ proc port_register_pins { { with_lanes 0 } } {
                     [get_fanin -to $outputs -flat -startpoints_only -only_cells]]
   set pins {}
   foreach cell $cells {
+    # A port that reaches a port directly gives the top instance itself,
+    # which has no name and is no register
+    if { [get_full_name $cell] == "" } {
+      continue
+    }
     # The database escapes brackets in instance names (data_q\[0\]_reg)
     # and the timer does not, so a lookup by the timer's name finds no
     # bracketed register: map the timer's instance to the database's.

@@ -34,3 +34,5 @@ top-scratch-x4,2026-12-22,41f39f1+wc,proj_top,grt,-5.3,-5.3,,0,,18374,,as top-sc
 top-scratch-x5,2026-12-22,41f39f1+wc,proj_top,grt,2.2,0.0,,0,,,,as top-scratch-x4 without the builder's dummy loads; clock power 4.02 mW
 top-scratch-x6,2026-12-22,41f39f1+wc,proj_top,cts,,,,,,,,as top-scratch-x5 with BUFx8 for the builder's tree and leaves; clock power 3.85 mW; the tree of commit 7a55434
 top-route-4,2026-12-22,7a55434+53cc9b2,proj_top,final,5.6,0.0,5.3,0,,18299,1.5,make top-gds around tile-route-5 then make -o top-eco -o top-eco2 top-gds for the third ECO round; new tree (no latency chain or double spacing or dummy loads; BUFx8 leaves; BUFx2/BUFx4 chains); route 12 threads 19 min 7.2 GB; ECO rounds 1780/1674/727 s; Vt RVT 98.4%; SS setup and hold from top-signoff-5 (clocks fails on port skew at FF 47.96 ps); flat -64.1 ps SS setup and -2.8 ps FF hold on the bus into the tiles; idle ratio 14.8%; see runs/closure.rst
+tile-route-6,2026-12-22,b6675dd,proj_tile,final,15.6,0.0,12.8,0,0,26528,56.5,make LEVEL=proj_tile gds views on a new machine with an empty build folder; layout repeats tile-route-5 (cells slacks Vt mix); views without driving cells and with a 60 ps limit on data inputs; 2277 s synthesis to views; route 8 threads 1220 s 11.7 GB; tile-signoff-7 SIGNOFF PASS (4 cores) with tile-signoff-6's figures
+top-route-5,2026-12-22,3cb2530,proj_top,final,7.9,0.0,5.2,0,,24854,1.9,make top-gds around tile-route-6; repair gives the tiles' bus pins their own repeaters (21659 cells placed); port register trim finds the lane registers (138 then 77 one-buffer pads; setup -64.8 then -44.0 ps on lane registers into the SRAMs; third round +7.9); route 12 threads 488 s 7.6 GB; ECO rounds 656/671/310 s; Vt RVT 54.3->94.7%; flat func SS -7.4 ps on 10 bus endpoints (east tiles clocked 65-75 ps early); flat FF hold +5.2 ps; see runs/closure.rst

@@ -2,30 +2,30 @@
 
 The projector is the track-to-calorimeter stage of a Level-1 particle-flow correlator ASIC, built in ASAP7 at 1.0625 GHz (941 ps). Four lanes bring up to 128 tracks an event. Each lane reads two 256 x 32 map SRAMs, projects every track to the calorimeter face and puts it on a 256-bit bus. Sixteen hardened region tiles (`proj_tile`) test each track's window against their region, sort the accepted tracks by pT into a list of 22 entries, and send the list on their own link. The top (`proj_top`) holds the lanes, the eight SRAMs, the event control and the bus in a central spine between two rows of eight tiles.
 
-![Routed top level (top-route-4, after its three ECO rounds): sixteen tiles around the spine, with the SRAM pairs and lane logic at its west end](runs/pictures/proj_top_route.png)
+![Routed top level (top-route-5, after its three ECO rounds): sixteen tiles around the spine, with the SRAM pairs and lane logic at its west end](runs/pictures/proj_top_route.png)
 
 The specification is [spec/projector.rst](spec/projector.rst). Ports, words and timing are in [doc/interface.rst](doc/interface.rst), the constraints' derivation in [doc/constraints.rst](doc/constraints.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PASS (run tile-signoff-6, 28 checks with 15 faults, on tile-route-5). The top is not yet signed off. Its sign-off run on top-route-4 (top-signoff-5) ends in SIGNOFF FAIL with 29 checks passed, DRC, LVS, levels and 17 faults among them, and one failed: clocks, whose port skew at FF is 47.96 ps against 47.05 ps on 7 of 229 port registers (item 2 of Open). Slack passes (setup +5.6 ps at SS, hold +5.3 ps at FF and +14.3 ps at SS), and so do electrical, LVS, IR drop, routing, bench, coverage, mutants, equivalence and the rest. top-route-4 is the top built through make around tile-route-5's views, LEF and GDS, with the reworked clock tree and three ECO rounds on its extracted wires. The idle power ratio now passes (14.8% at TT). The block is not finished: flat timing across the hierarchy fails on the bus into the tiles, the project's clock report fails by 2 to 15 ps, and release 1.0 has not been made. The closure work and its runs are in [runs/closure.rst](runs/closure.rst) (section Both levels rebuilt), the first full pass in [runs/first_pass.rst](runs/first_pass.rst), and every run in [runs/runs.csv](runs/runs.csv).
+Both levels were rebuilt through make on a new machine with an empty build folder (commits b6675dd and 3cb2530). The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PASS on tile-route-6 (run tile-signoff-7, 28 checks with 15 faults; the layout repeats tile-route-5's). The top is not yet signed off. top-route-5 meets timing in the flow's extraction (setup +7.9 ps at SS, hold +5.2 ps at FF); its sign-off run top-signoff-6 had not ended at this commit, and the last ended run, top-signoff-5 on top-route-4, failed on the port skew at FF alone (47.96 ps against 47.05 ps). Flat timing across the hierarchy now misses by 7.4 ps at SS on 10 endpoints of the bus into the east column's tiles (-64.1 ps on 172 endpoints before) and meets hold at FF (+5.2 ps): the cause left is the root gates' tree, which clocks the east columns' tiles 65 to 75 ps before the west columns'. Release 1.0 has not been made. The closure work and its runs are in [runs/closure.rst](runs/closure.rst) (sections Both levels rebuilt, and Both levels rebuilt on a new machine), the first full pass in [runs/first_pass.rst](runs/first_pass.rst), and every run in [runs/runs.csv](runs/runs.csv).
 
 **RTL freeze.** The RTL is frozen at commit 3561751 (rtl/ is unchanged since). Later RTL changes need a reason from a report, a review or a failing test, named in their commit.
 
-![Routed tile, tile-route-5](runs/pictures/proj_tile_route.png)
+![Routed tile, tile-route-5 (tile-route-6 repeats it)](runs/pictures/proj_tile_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +15.6 ps worst setup slack; top +5.6 ps (sign-off), +7.0 ps in the flow's extraction; flat, the top with its tiles, -64.1 ps on 172 endpoints, all on the bus into the tiles | tile-signoff-6, top-signoff-5, flat timing on top-route-4 |
-| Hold at FF and every corner | met | tile +12.8 ps at FF; top +5.3 ps at FF, +14.3 ps at SS (sign-off); flat -2.8 ps at FF on 4 endpoints (bus into the tiles), +14.3 ps at SS | tile-signoff-6, top-signoff-5, flat timing on top-route-4 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +15.6 ps worst setup slack (sign-off); top +7.9 ps in the flow's extraction (top-route-5; top-signoff-6 not ended at this commit); flat, the top with its tiles, -7.4 ps on 10 endpoints, all on the bus into the east column's tiles (-64.1 ps on 172 on top-route-4) | tile-signoff-7, top-route-5, flat timing on top-route-5 |
+| Hold at FF and every corner | met | tile +12.8 ps at FF (sign-off); top +5.2 ps at FF, +10.9 ps at SS, +9.2 ps at TT in the flow's extraction; flat +5.2 ps at FF and +10.9 ps at SS (met) | tile-signoff-7, top-route-5, flat timing on top-route-5 |
 | Clock: port skew and clock slew | 47.05 ps about the registers' mean; 60 ps at TT | top port skew 47.96 ps at FF against 47.05 ps on 7 of 229 port registers (fails), SS and TT pass; clock slew passes; clock report: port registers 49.4 / 58.2 / 60.6 ps and bus and tile registers 61.6 / 49.2 / 41.8 ps from the port registers' mean at SS / TT / FF (fails; 101.2 ps on top-eco-3) | top-signoff-5, make clock-report on top-route-4 |
 | Latency, last track to first list word | at most 15 cycles | 11 cycles in full load; at most 15 with a held list | bench workload, every bench run |
 | Event interval on a link | 32 cycles | 32 cycles | bench workload |
 | Tile size | about 24,000 cells | 26,528 routed cells (25,261 after synthesis) at LIST_DEPTH 22 | tile-route-5 |
-| Top size | about 14,000 cells | 18,299 routed cells | top-route-4 |
+| Top size | about 14,000 cells | 24,854 routed cells; the tiles' 60 ps input limit gives their bus pins repeaters of their own (18,299 on top-route-4) | top-route-5 |
 | Tile utilisation | 52% at RTL freeze | 52.0% at placement (56.5% after the tree and repairs) | tile-route-5 |
-| SLVT at most 25%, RVT at least 35% | each level | tile 0.5% and 95.0% (1.6% and 76.3% before the Vt step); top 0.1% and 98.4% (0.6% and 69.6% before) | tile-route-5, top-route-4 |
-| Leakage, before and after the Vt step | recorded | tile 0.0116 to 0.0062 mW at TT, 0.1045 to 0.0613 mW at SS; the top's step, whose report counts the tiles' and SRAMs' views too, 1.0404 to 1.0342 mW at TT and 1.1230 to 1.0679 mW at SS; the block with the default activity 1.0338 mW at SS (1.1024 on top-eco-3) | tile-route-5, top-route-4 (reports/vt_summary.txt), make power-ratio |
+| SLVT at most 25%, RVT at least 35% | each level | tile 0.5% and 95.0% (1.6% and 76.3% before the Vt step); top 0.3% and 94.7% (3.8% and 54.3% before) | tile-route-6, top-route-5 |
+| Leakage, before and after the Vt step | recorded | tile 0.0116 to 0.0062 mW at TT, 0.1045 to 0.0613 mW at SS; the top's step, whose report counts the tiles' and SRAMs' views too, 1.0536 to 1.0376 mW at TT and 1.2293 to 1.0967 mW at SS | tile-route-5 (repeated by tile-route-6), top-route-5 (reports/vt_summary.txt) |
 | Coverage, lines and branches | 90% | 100% at both levels | tile-signoff-6, top-signoff-5 |
 | Mutants caught | 26 of 30, 14 of 20 control | tile 30 and 18; top passes | tile-signoff-6, top-signoff-5 |
 | Idle power over full load | at most 15% | 14.8% at TT (8.345 of 56.475 mW): passes; the top's own clock tree idles at 2.409 mW, against 2.936 mW on top-eco-3 | make power-ratio on top-route-4 with tile-route-5 |
@@ -36,11 +36,11 @@ Closed in this round: the idle power ratio (15.5% to 14.8%), by a clock tree wit
 
 Open (causes and attempts in runs/closure.rst; signoff/pending lists what sign-off fails):
 
-1. Flat timing: setup -64.1 ps at SS on 172 endpoints and hold -2.8 ps at FF on 4, all on the bus into the tiles. The top's last repeaters, each shared by four tiles, give the tiles' bus pins edges up to 168 ps at SS, under which the tile's port buffer is slower than its view says, and the bus-stage registers now lead the tiles' flops by 20 ps where they led by 46. The top's nets into the bus pins need sharp edges (a slew limit on them in the flow, a repeater for each tile), or the tile's view must be written with the top's edge.
-2. Port skew at FF, in sign-off and in the clock report: a leaf of lane 0's input registers at the far end of the lanes' branch stands 48 ps before the registers' mean at FF. The ECO aligns the lanes by their median only; their early leaves need padding on the extracted wires. The clock report also finds the tiles' clock pins 39 ps apart at FF (columns 4 to 7 early), from the root gates' tree.
+1. Flat timing: setup -7.4 ps at SS on 10 endpoints of the bus into the east column's tiles (top-route-5). The tiles' bus pins now get repeaters of their own and sharp edges, and hold at FF is met; the miss left is the root gates' tree, which clocks the east columns' tiles 65 to 75 ps before the west columns' at SS. The trunk's move off the west branches (commit b6675dd) took that spread from 92 ps to 76 ps; the tree needs balancing by column on global routes and on extracted wires.
+2. Port skew: the port register trim of top-route-4 found none of the lanes' data registers (a lookup by unescaped names, fixed in commit 0b6a78b). On top-route-5 it padded 138 and then 77 lane registers by one delay buffer each, which overshoots at SS (a buffer moves a register about 28 ps at SS and 15 ps at FF) and cost setup on the lane registers' paths into the SRAMs, repaired in the third round. Its sign-off figure waits for top-signoff-6; the clock report finds the tiles' spread of item 1.
 3. The tile's hold buffers on shift paths (1,354 hold buffers, analysis only); the faults of the flat timing, clock report and power ratio in sign-off, which wait for those checks to pass (the power ratio now passes); the release.
 
-The figures in this section come from the runs that they name: tile-route-5 on the tile flow of commit 7a55434, tile-signoff-6 on the sign-off configuration of that commit; top-route-4 on the top flow of commit 7a55434 up to its second ECO round and of commit 53cc9b2 for its third round, Vt step, final and GDS (`make -o top-eco -o top-eco2 top-gds`); top-signoff-5 on the sign-off configuration of commit 53cc9b2; and the checks across the hierarchy (make flat-timing, clock-report, power-ratio with `HIER_SOURCE=flow`) on top-route-4's and tile-route-5's final views.
+The figures in this section come from the runs that they name: tile-route-6 on the tile flow of commit b6675dd (the layout of tile-route-5, on commit 7a55434's flow, with the views of b6675dd), tile-signoff-7 on the sign-off configuration of commit b6675dd; top-route-5 on the top flow of commit 3cb2530 (`make top-gds`, all stages); top-signoff-5 on top-route-4 and the sign-off configuration of commit 53cc9b2; the checks across the hierarchy (make flat-timing with `HIER_SOURCE=flow`) on top-route-5's and tile-route-6's final views; rows that name top-route-4 or tile-route-5 keep those runs' figures.
 
 ## Build and test
 

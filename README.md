@@ -18,7 +18,7 @@ Both levels were rebuilt through make on a new machine with an empty build folde
 |---|---|---|---|
 | Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +15.6 ps worst setup slack (sign-off); top +7.9 ps in the flow's extraction (top-route-5; top-signoff-6 not ended at this commit); flat, the top with its tiles, -7.4 ps on 10 endpoints, all on the bus into the east column's tiles (-64.1 ps on 172 on top-route-4) | tile-signoff-7, top-route-5, flat timing on top-route-5 |
 | Hold at FF and every corner | met | tile +12.8 ps at FF (sign-off); top +5.2 ps at FF, +10.9 ps at SS, +9.2 ps at TT in the flow's extraction; flat +5.2 ps at FF and +10.9 ps at SS (met) | tile-signoff-7, top-route-5, flat timing on top-route-5 |
-| Clock: port skew and clock slew | 47.05 ps about the registers' mean; 60 ps at TT | top port skew 47.96 ps at FF against 47.05 ps on 7 of 229 port registers (fails), SS and TT pass; clock slew passes; clock report: port registers 49.4 / 58.2 / 60.6 ps and bus and tile registers 61.6 / 49.2 / 41.8 ps from the port registers' mean at SS / TT / FF (fails; 101.2 ps on top-eco-3) | top-signoff-5, make clock-report on top-route-4 |
+| Clock: port skew and clock slew | 47.05 ps about the registers' mean; 60 ps at TT | sign-off on top-route-5 not ended at this commit (top-signoff-5 on top-route-4: port skew 47.96 ps at FF, fails); clock report on top-route-5: port registers 50.3 / 33.2 / 43.4 ps and bus and tile registers 119.4 / 77.6 / 57.3 ps from the port registers' mean at SS / TT / FF (fails: east tiles early, lane 2's bus-stage slot registers 100 ps early at SS) | top-signoff-5, make clock-report on top-route-5 |
 | Latency, last track to first list word | at most 15 cycles | 11 cycles in full load; at most 15 with a held list | bench workload, every bench run |
 | Event interval on a link | 32 cycles | 32 cycles | bench workload |
 | Tile size | about 24,000 cells | 26,528 routed cells (25,261 after synthesis) at LIST_DEPTH 22 | tile-route-5 |

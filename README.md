@@ -28,19 +28,20 @@ Both levels were rebuilt through make on a new machine with an empty build folde
 | Leakage, before and after the Vt step | recorded | tile 0.0116 to 0.0062 mW at TT, 0.1045 to 0.0613 mW at SS; the top's step, whose report counts the tiles' and SRAMs' views too, 1.0536 to 1.0376 mW at TT and 1.2293 to 1.0967 mW at SS | tile-route-5 (repeated by tile-route-6), top-route-5 (reports/vt_summary.txt) |
 | Coverage, lines and branches | 90% | 100% at both levels | tile-signoff-7, top-signoff-6 |
 | Mutants caught | 26 of 30, 14 of 20 control | tile 30 and 18; top passes | tile-signoff-7, top-signoff-6 |
-| Idle power over full load | at most 15% | 14.8% at TT (8.345 of 56.475 mW): passes; the top's own clock tree idles at 2.409 mW, against 2.936 mW on top-eco-3 | make power-ratio on top-route-4 with tile-route-5 |
+| Idle power over full load | at most 15% | 16.3% at TT (9.546 of 58.441 mW): fails; the top's own clock tree idles at 3.559 mW against 2.409 mW on top-route-4, from the port register trim's 215 delay buffers, one a register | make power-ratio on top-route-5 with tile-route-6 |
 | Static IR drop | 3% per rail | tile 0.105% on VDD and 0.106% on VSS (its goal 0.6%); top 1.53% (10.73 mV), its worst rail (its goal 2.4%) | tile-signoff-7, top-signoff-6 |
 | SIGNOFF PASS, tile and top | required | tile SIGNOFF PASS; top SIGNOFF FAIL on clocks alone, port skew at SS 8.7 ps over on 4 late port registers (29 checks pass) | tile-signoff-7, top-signoff-6 |
 
-Closed in this round: the idle power ratio (15.5% to 14.8%), by a clock tree without the tree builder's latency chain, double-spaced nets and dummy loads, with BUFx8 leaves and chains of BUFx2 and BUFx4 inside (the top's tree 3.85 mW at TT against 4.48 mW on the same placement); the 46 ps step between the register tree and the tiles' flops, which came from global routes reading that latency chain and the double-spaced nets slow (on top-route-4's extracted wires the bus-stage registers stand within 4 ps of their aim at every corner); the top's detailed route, 19 minutes and 7.2 GB against 62 minutes and 15.0 GB; the ECO rounds, 12 to 30 minutes each against about 70, with the detailed route in steps; the Vt step, which moved 5,298 of the top's cells (RVT 98.4%) where it had repeated one choice and moved 32; the tile's hold delay on its bus inputs, now behind the port buffers (tile-route-5); the scan flush and four-state checks on both final levels (PASS); the floorplan check and scan flush cut down and compared item by item with their earlier versions and faults.
+Closed in the round of top-route-4: the idle power ratio (15.5% to 14.8%; top-route-5 takes it to 16.3% again, item 3 of Open), by a clock tree without the tree builder's latency chain, double-spaced nets and dummy loads, with BUFx8 leaves and chains of BUFx2 and BUFx4 inside (the top's tree 3.85 mW at TT against 4.48 mW on the same placement); the 46 ps step between the register tree and the tiles' flops, which came from global routes reading that latency chain and the double-spaced nets slow (on top-route-4's extracted wires the bus-stage registers stand within 4 ps of their aim at every corner); the top's detailed route, 19 minutes and 7.2 GB against 62 minutes and 15.0 GB; the ECO rounds, 12 to 30 minutes each against about 70, with the detailed route in steps; the Vt step, which moved 5,298 of the top's cells (RVT 98.4%) where it had repeated one choice and moved 32; the tile's hold delay on its bus inputs, now behind the port buffers (tile-route-5); the scan flush and four-state checks on both final levels (PASS); the floorplan check and scan flush cut down and compared item by item with their earlier versions and faults.
 
 Open (causes and attempts in runs/closure.rst; signoff/pending lists what sign-off fails):
 
 1. Flat timing: setup -7.4 ps at SS on 10 endpoints of the bus into the east column's tiles (top-route-5). The tiles' bus pins now get repeaters of their own and sharp edges, and hold at FF is met; the miss left is the root gates' tree, which clocks the east columns' tiles 65 to 75 ps before the west columns' at SS. The trunk's move off the west branches (commit b6675dd) took that spread from 92 ps to 76 ps; the tree needs balancing by column on global routes and on extracted wires.
 2. Port skew: the port register trim of top-route-4 found none of the lanes' data registers (a lookup by unescaped names, fixed in commit 0b6a78b). On top-route-5 it padded 138 and then 77 lane registers by one delay buffer each, which overshoots at SS (a buffer moves a register about 28 ps at SS and 15 ps at FF) and cost setup on the lane registers' paths into the SRAMs, repaired in the third round. In top-signoff-6 the port skew passes at FF and TT and fails at SS on 4 late port registers (55.76 ps, ``u_evt_ctrl.window_q[15]_reg``), which a pad cannot fix; the clock report finds the tiles' spread of item 1.
-3. The tile's hold buffers on shift paths (1,354 hold buffers, analysis only); the faults of the flat timing, clock report and power ratio in sign-off, which wait for those checks to pass (the power ratio now passes); the release.
+3. Idle power ratio 16.3% at TT against 15% (14.8% on top-route-4): the trim's one buffer a port register added 1.15 mW to the top's idle clock tree; the trim must pad leaves, not registers.
+4. The tile's hold buffers on shift paths (1,354 hold buffers, analysis only); the faults of the flat timing, clock report and power ratio in sign-off, which wait for those checks to pass (the power ratio now passes); the release.
 
-The figures in this section come from the runs that they name: tile-route-6 on the tile flow of commit b6675dd (the layout of tile-route-5, on commit 7a55434's flow, with the views of b6675dd), tile-signoff-7 on the sign-off configuration of commit b6675dd; top-route-5 on the top flow of commit 3cb2530 (`make top-gds`, all stages); top-signoff-6 on top-route-5 and the sign-off configuration of commit 3cb2530; top-signoff-5 on top-route-4 and commit 53cc9b2; the checks across the hierarchy (make flat-timing with `HIER_SOURCE=flow`) on top-route-5's and tile-route-6's final views; rows that name top-route-4 or tile-route-5 keep those runs' figures.
+The figures in this section come from the runs that they name: tile-route-6 on the tile flow of commit b6675dd (the layout of tile-route-5, on commit 7a55434's flow, with the views of b6675dd), tile-signoff-7 on the sign-off configuration of commit b6675dd; top-route-5 on the top flow of commit 3cb2530 (`make top-gds`, all stages); top-signoff-6 on top-route-5 and the sign-off configuration of commit 3cb2530; top-signoff-5 on top-route-4 and commit 53cc9b2; the checks across the hierarchy (make flat-timing, clock-report and power-ratio with `HIER_SOURCE=flow`) on top-route-5's and tile-route-6's final views; rows that name top-route-4 or tile-route-5 keep those runs' figures.
 
 ## Build and test
 

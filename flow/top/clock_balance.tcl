@@ -864,60 +864,265 @@ proc register_mean { corner } {
   }]]
 }
 
-# Pad the clock pin of each port register that arrives more than
-# port_trim_ps before the registers' mean at some corner, by the whole
-# buffers that bring it nearest the mean at every corner (whole_buffers).
-# Sign-off allows 47 ps (5% of the period) about the mean; the margin below
-# it covers the move from global routes to extracted wires. One register
-# of the top's scan chains, u_evt_ctrl.window_q[15]_reg, stood 48.7 ps
-# before the mean at SS in top-signoff-2. A port register after the mean
-# is reported only: a pad cannot make it earlier. With with_lanes, as in
-# the ECO on extracted wires, the lane input registers are trimmed too,
-# each against the mean less their lead: the lanes' branch aligns their
-# median only, and in top-signoff-5 seven lane registers of one leaf at
-# the far end of lane 0 stood 47.96 ps before the mean at FF, against 47.05
-# ps. Returns the buffers added.
-set port_trim_ps 30
-proc trim_port_registers { update { with_lanes 0 } } {
-  global kit_corners port_trim_ps port_register port_register_lead_ps
-  set pins [port_register_pins $with_lanes]
+# Take a cell out of a delay chain: its loads move to its input net
+proc remove_chain_buffer { inst } {
+  global kit_buffer
+  set input_net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
+  set net [output_net $inst]
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Trim of registers against their aims, leaf by leaf. A target is a
+# register's clock pin, with its offset from the registers' mean at every
+# corner (ps, positive when it arrives early), the window about the mean
+# that it must lie in (early and late, ps) and its aim inside the window
+# (ps before the mean). Targets group by their clock leaf, the net at their
+# clock pins. A leaf with a target outside its window at some corner moves
+# as a whole: a chain of delay buffers at its driver's clock input when its
+# targets are early, or cells taken out of the delay chain that feeds it
+# alone when they are late, by the count that leaves its targets least
+# outside their windows at every corner and then nearest their aims. A pad
+# a register, as the first trim made, costs a buffer a register: the 215
+# such pads of top-route-5 raised the top's idle clock power from 2.409 to
+# 3.559 mW at TT and the idle ratio from 14.8% to 16.3%; and each round
+# chose a register's count by its worst corner alone, so that after two
+# rounds four port registers stood up to 55.8 ps after the mean at SS in
+# top-signoff-6, against 47.05 ps. A leaf whose driver is a trunk cell of
+# the tree, whose delay other branches share, or whose targets its own
+# count cannot bring into their windows, pads its early targets one by one.
+set port_early_ps 30
+set port_late_ps 30
+set trim_most_buffers 4
+
+# The pin at which a chain delays a leaf alone: its driver's clock input,
+# unless the driver is a trunk cell of the tree; "" then
+proc leaf_pad_pin { net } {
+  global port_buffer lane_buffer kit_buffer kit_icg
+  set driver [driver_of $net]
+  if { $driver == "NULL" || $driver == $port_buffer || $driver == $lane_buffer
+       || [regexp {^(root_gate_tree_|column_clock_buffer_)} [$driver getName]] } {
+    return ""
+  }
+  foreach pin [list [lindex $kit_buffer 1] [lindex $kit_icg 2]] {
+    set iterm [$driver findITerm $pin]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Cells of delay chains that feed one leaf alone, nearest the leaf first:
+# each drives nothing but the next cell of its chain, the leaf's driver,
+# or, for a pad of one register, that register alone
+proc leaf_chain_cells { net } {
+  global kit_buffer
+  set driver [driver_of $net]
+  if { $driver == "NULL" } {
+    return {}
+  }
+  if { [string match clock_delay* [$driver getName]] && [llength [input_loads $net]] == 1 } {
+    # A pad of one register: the register is the whole leaf
+  } elseif { [string match clock_delay* [$driver getName]] } {
+    set net [[$driver findITerm [lindex $kit_buffer 1]] getNet]
+  } else {
+    set pin [leaf_pad_pin $net]
+    if { $pin == "" } {
+      return {}
+    }
+    set net [$pin getNet]
+  }
+  set cells {}
+  while { 1 } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![string match clock_delay* [$driver getName]] || [llength [input_loads $net]] != 1 } {
+      break
+    }
+    lappend cells $driver
+    set net [[$driver findITerm [lindex $kit_buffer 1]] getNet]
+  }
+  return $cells
+}
+
+# How far a group of targets lies outside its windows (ps, 0 inside) and
+# from its aims (ps) with count delay buffers added (removed if negative)
+proc leaf_score { targets count } {
+  global kit_corners buffer_delay
+  set outside 0.0
+  set off 0.0
+  foreach target $targets {
+    lassign $target iterm offsets early late aim
+    foreach corner $kit_corners {
+      set value [expr { [dict get $offsets $corner] - $count * $buffer_delay($corner) }]
+      set outside [expr { max($outside, $value - $early, -$late - $value) }]
+      set off [expr { max($off, abs($value - $aim)) }]
+    }
+  }
+  return [list [format %.1f $outside] [format %.1f $off]]
+}
+
+# The count from least to most that lies least outside the windows, then
+# nearest the aims, then changes the fewest cells (lsort is stable, so the
+# last key sorted is the first compared)
+proc leaf_count { targets least most } {
+  set rows {}
+  for { set count $least } { $count <= $most } { incr count } {
+    lappend rows [list {*}[leaf_score $targets $count] [expr { abs($count) }] $count]
+  }
+  foreach index {2 1 0} {
+    set rows [lsort -real -index $index $rows]
+  }
+  return [lindex $rows 0 3]
+}
+
+# A target with count buffers taken into its offsets
+proc shift_target { target count } {
+  global buffer_delay
+  lassign $target iterm offsets early late aim
+  set shifted [dict map { corner value } $offsets { expr { $value - $count * $buffer_delay($corner) } }]
+  return [list $iterm $shifted $early $late $aim]
+}
+
+proc trim_registers { targets } {
+  global block trim_most_buffers kit_corners
+  set leaves [dict create]
+  foreach target $targets {
+    dict lappend leaves [[[lindex $target 0] getNet] getName] $target
+  }
+  set added 0
+  set removed 0
+  set single 0
+  set left 0
+  dict for { name group } $leaves {
+    if { [lindex [leaf_score $group 0] 0] <= 0 } {
+      continue
+    }
+    set net [$block findNet $name]
+    set pad_pin [leaf_pad_pin $net]
+    set chain [leaf_chain_cells $net]
+    set count [leaf_count $group [expr { -[llength $chain] }] [expr { $pad_pin == "" ? 0 : $trim_most_buffers }]]
+    lassign [leaf_score $group 0] outside_before
+    lassign [leaf_score $group $count] outside_after
+    set offsets [lmap target $group {
+      lmap corner $kit_corners { format %.1f [dict get [lindex $target 1] $corner] }
+    }]
+    set earliest [lmap index [lsearch -all $kit_corners *] { tcl::mathfunc::max {*}[lmap row $offsets { lindex $row $index }] }]
+    set latest [lmap index [lsearch -all $kit_corners *] { tcl::mathfunc::min {*}[lmap row $offsets { lindex $row $index }] }]
+    puts [format "Clock leaf %s: %d targets, %s ps to %s ps before the mean at %s, %.1f ps outside their windows; %d delay buffers (%.1f ps outside after)" \
+      $name [llength $group] [join $latest /] [join $earliest /] [join $kit_corners /] $outside_before $count $outside_after]
+    if { $count > 0 } {
+      pad [list $pad_pin] $count $::cts_track_cell
+      incr added $count
+    } elseif { $count < 0 } {
+      foreach cell [lrange $chain 0 [expr { -$count - 1 }]] {
+        remove_chain_buffer $cell
+      }
+      incr removed [expr { -$count }]
+    }
+    if { $outside_after <= 0 } {
+      continue
+    }
+    # The targets still outside, one by one: the early ones get a pad of
+    # their own; the late ones are reported
+    foreach target $group {
+      set target [shift_target $target $count]
+      if { [lindex [leaf_score [list $target] 0] 0] <= 0 } {
+        continue
+      }
+      set own [leaf_count [list $target] 0 $trim_most_buffers]
+      if { $own > 0 } {
+        pad [list [lindex $target 0]] $own $::cts_track_cell
+        incr added $own
+        incr single
+      } else {
+        incr left
+      }
+      puts [format "  register %s: %s ps before the mean at %s; %d delay buffers of its own" [pin_name [lindex $target 0]] \
+        [join [lmap corner $kit_corners { format %.1f [dict get [lindex $target 1] $corner] }] /] [join $kit_corners /] $own]
+    }
+  }
+  puts [format "Trim: %d targets on %d leaves; %d delay buffers added (%d on single registers), %d taken out; %d targets left outside their windows" \
+    [llength $targets] [dict size $leaves] $added $single $removed $left]
+  return [expr { $added + $removed }]
+}
+
+# Port registers as targets: each within port_early_ps and port_late_ps
+# of the registers' mean (sign-off allows 47 ps, 5% of the period; the
+# margin covers the move from global routes to extracted wires), aimed at
+# the mean, or for the lane input registers at the mean less their lead.
+# With with_lanes, as in the ECO on extracted wires, the lane input
+# registers are targets too: the lanes' branch aligns their median only,
+# and in top-signoff-5 seven lane registers of one leaf at the far end of
+# lane 0 stood 47.96 ps before the mean at FF, against 47.05 ps.
+proc port_targets { with_lanes } {
+  global kit_corners port_early_ps port_late_ps port_register port_register_lead_ps
   set means [dict create]
   foreach corner $kit_corners {
     dict set means $corner [register_mean $corner]
   }
-  set inserted 0
-  set late 0
-  foreach iterm $pins {
+  set targets {}
+  foreach iterm [port_register_pins $with_lanes] {
     set pin [get_pins [pin_name $iterm]]
-    set need [dict create]
-    set early 0
-    set lead [expr { [info exists port_register([[$iterm getInst] getName])] ? $port_register_lead_ps : 0 }]
+    set offsets [dict create]
     foreach corner $kit_corners {
-      set value [expr { [dict get $means $corner] - $lead - [clock_arrival $pin $corner] }]
-      dict set need $corner $value
-      if { $value > $port_trim_ps } {
-        set early 1
-      }
-      if { $value < -$port_trim_ps } {
-        incr late
-        puts [format "Port register %s: %.1f ps after the mean at %s" [pin_name $iterm] [expr { -$value }] $corner]
-      }
+      dict set offsets $corner [expr { [dict get $means $corner] - [clock_arrival $pin $corner] }]
     }
-    if { !$early } {
+    set aim [expr { [info exists port_register([[$iterm getInst] getName])] ? $port_register_lead_ps : 0 }]
+    lappend targets [list $iterm $offsets $port_early_ps $port_late_ps $aim]
+  }
+  return $targets
+}
+
+# Bus-stage registers as targets: each within bus_window_ps of the bus
+# stages' mean, which the root's alignment puts at the tiles' flops less
+# the lead. On top-route-5's extracted wires they spread over 222 ps at SS
+# in the clock report, lane 2's slot registers 100 ps before the mean and
+# a few control registers 120 ps after it, against 47 ps about the port
+# registers' mean.
+set bus_window_ps 30
+proc bus_targets { skip } {
+  global block kit_corners bus_registers bus_window_ps
+  set means [dict create]
+  foreach corner $kit_corners {
+    dict set means $corner [mean [bus_arrivals $corner]]
+  }
+  set targets {}
+  foreach name $bus_registers {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if { [dict exists $skip [pin_name $iterm]] } {
       continue
     }
-    set stages [whole_buffers $need]
-    if { $stages > 0 } {
-      pad [list $iterm] $stages $::cts_track_cell
-      incr inserted $stages
+    set offsets [dict create]
+    foreach corner $kit_corners {
+      dict set offsets $corner [expr { [dict get $means $corner] - [clock_arrival [get_pins $name/CLK] $corner] }]
     }
-    puts [format "Port register %s: before the mean by %s; %d delay buffers" [pin_name $iterm] \
-      [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
+    lappend targets [list $iterm $offsets $bus_window_ps $bus_window_ps 0]
   }
-  if { $inserted > 0 } {
+  return $targets
+}
+
+# Trim the port registers, with the lane input registers when with_lanes,
+# and the bus-stage registers when with_bus; the caller's update script
+# runs after a change. Returns the cells added or taken out.
+proc trim_port_registers { update { with_lanes 0 } { with_bus 0 } } {
+  set targets [port_targets $with_lanes]
+  if { $with_bus } {
+    set skip [dict create]
+    foreach target $targets {
+      dict set skip [pin_name [lindex $target 0]] 1
+    }
+    lappend targets {*}[bus_targets $skip]
+  }
+  set changed [trim_registers $targets]
+  if { $changed > 0 } {
     uplevel #0 $update
   }
-  puts [format "Port registers: %d, %d delay buffers on the early ones, %d arrivals more than %d ps after the mean" \
-    [llength $pins] $inserted $late $port_trim_ps]
-  return $inserted
+  return $changed
 }

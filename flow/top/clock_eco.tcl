@@ -5,9 +5,10 @@
 # wires are loaded. The tree stage and global routing balance the clock on
 # estimated wires; these procedures correct the tree where the extracted
 # wires put it: they split the leaves whose flops lie far apart or whose
-# clock slew is over the limit, move the register tree to the tiles' flops
-# less the bus-stage lead, and move the lanes to the registers' mean less
-# their lead, by taking cells out of the chains or adding them. Each change is a cell added or removed beside the routed
+# clock slew is over the limit, pad the early columns of the root gates'
+# tree, move the register tree to the tiles' flops less the bus-stage
+# lead, and move the lanes to the registers' mean less their lead, by
+# taking cells out of the chains or adding them. Each change is a cell added or removed beside the routed
 # wires; the ECO stage routes the nets that changed.
 
 # Leaf nets of the clock: nets that a buffer drives whose loads are all
@@ -136,19 +137,52 @@ proc split_clock_leaves { } {
   return $added
 }
 
-# Take a buffer out of a delay chain: its loads move to its input net
-proc remove_chain_buffer { inst } {
-  global kit_buffer
-  set input_net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
-  set net [output_net $inst]
-  foreach iterm [$net getITerms] {
-    if { [$iterm getInst] != $inst } {
-      $iterm disconnect
-      $iterm connect $input_net
+# Bring each column's tiles to the latest column at every corner, by whole
+# buffers (whole_buffers) at the clock input of the root gates' tree's
+# buffer that drives the column's tap, which clocks the column's two root
+# gates and its column registers. The H-tree is symmetric in its cells and
+# wires as drawn, but routed and extracted it is not: on top-route-5's
+# extracted wires the tiles' clock pins spread from 722.9 ps (u_tile_6) to
+# 795.3 ps (u_tile_0) at SS, the east columns early, and the bus into
+# u_tile_7 missed setup by 7.4 ps in flat timing while the west columns
+# had room. A column within column_tolerance_ps of the latest at SS is
+# left. Returns the buffers added.
+set column_tolerance_ps 12
+proc align_tile_columns { } {
+  global column_info kit_corners clock_port kit_icg kit_buffer cts_track_cell column_tolerance_ps
+  set taps [dict create]
+  foreach column $column_info {
+    set column_tiles [lindex $column 2]
+    set gate [driver_of [[[lindex $column_tiles 0] findITerm $clock_port] getNet]]
+    set tap [[$gate findITerm [lindex $kit_icg 2]] getNet]
+    dict set taps [$tap getName] $column_tiles
+  }
+  set arrivals [dict create]
+  dict for { name column_tiles } $taps {
+    foreach corner $kit_corners {
+      dict set arrivals $name $corner [mean [lmap tile $column_tiles {
+        clock_arrival [get_pins [$tile getName]/$clock_port] $corner
+      }]]
     }
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
+  set latest [dict create]
+  foreach corner $kit_corners {
+    dict set latest $corner [tcl::mathfunc::max {*}[lmap name [dict keys $taps] { dict get $arrivals $name $corner }]]
+  }
+  set added 0
+  dict for { name column_tiles } $taps {
+    set need [dict map { corner value } $latest { expr { $value - [dict get $arrivals $name $corner] } }]
+    set stages [expr { [dict get $need SS] > $column_tolerance_ps ? [whole_buffers $need] : 0 }]
+    puts [format "Column tap %s (%s): tiles' clock pins before the latest column by %s; %d delay buffers" $name \
+      [join [lmap tile $column_tiles { $tile getName }] ", "] \
+      [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
+    if { $stages > 0 } {
+      set driver [driver_of [[ord::get_db_block] findNet $name]]
+      pad [list [$driver findITerm [lindex $kit_buffer 1]]] $stages $cts_track_cell
+      incr added $stages
+    }
+  }
+  return $added
 }
 
 # Bring the bus-stage registers' mean to the tiles' flops less

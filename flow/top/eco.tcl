@@ -8,10 +8,12 @@
 # Corrects the clock tree where the extracted wires put it, with the
 # procedures of flow/top/clock_eco.tcl: splits the leaves whose flops lie
 # far apart or whose clock slew is over the limit, lifts the lane
-# branch's late nodes, brings the bus-stage registers to the tiles' flops
-# less their lead and the lane input registers back to the registers' mean
-# less their lead, and pads each port register, lane registers included,
-# that stands far before that mean. Then repairs on those parasitics what
+# branch's late nodes, brings each column of tiles to the latest column,
+# the bus-stage registers to the tiles' flops less their lead and the lane
+# input registers back to the registers' mean less their lead, and moves
+# each clock leaf whose port or bus-stage registers stand outside their
+# window about their mean, by a chain at the leaf or by cells taken out of
+# the chain that feeds it. Then repairs on those parasitics what
 # the estimates of global routing missed: slew and capacitance (the first
 # routed top had 6 signal pins up to 364 ps against 320 ps at SS after
 # extraction), setup at SS and hold at every corner, and puts a delay cell
@@ -196,10 +198,11 @@ measure_pad_delay
 report_balance $out/reports/${eco_name}_balance_routed.txt
 set split_buffers [split_clock_leaves]
 set lifted [lift_late_lane_nodes]
+set column_stages [align_tile_columns]
 set root_stages [align_root_routed]
 set lane_stages [align_lanes_routed]
-set trim_buffers [trim_port_registers {} 1]
-puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch, $trim_buffers on early port registers"
+set trim_cells [trim_port_registers {} 1 1]
+puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $column_stages delay buffers on the columns' taps, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch, $trim_cells cells added or taken out on the port and bus-stage registers' leaves"
 
 repair_step design [list repair_design -slew_margin $route_slew_margin] 1
 repair_step setup [list repair_timing -setup -setup_margin $setup_margin] 0

@@ -901,6 +901,19 @@ set port_early_ps 30
 set port_late_ps 30
 set trim_most_buffers 4
 
+# A leaf or gate moves only when its targets lie more than this (ps)
+# outside their windows. In top-route-6 the ECO's rounds moved leaves
+# that lay 1 to 6 ps outside, by a buffer of 36 ps at SS and 19 ps at FF,
+# back and forth: the second and third rounds added 32 cells for little.
+set trim_act_ps 8
+
+# A clock gate whose registers are nearly all targets moves as a whole,
+# by one chain at its clock input, in place of a chain at each of its
+# leaves: on top-route-6's extracted wires the eight leaves behind each
+# of the bus stages' gates lay within 4 ps of each other, and the leaf
+# trim gave each the same two buffers.
+set trim_gate_share 0.75
+
 # The pin at which a chain delays a leaf alone: its driver's clock input,
 # unless the driver is a trunk cell of the tree; "" then
 proc leaf_pad_pin { net } {
@@ -939,6 +952,12 @@ proc leaf_chain_cells { net } {
     }
     set net [$pin getNet]
   }
+  return [chain_above $net]
+}
+
+# Cells of the delay chain that drives a net alone, nearest the net first
+proc chain_above { net } {
+  global kit_buffer
   set cells {}
   while { 1 } {
     set driver [driver_of $net]
@@ -949,6 +968,27 @@ proc leaf_chain_cells { net } {
     set net [[$driver findITerm [lindex $kit_buffer 1]] getNet]
   }
   return $cells
+}
+
+# The clock gate above a leaf, up the leaf's buffers and delay chains, or
+# "" where a trunk cell of the tree comes first
+proc leaf_gate { net } {
+  global kit_icg kit_buffer port_buffer lane_buffer
+  while { 1 } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" || $driver == $port_buffer || $driver == $lane_buffer
+         || [regexp {^(root_gate_tree_|column_clock_buffer_)} [$driver getName]] } {
+      return ""
+    }
+    if { [$driver findITerm [lindex $kit_icg 3]] != "NULL" } {
+      return $driver
+    }
+    set input [$driver findITerm [lindex $kit_buffer 1]]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
 }
 
 # How far a group of targets lies outside its windows (ps, 0 inside) and
@@ -991,7 +1031,7 @@ proc shift_target { target count } {
 }
 
 proc trim_registers { targets } {
-  global block trim_most_buffers kit_corners
+  global block trim_most_buffers kit_corners trim_act_ps trim_gate_share kit_icg
   set leaves [dict create]
   foreach target $targets {
     dict lappend leaves [[[lindex $target 0] getNet] getName] $target
@@ -1000,8 +1040,50 @@ proc trim_registers { targets } {
   set removed 0
   set single 0
   set left 0
+  # Gates first
+  set gates [dict create]
+  foreach target $targets {
+    set gate [leaf_gate [[lindex $target 0] getNet]]
+    if { $gate != "" } {
+      dict lappend gates [$gate getName] $target
+    }
+  }
+  set done [dict create]
+  dict for { name group } $gates {
+    lassign [leaf_score $group 0] outside_before
+    if { $outside_before <= $trim_act_ps } {
+      continue
+    }
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm [lindex $kit_icg 2]]
+    set flops [flops_below [output_net $gate]]
+    if { [llength $group] < $trim_gate_share * [llength $flops] } {
+      continue
+    }
+    set chain [chain_above [$clock_pin getNet]]
+    set count [leaf_count $group [expr { -[llength $chain] }] $trim_most_buffers]
+    lassign [leaf_score $group $count] outside_after
+    if { $count == 0 || $outside_after > $trim_act_ps } {
+      continue
+    }
+    puts [format "Clock gate %s: %d targets of %d registers, %.1f ps outside their windows; %d delay buffers (%.1f ps outside after)" \
+      $name [llength $group] [llength $flops] $outside_before $count $outside_after]
+    if { $count > 0 } {
+      pad [list $clock_pin] $count $::cts_track_cell
+      incr added $count
+    } else {
+      foreach cell [lrange $chain 0 [expr { -$count - 1 }]] {
+        remove_chain_buffer $cell
+      }
+      incr removed [expr { -$count }]
+    }
+    foreach target $group {
+      dict set done [pin_name [lindex $target 0]] 1
+    }
+  }
   dict for { name group } $leaves {
-    if { [lindex [leaf_score $group 0] 0] <= 0 } {
+    set group [lmap target $group { expr { [dict exists $done [pin_name [lindex $target 0]]] ? [continue] : $target } }]
+    if { [llength $group] == 0 || [lindex [leaf_score $group 0] 0] <= $trim_act_ps } {
       continue
     }
     set net [$block findNet $name]
@@ -1033,7 +1115,7 @@ proc trim_registers { targets } {
     # their own; the late ones are reported
     foreach target $group {
       set target [shift_target $target $count]
-      if { [lindex [leaf_score [list $target] 0] 0] <= 0 } {
+      if { [lindex [leaf_score [list $target] 0] 0] <= $trim_act_ps } {
         continue
       }
       set own [leaf_count [list $target] 0 $trim_most_buffers]

@@ -103,6 +103,19 @@ proc split_leaf { inst flops least_groups } {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $old_net
+  # A leaf that ends a delay chain takes its clock from an inner cell of
+  # the chain, sized to drive the next cell alone; the split buffers,
+  # spread along the leaf, are a load it cannot drive. On top-route-6 one
+  # BUFx2 drove four split buffers over 23 fF with a 185 ps edge at SS and
+  # clocked their registers 90 ps late, u_bus_pipe.b0_cfg_q_reg 136 ps
+  # after the bus stages' mean. That cell takes the leaf's own cell.
+  set feeder [driver_of $input_net]
+  if { $feeder != "NULL" && [string match clock_delay* [$feeder getName]]
+       && [[$feeder getMaster] getName] in [list $::cts_chain_cell $::cts_track_cell] } {
+    puts [format "Clock leaf %s: its chain's cell %s resized from %s to %s" $old_name [$feeder getName] \
+      [[$feeder getMaster] getName] [$master getName]]
+    $feeder swapMaster $master
+  }
   puts [format "Clock leaf %s: %d sinks over %.1f um split into %d buffers of %s" $old_name [llength $flops] \
     [ord::dbu_to_microns $span] $groups [$master getName]]
   return $groups

@@ -16,7 +16,9 @@
 # the chain that feeds it. Then repairs on those parasitics what
 # the estimates of global routing missed: slew and capacitance (the first
 # routed top had 6 signal pins up to 364 ps against 320 ps at SS after
-# extraction), setup at SS and hold at every corner, and puts a delay cell
+# extraction), setup at SS, shrinks the hold cells on the track inputs'
+# tight setup paths that the moved clock left with hold to spare, repairs
+# hold at every corner, and puts a delay cell
 # at the load pin of each hold miss that the repair leaves. The cells that
 # the steps leave unchanged are locked while the new and resized ones are
 # legalised; every net whose pins changed or moved loses its wires, and
@@ -204,8 +206,78 @@ set lane_stages [align_lanes_routed]
 set trim_cells [trim_port_registers {} 1 1]
 puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $column_stages delay buffers on the columns' taps, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch, $trim_cells cells added or taken out on the port and bus-stage registers' leaves"
 
+# Hold cells with room to spare on the track inputs' setup paths. The
+# clock ECO moves the registers after the hold repair of global routing
+# has placed its cells: on top-route-6 the lane input registers ended 34
+# ps before the registers' mean at FF, and the track inputs kept 55.2 ps
+# of hold at FF behind two HB4xp67 cells each (35 ps at FF, 105 ps at SS
+# apiece) while their setup at SS kept 12.9 ps; flat timing, whose port
+# budgets count from a mean that takes in the tiles' flops, 22 ps later at
+# SS, read -11.3 ps on them. Each hold cell on an input's setup path with
+# less than hold_cell_setup_ps of slack at SS takes the smallest hold cell
+# that leaves the hold slack through it at least the margin plus
+# hold_cell_guard_ps at every corner. A swap keeps the cell's place and
+# wires, so a swap that fails is undone exactly. Returns the cells
+# swapped.
+set hold_cell_setup_ps 30
+set hold_cell_guard_ps 10
+set hold_cell_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc hold_slack_through { pin } {
+  global kit_corners
+  set worst ""
+  foreach corner $kit_corners {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -through $pin] {
+      set slack [get_property $path_end slack]
+      if { $worst == "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+proc shrink_spare_hold_cells { } {
+  global hold_margin hold_cell_setup_ps hold_cell_guard_ps hold_cell_sizes kit_buffer
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max $hold_cell_setup_ps \
+                      -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [get_property [get_property $cell liberty_cell] name] in $hold_cell_sizes } {
+        dict set candidates [get_full_name $cell] [sta::sta_to_db_inst $cell]
+      }
+    }
+  }
+  set swapped 0
+  dict for { name inst } $candidates {
+    set original [[$inst getMaster] getName]
+    set output [get_pins $name/[lindex $kit_buffer 2]]
+    set chosen $original
+    foreach size [lrange $hold_cell_sizes 0 [expr { [lsearch $hold_cell_sizes $original] - 1 }]] {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      set worst [hold_slack_through $output]
+      if { $worst != "" && $worst >= $hold_margin + $hold_cell_guard_ps } {
+        set chosen $size
+        break
+      }
+    }
+    if { $chosen == $original } {
+      $inst swapMaster [[ord::get_db] findMaster $original]
+      continue
+    }
+    incr swapped
+    puts [format "Hold cell %s: %s to %s, hold slack through it %.1f ps at worst" $name $original $chosen $worst]
+  }
+  puts "Hold cells on the inputs' setup paths within $hold_cell_setup_ps ps at SS: [dict size $candidates], $swapped made smaller"
+  return $swapped
+}
+
 repair_step design [list repair_design -slew_margin $route_slew_margin] 1
 repair_step setup [list repair_timing -setup -setup_margin $setup_margin] 0
+shrink_spare_hold_cells
 # Hold repair keeps this much setup slack (ps) at SS on the paths that it
 # delays: a round's detailed route moves the wires that its repairs were
 # timed on, and in top-route-4's second round 22 hold buffers placed

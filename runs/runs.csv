@@ -36,3 +36,5 @@ top-scratch-x6,2026-12-22,41f39f1+wc,proj_top,cts,,,,,,,,as top-scratch-x5 with 
 top-route-4,2026-12-22,7a55434+53cc9b2,proj_top,final,5.6,0.0,5.3,0,,18299,1.5,make top-gds around tile-route-5 then make -o top-eco -o top-eco2 top-gds for the third ECO round; new tree (no latency chain or double spacing or dummy loads; BUFx8 leaves; BUFx2/BUFx4 chains); route 12 threads 19 min 7.2 GB; ECO rounds 1780/1674/727 s; Vt RVT 98.4%; SS setup and hold from top-signoff-5 (clocks fails on port skew at FF 47.96 ps); flat -64.1 ps SS setup and -2.8 ps FF hold on the bus into the tiles; idle ratio 14.8%; see runs/closure.rst
 tile-route-6,2026-12-22,b6675dd,proj_tile,final,15.6,0.0,12.8,0,0,26528,56.5,make LEVEL=proj_tile gds views on a new machine with an empty build folder; layout repeats tile-route-5 (cells slacks Vt mix); views without driving cells and with a 60 ps limit on data inputs; 2277 s synthesis to views; route 8 threads 1220 s 11.7 GB; tile-signoff-7 SIGNOFF PASS (4 cores) with tile-signoff-6's figures
 top-route-5,2026-12-22,3cb2530,proj_top,final,7.9,0.0,5.2,0,,24854,1.9,make top-gds around tile-route-6; repair gives the tiles' bus pins their own repeaters (21659 cells placed); port register trim finds the lane registers (138 then 77 one-buffer pads; setup -64.8 then -44.0 ps on lane registers into the SRAMs; third round +7.9); route 12 threads 488 s 7.6 GB; ECO rounds 656/671/310 s; Vt RVT 54.3->94.7%; flat func SS -7.4 ps on 10 bus endpoints (east tiles clocked 65-75 ps early); flat FF hold +5.2 ps; see runs/closure.rst
+tile-route-7,2026-12-22,1fd1f20,proj_tile,final,15.6,0.0,12.8,0,0,26528,56.5,make LEVEL=proj_tile gds views on a new machine with an empty build folder; repeats tile-route-6; 2545 s synthesis to views; route 8 threads 1351 s; tile-signoff-8 SIGNOFF PASS (3 cores) with the same figures
+top-route-6,2026-12-22,535671e,proj_top,final,5.0,0.0,4.9,0,,24820,1.9,make top-gds around tile-route-7; ECO trims by clock leaf (76 buffers added and 3 taken out in three rounds against 215 one-register pads) and pads the early columns' taps (15 BUFx4); tiles' flops 30 ps apart at SS after the ECO (75 before); route 12 threads 474 s 7.7 GB; ECO rounds 698/652/671 s; Vt RVT 54.3->86.0%; top-signoff-7 fails only on the pending row of its port skew miss, which now passes; flat func SS -11.3 ps on 7 track inputs (reference mean with the tiles' flops); flat FF hold +0.9 ps; clock report tiles pass, bus stages fail on b0_cfg_q_reg; idle ratio 15.2%; see runs/closure.rst

@@ -198,12 +198,23 @@ read_tile_insertion
 set bus_registers [bus_stage_registers]
 measure_pad_delay
 report_balance $out/reports/${eco_name}_balance_routed.txt
-set split_buffers [split_clock_leaves]
-set lifted [lift_late_lane_nodes]
-set column_stages [align_tile_columns]
-set root_stages [align_root_routed]
-set lane_stages [align_lanes_routed]
-set trim_cells [trim_port_registers {} 1 1]
+# With ECO_CLOCK=0 the round leaves the clock as it stands and only
+# repairs: the last round's clock changes are timed by its repairs on
+# wires not yet extracted, and in top-route-7 the third round's cell at
+# the register tree's root and four column pads left setup at -65.6 ps at
+# SS once routed and extracted, where its repair had read +5.1 ps.
+set eco_clock [expr { ![info exists ::env(ECO_CLOCK)] || $::env(ECO_CLOCK) }]
+if { $eco_clock } {
+  set split_buffers [split_clock_leaves]
+  set lifted [lift_late_lane_nodes]
+  set column_stages [align_tile_columns]
+  set root_stages [align_root_routed]
+  set lane_stages [align_lanes_routed]
+  set trim_cells [trim_port_registers {} 1 1]
+} else {
+  lassign {0 0 0 0 0 0} split_buffers lifted column_stages root_stages lane_stages trim_cells
+  puts "Clock ECO: left as it stands in this round (ECO_CLOCK=0)"
+}
 puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $column_stages delay buffers on the columns' taps, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch, $trim_cells cells added or taken out on the port and bus-stage registers' leaves"
 
 # Hold cells with room to spare on the track inputs' setup paths. The

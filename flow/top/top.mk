@@ -130,9 +130,11 @@ top-eco2: top-eco
 # A third round on the second round's result: in top-route-4 the second
 # round's hold buffers, placed against estimated setup, left -30.7 ps of
 # setup at SS once routed; the third repairs setup on the extracted wires,
-# and its hold repair keeps setup room for its own route
+# and its hold repair keeps setup room for its own route. The third leaves
+# the clock as the second extracted it (ECO_CLOCK=0): its own clock
+# changes would be timed on wires not yet extracted (top-route-7)
 top-eco3: top-eco2
-	$(call top_stage,eco3,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco2.odb $(TOP_BUILD)/5_eco2.spef,$(TOP_BUILD)/5_eco3.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) ECO_INPUT=5_eco2.odb ECO_PARASITICS=5_eco2.spef ECO_OUTPUT=5_eco3.odb ECO_NAME=eco3 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+	$(call top_stage,eco3,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco2.odb $(TOP_BUILD)/5_eco2.spef,$(TOP_BUILD)/5_eco3.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) ECO_INPUT=5_eco2.odb ECO_PARASITICS=5_eco2.spef ECO_OUTPUT=5_eco3.odb ECO_NAME=eco3 ECO_CLOCK=0 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
 # With TOP_ECO=1, the default, the three ECO rounds repair the routed
 # database and the Vt step reads the third round's result; TOP_ECO=0

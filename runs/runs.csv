@@ -39,4 +39,4 @@ top-route-5,2026-12-22,3cb2530,proj_top,final,7.9,0.0,5.2,0,,24854,1.9,make top-
 tile-route-7,2026-12-22,1fd1f20,proj_tile,final,15.6,0.0,12.8,0,0,26528,56.5,make LEVEL=proj_tile gds views on a new machine with an empty build folder; repeats tile-route-6; 2545 s synthesis to views; route 8 threads 1351 s; tile-signoff-8 SIGNOFF PASS (3 cores) with the same figures
 top-route-6,2026-12-22,535671e,proj_top,final,5.0,0.0,4.9,0,,24820,1.9,make top-gds around tile-route-7; ECO trims by clock leaf (76 buffers added and 3 taken out in three rounds against 215 one-register pads) and pads the early columns' taps (15 BUFx4); tiles' flops 30 ps apart at SS after the ECO (75 before); route 12 threads 474 s 7.7 GB; ECO rounds 698/652/671 s; Vt RVT 54.3->86.0%; top-signoff-7 fails only on the pending row of its port skew miss, which now passes; flat func SS -11.3 ps on 7 track inputs (reference mean with the tiles' flops); flat FF hold +0.9 ps; clock report tiles pass, bus stages fail on b0_cfg_q_reg; idle ratio 15.2%; see runs/closure.rst
 top-route-7,2026-12-22,88f7c81,proj_top,final,-65.6,-26381.0,,0,,24550,1.9,make top-gds; tree and global route rerun gave top-route-6's database so detailed route kept; split chain cells take BUFx8; gate-level trim (lane 2 and 3 slot gates); input hold cells shrunk; third round's root cell and column pads timed on unextracted wires left -65.6 ps at SS; not used further
-top-route-8,2026-12-22,9138007,proj_top,final,5.1,0.0,5.0,0,,24507,1.9,make top-gds; third ECO round repairs only (ECO_CLOCK=0); ECO rounds 703/799/394 s; Vt RVT 53.7->96.0%; flat func SS -8.0 ps on the bus into the tiles (track inputs pass) and FF hold -0.1 ps; clock report passes at TT and FF and fails at SS 52.2 ps; idle ratio 15.2%; top-signoff-9 started and not recorded; see runs/closure.rst
+top-route-8,2026-12-22,9138007,proj_top,final,5.1,0.0,5.0,0,,24507,1.9,make top-gds; third ECO round repairs only (ECO_CLOCK=0); ECO rounds 703/799/394 s; Vt RVT 53.7->96.0%; flat func SS -8.0 ps on the bus into the tiles (track inputs pass) and FF hold -0.1 ps; clock report passes at TT and FF and fails at SS 52.2 ps; idle ratio 15.2%; top-signoff-9 SIGNOFF PASS (30 checks; setup +5.13 ps SS hold +4.98 ps FF); see runs/closure.rst

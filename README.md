@@ -8,7 +8,7 @@ The specification is [spec/projector.rst](spec/projector.rst). Ports, words and 
 
 ## Status
 
-Both levels were rebuilt through make on a new machine with an empty build folder. The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PASS on tile-route-7 (run tile-signoff-8, 28 checks; the layout repeats tile-route-5's). The top is signed off on top-route-6: its sign-off run top-signoff-8 ends in SIGNOFF PASS with 29 checks and 17 faults passed (setup +4.96 ps at SS, hold +2.83 ps at FF, port skew within 47.05 ps at every corner, DRC, LVS and IR drop pass). That run was made from a second checkout of commit 535671e, the flow that built top-route-6, with the pending row of the port skew removed as sign-off asked ("nothing fails under the pending row"); its lock check was not applicable there, since that checkout has no locked limits beside it, and the same files passed the lock check in top-signoff-7 and `signoff lock` in this checkout. The project's own checks across the hierarchy do not pass yet: flat timing misses by 11.3 ps at SS on track inputs (top-route-6) or by 8.0 ps at SS and 0.1 ps of hold at FF on the bus into the tiles (top-route-8, the layout that the flow of HEAD builds); the clock report fails at SS on a few bus-stage registers; the idle power ratio is 15.2% against 15% on top-route-6 and on top-route-8. Release 1.0 has not been made. The closure work and its runs are in [runs/closure.rst](runs/closure.rst) (the last three sections cover this round), the first full pass in [runs/first_pass.rst](runs/first_pass.rst), and every run in [runs/runs.csv](runs/runs.csv).
+Both levels were rebuilt through make on a new machine with an empty build folder. The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PASS on tile-route-7 (run tile-signoff-8, 28 checks; the layout repeats tile-route-5's). The top is signed off on top-route-8, the layout that the flow of HEAD builds: top-signoff-9 ends in SIGNOFF PASS with 30 checks and 17 faults passed (lock included; setup +5.13 ps at SS, hold +4.98 ps at FF). It was signed off before on top-route-6: top-signoff-8 ends in SIGNOFF PASS with 29 checks and 17 faults passed (setup +4.96 ps at SS, hold +2.83 ps at FF, port skew within 47.05 ps at every corner, DRC, LVS and IR drop pass). That run was made from a second checkout of commit 535671e, the flow that built top-route-6, with the pending row of the port skew removed as sign-off asked ("nothing fails under the pending row"); its lock check was not applicable there, since that checkout has no locked limits beside it, and the same files passed the lock check in top-signoff-7 and `signoff lock` in this checkout. The project's own checks across the hierarchy do not pass yet: flat timing misses by 11.3 ps at SS on track inputs (top-route-6) or by 8.0 ps at SS and 0.1 ps of hold at FF on the bus into the tiles (top-route-8, the layout that the flow of HEAD builds); the clock report fails at SS on a few bus-stage registers; the idle power ratio is 15.2% against 15% on top-route-6 and on top-route-8. Release 1.0 has not been made. The closure work and its runs are in [runs/closure.rst](runs/closure.rst) (the last three sections cover this round), the first full pass in [runs/first_pass.rst](runs/first_pass.rst), and every run in [runs/runs.csv](runs/runs.csv).
 
 **RTL freeze.** The RTL is frozen at commit 3561751 (rtl/ is unchanged since). Later RTL changes need a reason from a report, a review or a failing test, named in their commit.
 
@@ -16,8 +16,8 @@ Both levels were rebuilt through make on a new machine with an empty build folde
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +15.6 ps worst setup slack (sign-off); top +4.96 ps (sign-off, top-route-6), +5.1 ps (the flow's extraction, top-route-8); flat, the top with its tiles: -11.3 ps on 7 track inputs (top-route-6), -8.0 ps on the bus into the tiles (top-route-8) | tile-signoff-8, top-signoff-8, flat timing on top-route-6 and top-route-8 |
-| Hold at FF and every corner | met | tile +12.8 ps at FF (sign-off); top +2.83 ps at FF (sign-off, top-route-6), +4.98 ps in the flow's extraction (top-route-8); flat +0.9 ps at FF (top-route-6), -0.1 ps on the bus into the tiles (top-route-8) | tile-signoff-8, top-signoff-8, flat timing on top-route-6 and top-route-8 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +15.6 ps worst setup slack (sign-off); top +5.13 ps (sign-off, top-route-8), +4.96 ps (sign-off, top-route-6); flat, the top with its tiles: -11.3 ps on 7 track inputs (top-route-6), -8.0 ps on the bus into the tiles (top-route-8) | tile-signoff-8, top-signoff-8, flat timing on top-route-6 and top-route-8 |
+| Hold at FF and every corner | met | tile +12.8 ps at FF (sign-off); top +4.98 ps at FF (sign-off, top-route-8), +2.83 ps (sign-off, top-route-6); flat +0.9 ps at FF (top-route-6), -0.1 ps on the bus into the tiles (top-route-8) | tile-signoff-8, top-signoff-8, flat timing on top-route-6 and top-route-8 |
 | Clock: port skew and clock slew | 47.05 ps about the registers' mean; 60 ps at TT | sign-off: port skew and clock slew pass at every corner (top-route-6); clock report: port registers 18.9 / 36.1 / 44.3 ps and bus and tile registers 93.9 / 60.4 / 38.5 ps from the port registers' mean at SS / TT / FF on top-route-6, and 29.4 / 33.6 / 42.4 ps and 52.2 / 38.0 / 31.4 ps on top-route-8 (fails at SS on lane 2's bus-stage slot registers, early) | top-signoff-8, make clock-report on top-route-6 and top-route-8 |
 | Latency, last track to first list word | at most 15 cycles | 11 cycles in full load; at most 15 with a held list | bench workload, every bench run |
 | Event interval on a link | 32 cycles | 32 cycles | bench workload |
@@ -30,7 +30,7 @@ Both levels were rebuilt through make on a new machine with an empty build folde
 | Mutants caught | 26 of 30, 14 of 20 control | tile 30 and 18; top passes | tile-signoff-8, top-signoff-8 |
 | Idle power over full load | at most 15% | 15.2% at TT (8.800 of 57.754 mW) on top-route-6: fails; 15.2% (8.762 of 57.643 mW) on top-route-8: fails; leakage at SS with the default activity 1.0854 mW (top-route-6) | make power-ratio on top-route-6 and top-route-8 with tile-route-7 |
 | Static IR drop | 3% per rail | tile 0.105% on VDD and 0.106% on VSS (its goal 0.6%); top passes (its goal 2.4%) | tile-signoff-8, top-signoff-8 |
-| SIGNOFF PASS, tile and top | required | tile SIGNOFF PASS; top SIGNOFF PASS on top-route-6 (lock check not applicable in that run's checkout, passed in top-signoff-7) | tile-signoff-8, top-signoff-8 |
+| SIGNOFF PASS, tile and top | required | tile SIGNOFF PASS; top SIGNOFF PASS on top-route-8 (30 checks) and on top-route-6 (lock check not applicable in that run's checkout, passed in top-signoff-7) | tile-signoff-8, top-signoff-9, top-signoff-8 |
 
 Closed in this round (runs/closure.rst, sections Clock balance by leaf and by column, and Split leaves): the port skew at SS, by a trim that moves clock leaves and gates with a window about the mean in place of one buffer a register (top-route-5's 215 one-register pads overshot at SS); the top's sign-off; the tiles' clock, whose flops spread 105.8 ps at SS on top-route-5 and 61 to 64 ps now, by padding the early columns' taps of the root gates' tree on extracted wires; the late registers behind split leaves, whose chain cell now takes the leaf's cell; the track inputs in flat timing, by hold cells made as small as their hold slack allows.
 
@@ -39,9 +39,9 @@ Open (causes and attempts in runs/closure.rst; signoff/pending is empty, since s
 1. Flat timing across the hierarchy (top-route-8): setup -8.0 ps at SS on the bus into the tiles and -2.5 ps on the reset into them, hold -0.1 ps at FF on the bus. The second ECO round's column pads leave the columns 33 ps apart at SS, which the third round, now a repair of timing alone, does not correct; flat timing reads the bus paths into the latest and earliest columns with the difference. top-route-6, whose third round still moved the clock, kept +1.7 ps and +0.9 ps there but missed on the track inputs, since flat timing counts the port budgets from a mean that takes in the tiles' flops, 22 ps later at SS than the top's own.
 2. Clock report at SS: lane 2's bus-stage slot registers 52.2 ps before the port registers' mean (top-route-8), against 47 ps.
 3. Idle power ratio: 15.2% at TT on top-route-6 (16.3% on top-route-5) and on top-route-8, 0.12 mW over at idle. The top's idle clock tree is 2.812 mW on top-route-6 against 2.409 mW on top-route-4; the long delay chains that align the lanes and the register tree with the tiles' 298 ps insertion (a chain of 25 BUFx4 on the lane branch) are the next place to cut.
-4. The tile's hold buffers on shift paths (1,354 hold buffers, analysis only); the faults of the flat timing, clock report and power ratio in sign-off, which wait for those checks to pass; the top's sign-off on top-route-8 (top-signoff-9, started at the end of this round; its result is not recorded here); the release.
+4. The tile's hold buffers on shift paths (1,354 hold buffers, analysis only); the faults of the flat timing, clock report and power ratio in sign-off, which wait for those checks to pass; the release.
 
-The figures in this section come from the runs that they name: tile-route-7 on the tile flow of commit 1fd1f20 (the layout of tile-route-5), tile-signoff-8 on the sign-off configuration of commit 535671e; top-route-6 on the top flow of commit 535671e (`make top-gds`, all stages); top-signoff-7 on top-route-6 and commit 535671e; top-signoff-8 on top-route-6 and commit 535671e with signoff/pending emptied as in commit 90f0f23; top-route-8 on the top flow of commit 9138007 (HEAD's flow; the tree and global routing ran again and gave top-route-6's database, so make kept its detailed route); the checks across the hierarchy (make flat-timing, clock-report and power-ratio with `HIER_SOURCE=flow`) on the final views of top-route-6 and top-route-8 with tile-route-7's; rows that name tile-route-5 keep that run's figures.
+The figures in this section come from the runs that they name: tile-route-7 on the tile flow of commit 1fd1f20 (the layout of tile-route-5), tile-signoff-8 on the sign-off configuration of commit 535671e; top-route-6 on the top flow of commit 535671e (`make top-gds`, all stages); top-signoff-7 on top-route-6 and commit 535671e; top-signoff-8 on top-route-6 and commit 535671e with signoff/pending emptied as in commit 90f0f23; top-signoff-9 on top-route-8 and commit 92342cb, whose figures runs/signoff.csv holds (written by its --record); top-route-8 on the top flow of commit 9138007 (HEAD's flow; the tree and global routing ran again and gave top-route-6's database, so make kept its detailed route); the checks across the hierarchy (make flat-timing, clock-report and power-ratio with `HIER_SOURCE=flow`) on the final views of top-route-6 and top-route-8 with tile-route-7's; rows that name tile-route-5 keep that run's figures.
 
 ## Build and test
 

@@ -41,7 +41,7 @@ Open (causes and attempts in runs/closure.rst; signoff/pending is empty, since s
 3. Idle power ratio: 15.2% at TT on top-route-6 (16.3% on top-route-5) and on top-route-8, 0.12 mW over at idle. The top's idle clock tree is 2.812 mW on top-route-6 against 2.409 mW on top-route-4; the long delay chains that align the lanes and the register tree with the tiles' 298 ps insertion (a chain of 25 BUFx4 on the lane branch) are the next place to cut.
 4. The tile's hold buffers on shift paths (1,354 hold buffers, analysis only); the faults of the flat timing, clock report and power ratio in sign-off, which wait for those checks to pass; the release.
 
-The figures in this section come from the runs that they name: tile-route-7 on the tile flow of commit 1fd1f20 (the layout of tile-route-5), tile-signoff-8 on the sign-off configuration of commit 535671e; top-route-6 on the top flow of commit 535671e (`make top-gds`, all stages); top-signoff-7 on top-route-6 and commit 535671e; top-signoff-8 on top-route-6 and commit 535671e with signoff/pending emptied as in commit 90f0f23; top-signoff-9 on top-route-8 and commit 92342cb, whose figures runs/signoff.csv holds (written by its --record); top-route-8 on the top flow of commit 9138007 (HEAD's flow; the tree and global routing ran again and gave top-route-6's database, so make kept its detailed route); the checks across the hierarchy (make flat-timing, clock-report and power-ratio with `HIER_SOURCE=flow`) on the final views of top-route-6 and top-route-8 with tile-route-7's; rows that name tile-route-5 keep that run's figures.
+The figures in this section come from the runs that they name: tile-route-7 on the tile flow of commit 1fd1f20 (the layout of tile-route-5), tile-signoff-8 on the sign-off configuration of commit 535671e; top-route-6 on the top flow of commit 535671e (`make top-gds`, all stages); top-signoff-7 on top-route-6 and commit 535671e; top-signoff-8 on top-route-6 and commit 535671e with signoff/pending emptied as in commit 90f0f23; top-signoff-9 on top-route-8 and commit ec63f00 (the sign-off configuration is unchanged since), whose figures runs/signoff.csv holds (written by its --record); top-route-8 on the top flow of commit 9138007 (HEAD's flow; the tree and global routing ran again and gave top-route-6's database, so make kept its detailed route); the checks across the hierarchy (make flat-timing, clock-report and power-ratio with `HIER_SOURCE=flow`) on the final views of top-route-6 and top-route-8 with tile-route-7's; rows that name tile-route-5 keep that run's figures.
 
 ## Build and test
 

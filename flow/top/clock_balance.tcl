@@ -207,14 +207,28 @@ proc find_column_registers { } {
 }
 
 # Bring each column's registers to its tiles' flops, to the nearest whole
-# buffer at every corner; returns the buffers added
+# buffer at every corner, by one chain for the column: a column whose
+# registers stand in two clusters has a column_clock_buffer for each, and
+# the chain ahead of both buffers' clock inputs serves the two. A chain
+# for each buffer, as up to top-route-8, cost 107 BUFx4 on twelve buffers
+# (241 uW at TT with the default activity, scratch probe of top-route-8),
+# nine on each, since the chains match the tiles' own insertion of about
+# 300 ps at SS. The need is the mean of the clusters'. Returns the buffers
+# added.
 proc align_columns { update } {
   global column_info kit_corners kit_buffer tile_insertion_ps clock_port
   set inserted 0
   foreach pass {1 2} {
-    set count 0
+    # The column's clusters by the net at their buffers' clock inputs
+    set groups [dict create]
     foreach column $column_info {
-      lassign $column buffer registers column_tiles
+      set buffer [lindex $column 0]
+      dict lappend groups [[[$buffer findITerm [lindex $kit_buffer 1]] getNet] getName] $column
+    }
+    set count 0
+    dict for { net_name columns } $groups {
+      set column_tiles [lindex $columns 0 2]
+      set registers [concat {*}[lmap column $columns { lindex $column 1 }]]
       set need [dict create]
       foreach corner $kit_corners {
         set tile_mean [mean [lmap tile $column_tiles {
@@ -224,12 +238,31 @@ proc align_columns { update } {
         dict set need $corner [expr { $tile_mean - $register_mean }]
       }
       set stages [whole_buffers $need]
+      set buffer_pins [lmap column $columns { [lindex $column 0] findITerm [lindex $kit_buffer 1] }]
       if { $stages > 0 } {
-        pad [list [$buffer findITerm [lindex $kit_buffer 1]]] $stages $::cts_track_cell
+        pad $buffer_pins $stages $::cts_track_cell
         incr count $stages
+      } elseif { $stages < 0 } {
+        # Registers late: inner cells of the column's chain come out. The
+        # chain's last cell drives a column's two cluster buffers over the
+        # wire between them, and nine stages took 342 ps at SS there
+        # against 285 ps needed (scratch run of the tree stage).
+        set end [driver_of [[lindex $buffer_pins 0] getNet]]
+        set inner {}
+        if { $end != "NULL" && [string match clock_delay* [$end getName]] } {
+          set inner [chain_above [[$end findITerm [lindex $kit_buffer 1]] getNet]]
+        }
+        set removed 0
+        foreach cell [lrange $inner 0 [expr { -$stages - 1 }]] {
+          remove_chain_buffer $cell
+          incr removed
+        }
+        set stages [expr { -$removed }]
+        incr count $removed
       }
       if { $pass == 2 || $stages > 0 } {
-        puts [format "%s: tiles' flops after its registers by %s; %d delay buffers" [$buffer getName] \
+        puts [format "%s: tiles' flops after its registers by %s; %d delay buffers" \
+          [join [lmap column $columns { [lindex $column 0] getName }] ", "] \
           [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
       }
     }
@@ -457,10 +490,10 @@ proc plan_net { net } {
 # OpenSTA's SPEF reader then dropped their resistors in the flat timing of
 # an earlier clock-tree database of the top
 #
-# A chain that drives flops or several pins ends in one cts_delay_buffer,
-# with cts_chain_cell above it, each of which drives the next cell of the
-# chain alone; a chain that drives one pin of a tree cell is all
-# cts_chain_cell. A buffer inside a chain needs no drive: of the top's clock power at
+# A chain that drives several pins ends in one cts_delay_buffer, with
+# cts_chain_cell above it, each of which drives the next cell of the
+# chain alone; a chain that drives one pin is all cts_chain_cell (or the
+# cell given). A buffer inside a chain needs no drive: of the top's clock power at
 # TT (default activity, top-eco-3), the 164 BUFx8 inside the chains took
 # 0.668 mW, 4.1 uW each. Where a chain's end already drives the pins
 # alone, the new cells go above it.
@@ -484,11 +517,14 @@ proc pad { pins count { cell "" } } {
   } elseif { $driver != "NULL" && [string match clock_delay* [$driver getName]]
        && [llength [input_loads $net]] == [llength $pins] } {
     set chain_end $driver
-  } elseif { [llength $pins] == 1 && ![[[[lindex $pins 0] getInst] getMaster] isSequential] } {
-    # One pin of a tree cell beside the chain: a chain cell drives it, and
-    # every stage is a chain cell. In the first tree built with chains of
-    # BUFx2, 78 chains ended in a BUFx8 at 5.1 uW each at TT, most of them
-    # on one buffer's input (scratch run of the top)
+  } elseif { [llength $pins] == 1 } {
+    # One pin, of a tree cell, a clock gate or a register: a chain cell
+    # drives it, and every stage is a chain cell. In the first tree built
+    # with chains of BUFx2, 78 chains ended in a BUFx8 at 5.1 uW each at
+    # TT, most of them on one buffer's input (scratch run of the top); on
+    # top-route-8, 22 chains at a clock gate's clock pin and one at a
+    # register's still ended in a BUFx8, at 4.7 uW each at TT with the
+    # default activity against 2.2 uW for a BUFx4 (scratch probe)
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
       -load_pins [get_pins [pin_name [lindex $pins 0]]] \
       -location $location -buffer_name clock_delay -net_name clock_delay_net
@@ -1162,19 +1198,31 @@ proc port_targets { with_lanes } {
   return $targets
 }
 
-# Bus-stage registers as targets: each within bus_window_ps of the bus
-# stages' mean, which the root's alignment puts at the tiles' flops less
-# the lead. On top-route-5's extracted wires they spread over 222 ps at SS
-# in the clock report, lane 2's slot registers 100 ps before the mean and
-# a few control registers 120 ps after it, against 47 ps about the port
-# registers' mean.
-set bus_window_ps 30
+# Bus-stage registers as targets, aimed at the bus stages' mean, which the
+# root's alignment puts at the tiles' flops less the lead, and held within
+# bus_early_ps before and bus_late_ps after the registers' mean, the
+# reference of the clock report. On top-route-5's extracted wires they
+# spread over 222 ps at SS in the clock report, lane 2's slot registers
+# 100 ps before the mean and a few control registers 120 ps after it,
+# against 47 ps about the port registers' mean. A window about the bus
+# stages' own mean, as in top-route-8, let lane 2's slot registers stand
+# 45 ps before the registers' mean at SS, since the bus stages' mean lay
+# 14 ps before it, and the clock report read them 52.2 ps early. The early
+# side is tighter by the 7 ps by which the clock report read them earlier
+# than the flow's extraction.
+set bus_early_ps 25
+set bus_late_ps 30
 proc bus_targets { skip } {
-  global block kit_corners bus_registers bus_window_ps
+  global block kit_corners bus_registers bus_early_ps bus_late_ps
   set means [dict create]
+  set aims [dict create]
   foreach corner $kit_corners {
-    dict set means $corner [mean [bus_arrivals $corner]]
+    dict set means $corner [register_mean $corner]
+    dict set aims $corner [expr { [dict get $means $corner] - [mean [bus_arrivals $corner]] }]
   }
+  # The aim is one figure, the bus stages' lead on the registers' mean at
+  # SS, kept inside the window
+  set aim [expr { min($bus_early_ps, max(-$bus_late_ps, [dict get $aims SS])) }]
   set targets {}
   foreach name $bus_registers {
     set iterm [[$block findInst $name] findITerm CLK]
@@ -1185,7 +1233,7 @@ proc bus_targets { skip } {
     foreach corner $kit_corners {
       dict set offsets $corner [expr { [dict get $means $corner] - [clock_arrival [get_pins $name/CLK] $corner] }]
     }
-    lappend targets [list $iterm $offsets $bus_window_ps $bus_window_ps 0]
+    lappend targets [list $iterm $offsets $bus_early_ps $bus_late_ps $aim]
   }
   return $targets
 }

@@ -151,9 +151,14 @@ proc split_clock_leaves { } {
 }
 
 # Bring each column's tiles to the latest column at every corner, by whole
-# buffers (whole_buffers) at the clock input of the root gates' tree's
-# buffer that drives the column's tap, which clocks the column's two root
-# gates and its column registers. The H-tree is symmetric in its cells and
+# buffers (whole_buffers) on the column's tap, the net that clocks the
+# column's two root gates and its column registers, between its driver in
+# the root gates' tree and those loads. A chain at the driver's clock
+# input, as in top-route-8, changed the pins of the net that the driver
+# shares with its sibling column, which the round then routed again: the
+# first round's one buffer moved columns 4 and 5 by 9 to 10 ps at SS and
+# its two buffers columns 6 and 7 by 80 to 82 ps, against needs of 37 to
+# 70 ps, and the columns ended 33 ps apart. The H-tree is symmetric in its cells and
 # wires as drawn, but routed and extracted it is not: on top-route-5's
 # extracted wires the tiles' clock pins spread from 722.9 ps (u_tile_6) to
 # 795.3 ps (u_tile_0) at SS, the east columns early, and the bus into
@@ -190,8 +195,7 @@ proc align_tile_columns { } {
       [join [lmap tile $column_tiles { $tile getName }] ", "] \
       [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
     if { $stages > 0 } {
-      set driver [driver_of [[ord::get_db_block] findNet $name]]
-      pad [list [$driver findITerm [lindex $kit_buffer 1]]] $stages $cts_track_cell
+      pad [input_loads [[ord::get_db_block] findNet $name]] $stages $cts_track_cell
       incr added $stages
     }
   }

@@ -46,6 +46,32 @@ set_parasitic_models
 # Extracted wires, and the SDC with the tree built
 set ::clock_tree_built 1
 read_constraints $out/$eco_parasitics
+
+# The tiles' views read paths into a tile better than flat timing does,
+# which times the same paths through the tile's own cells and wires: on
+# top-route-8, u_tile_11/bus_data[65] kept +5.8 ps at SS in the flow and
+# -8.0 ps flat (g_lane[1].u_lane_proj.slot_q[1]_reg to the tile's
+# u_tile_in.data_q[65]_reg), and the bus into the tiles +5.0 ps of hold at
+# FF in the flow and -0.1 ps flat. The ECO's repairs therefore time each
+# tile's clock pin with these gaps added to the SDC's uncertainty. Sign-off
+# and the final reports read the SDC alone.
+set tile_view_setup_gap_ps 14
+set tile_view_hold_gap_ps 6
+set file [open $::env(SDC_FILE)]
+set sdc_text [read $file]
+close $file
+foreach check {setup hold} {
+  if { ![regexp "set_clock_uncertainty -$check (\[0-9.\]+)" $sdc_text -> sdc_uncertainty($check)] } {
+    error "no $check uncertainty in $::env(SDC_FILE)"
+  }
+}
+set tile_clock_pins [get_pins -quiet u_tile_*/$clock_port]
+if { [llength $tile_clock_pins] != 16 } {
+  error "[llength $tile_clock_pins] tiles' clock pins found, not 16"
+}
+set_clock_uncertainty -setup [expr { $sdc_uncertainty(setup) + $tile_view_setup_gap_ps }] $tile_clock_pins
+set_clock_uncertainty -hold [expr { $sdc_uncertainty(hold) + $tile_view_hold_gap_ps }] $tile_clock_pins
+puts "ECO: the tiles' clock pins timed with [expr { $sdc_uncertainty(setup) + $tile_view_setup_gap_ps }] ps of setup and [expr { $sdc_uncertainty(hold) + $tile_view_hold_gap_ps }] ps of hold uncertainty"
 report_clock_stage ${eco_name}_routed
 report_stage ${eco_name}_routed
 

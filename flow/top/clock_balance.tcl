@@ -162,6 +162,17 @@ proc registers_behind { net } {
   return {}
 }
 
+# Whether a clock gate takes its clock from the net
+proc has_gate_load { net } {
+  global kit_icg
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getInst] findITerm [lindex $kit_icg 3]] != "NULL" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Column registers, on a buffer of their own per column that cts.tcl
 # names column_clock_buffer_N, and the tiles that the column's tap of the
 # root gates' tree clocks through its root gates: column_info holds
@@ -175,9 +186,10 @@ proc find_column_registers { } {
       continue
     }
     set registers [lsort -unique [flops_below [output_net $inst]]]
-    # Up the chain of delay buffers to the column's tap
+    # Up the chain of delay buffers to the column's tap, the net that also
+    # clocks the column's root gates; the ECO's column pads stand above it
     set net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
-    while { [string match clock_delay* [[driver_of $net] getName]] } {
+    while { ![has_gate_load $net] && [string match clock_delay* [[driver_of $net] getName]] } {
       set net [[[driver_of $net] findITerm [lindex $kit_buffer 1]] getNet]
     }
     set column_tiles {}
@@ -213,9 +225,13 @@ proc find_column_registers { } {
 # for each buffer, as up to top-route-8, cost 107 BUFx4 on twelve buffers
 # (241 uW at TT with the default activity, scratch probe of top-route-8),
 # nine on each, since the chains match the tiles' own insertion of about
-# 300 ps at SS. The need is the mean of the clusters'. Returns the buffers
-# added.
-proc align_columns { update } {
+# 300 ps at SS. The need is the mean of the clusters'. Where the registers
+# are late, inner cells of the chain come out when remove is 1: on global
+# routes that edit broke the estimator's incremental state, and the
+# repair after it stopped with EST-0104 (scratch run of the global-route
+# stage), so there the chains only grow. Returns the buffers added or
+# taken out.
+proc align_columns { update { remove 1 } } {
   global column_info kit_corners kit_buffer tile_insertion_ps clock_port
   set inserted 0
   foreach pass {1 2} {
@@ -238,6 +254,9 @@ proc align_columns { update } {
         dict set need $corner [expr { $tile_mean - $register_mean }]
       }
       set stages [whole_buffers $need]
+      if { $stages < 0 && !$remove } {
+        set stages 0
+      }
       set buffer_pins [lmap column $columns { [lindex $column 0] findITerm [lindex $kit_buffer 1] }]
       if { $stages > 0 } {
         pad $buffer_pins $stages $::cts_track_cell
@@ -260,7 +279,7 @@ proc align_columns { update } {
         set stages [expr { -$removed }]
         incr count $removed
       }
-      if { $pass == 2 || $stages > 0 } {
+      if { $pass == 2 || $stages != 0 } {
         puts [format "%s: tiles' flops after its registers by %s; %d delay buffers" \
           [join [lmap column $columns { [lindex $column 0] getName }] ", "] \
           [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]

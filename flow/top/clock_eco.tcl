@@ -195,7 +195,15 @@ proc align_tile_columns { } {
       [join [lmap tile $column_tiles { $tile getName }] ", "] \
       [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
     if { $stages > 0 } {
-      pad [input_loads [[ord::get_db_block] findNet $name]] $stages $cts_track_cell
+      # The chain stands at the first pin, a root gate's clock input: at
+      # the first load alone, the second round's pad of column 0 in
+      # top-route-9 stood by the column registers' chain and drove the
+      # gates from there, and delayed the column by 90 ps at SS against
+      # 36 ps for column 1's
+      set loads [input_loads [[ord::get_db_block] findNet $name]]
+      set gate_loads [lmap iterm $loads { expr { [[$iterm getInst] findITerm [lindex $kit_icg 3]] != "NULL" ? $iterm : [continue] } }]
+      set other_loads [lmap iterm $loads { expr { [[$iterm getInst] findITerm [lindex $kit_icg 3]] == "NULL" ? $iterm : [continue] } }]
+      pad [concat $gate_loads $other_loads] $stages $cts_track_cell
       incr added $stages
     }
   }

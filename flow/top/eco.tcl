@@ -47,31 +47,8 @@ set_parasitic_models
 set ::clock_tree_built 1
 read_constraints $out/$eco_parasitics
 
-# The tiles' views read paths into a tile better than flat timing does,
-# which times the same paths through the tile's own cells and wires: on
-# top-route-8, u_tile_11/bus_data[65] kept +5.8 ps at SS in the flow and
-# -8.0 ps flat (g_lane[1].u_lane_proj.slot_q[1]_reg to the tile's
-# u_tile_in.data_q[65]_reg), and the bus into the tiles +5.0 ps of hold at
-# FF in the flow and -0.1 ps flat. The ECO's repairs therefore time each
-# tile's clock pin with these gaps added to the SDC's uncertainty. Sign-off
-# and the final reports read the SDC alone.
-set tile_view_setup_gap_ps 14
-set tile_view_hold_gap_ps 6
-set file [open $::env(SDC_FILE)]
-set sdc_text [read $file]
-close $file
-foreach check {setup hold} {
-  if { ![regexp "set_clock_uncertainty -$check (\[0-9.\]+)" $sdc_text -> sdc_uncertainty($check)] } {
-    error "no $check uncertainty in $::env(SDC_FILE)"
-  }
-}
-set tile_clock_pins [get_pins -quiet u_tile_*/$clock_port]
-if { [llength $tile_clock_pins] != 16 } {
-  error "[llength $tile_clock_pins] tiles' clock pins found, not 16"
-}
-set_clock_uncertainty -setup [expr { $sdc_uncertainty(setup) + $tile_view_setup_gap_ps }] $tile_clock_pins
-set_clock_uncertainty -hold [expr { $sdc_uncertainty(hold) + $tile_view_hold_gap_ps }] $tile_clock_pins
-puts "ECO: the tiles' clock pins timed with [expr { $sdc_uncertainty(setup) + $tile_view_setup_gap_ps }] ps of setup and [expr { $sdc_uncertainty(hold) + $tile_view_hold_gap_ps }] ps of hold uncertainty"
+# Margins at the tiles' clock pins for the view-to-flat gaps
+source $::env(LEVEL_DIR)/view_gaps.tcl
 report_clock_stage ${eco_name}_routed
 report_stage ${eco_name}_routed
 
@@ -289,6 +266,7 @@ proc shrink_spare_hold_cells { } {
     }
   }
   set swapped 0
+  set chained 0
   dict for { name inst } $candidates {
     set original [[$inst getMaster] getName]
     set output [get_pins $name/[lindex $kit_buffer 2]]
@@ -303,13 +281,81 @@ proc shrink_spare_hold_cells { } {
     }
     if { $chosen == $original } {
       $inst swapMaster [[ord::get_db] findMaster $original]
+      if { [hold_cell_to_buffers $name $inst] } {
+        incr chained
+      }
       continue
     }
     incr swapped
     puts [format "Hold cell %s: %s to %s, hold slack through it %.1f ps at worst" $name $original $chosen $worst]
   }
-  puts "Hold cells on the inputs' setup paths within $hold_cell_setup_ps ps at SS: [dict size $candidates], $swapped made smaller"
-  return $swapped
+  puts "Hold cells on the inputs' setup paths within $hold_cell_setup_ps ps at SS: [dict size $candidates], $swapped made smaller, $chained made chains of buffers"
+  return [expr { $swapped + $chained }]
+}
+
+# A hold cell that no smaller hold cell can replace becomes a chain of
+# hold_chain_cell, which gives a hold cell's delay at FF for less at SS:
+# on top-route-9's flat path from trk0_data[9], two HB4xp67 took 105.7
+# and 110.5 ps at SS behind their own slow edges, about 2.7 times their
+# delay at FF, where BUFx2 takes 27.6 ps at SS and 13.8 ps at FF (inner
+# chain cells on extracted wires); flat timing read the track inputs
+# 21.6 ps short at SS, since its port budgets count from a mean that takes
+# in the tiles' flops. The chain grows a cell at a time up to
+# hold_chain_most cells until hold through it keeps the margin plus
+# hold_cell_guard_ps at every corner, and stays only if setup at SS
+# through it gains hold_chain_gain_ps; otherwise the hold cell comes back.
+set hold_chain_cell BUFx2_ASAP7_75t_R
+set hold_chain_most 4
+set hold_chain_gain_ps 5
+proc setup_slack_through { pin } {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay max -corner SS -through $pin] {
+    set slack [get_property $path_end slack]
+    if { $worst == "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc hold_cell_to_buffers { name inst } {
+  global hold_margin hold_cell_guard_ps hold_chain_cell hold_chain_most hold_chain_gain_ps kit_buffer
+  set original [[$inst getMaster] getName]
+  set input_pin [get_pins $name/[lindex $kit_buffer 1]]
+  set setup_before [setup_slack_through $input_pin]
+  if { $setup_before == "" } {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $hold_chain_cell]
+  set added {}
+  set last $inst
+  while { 1 } {
+    set worst [hold_slack_through [get_pins [pin_name [$last findITerm [lindex $kit_buffer 2]]]]]
+    if { $worst != "" && $worst >= $hold_margin + $hold_cell_guard_ps } {
+      break
+    }
+    if { [llength $added] + 1 >= $hold_chain_most } {
+      set worst ""
+      break
+    }
+    set net [output_net $last]
+    set load_iterms [input_loads $net]
+    insert_buffer -buffer_cell $hold_chain_cell -net [get_nets [$net getName]] \
+      -load_pins [lmap iterm $load_iterms { get_pins [pin_name $iterm] }] \
+      -buffer_name hold_chain -net_name hold_chain_net
+    set last [driver_of [[lindex $load_iterms 0] getNet]]
+    lappend added $last
+  }
+  set setup_after [setup_slack_through $input_pin]
+  if { $worst == "" || $setup_after == "" || $setup_after < $setup_before + $hold_chain_gain_ps } {
+    foreach cell [lreverse $added] {
+      remove_chain_buffer $cell
+    }
+    $inst swapMaster [[ord::get_db] findMaster $original]
+    return 0
+  }
+  puts [format "Hold cell %s: %s to %d %s, hold slack through them %.1f ps at worst, setup at SS %.1f to %.1f ps" $name $original \
+    [expr { [llength $added] + 1 }] $hold_chain_cell $worst $setup_before $setup_after]
+  return 1
 }
 
 repair_step design [list repair_design -slew_margin $route_slew_margin] 1

@@ -118,14 +118,14 @@ top-rcx: top-route
 	$(call top_stage,rcx,$(TOP_DIR)/rcx.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb,$(TOP_BUILD)/5_route.spef,$(TOP_OPENROAD) $(TOP_DIR)/rcx.tcl,$(TOP_OPENROAD_VERSION))
 
 top-eco: top-rcx
-	$(call top_stage,eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef,$(TOP_BUILD)/5_eco.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+	$(call top_stage,eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_DIR)/view_gaps.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef,$(TOP_BUILD)/5_eco.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
 # A second ECO round on the first round's result and its extracted wires:
 # the detailed router moves the wires that a round's repairs were timed
 # on, and top-eco-3's first round left one hold miss of 1.8 ps at SS and
 # late lanes that only its own extraction showed
 top-eco2: top-eco
-	$(call top_stage,eco2,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/5_eco.spef,$(TOP_BUILD)/5_eco2.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) ECO_INPUT=5_eco.odb ECO_PARASITICS=5_eco.spef ECO_OUTPUT=5_eco2.odb ECO_NAME=eco2 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+	$(call top_stage,eco2,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_DIR)/view_gaps.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/5_eco.spef,$(TOP_BUILD)/5_eco2.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) ECO_INPUT=5_eco.odb ECO_PARASITICS=5_eco.spef ECO_OUTPUT=5_eco2.odb ECO_NAME=eco2 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
 # A third round on the second round's result: in top-route-4 the second
 # round's hold buffers, placed against estimated setup, left -30.7 ps of
@@ -134,7 +134,7 @@ top-eco2: top-eco
 # the clock as the second extracted it (ECO_CLOCK=0): its own clock
 # changes would be timed on wires not yet extracted (top-route-7)
 top-eco3: top-eco2
-	$(call top_stage,eco3,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco2.odb $(TOP_BUILD)/5_eco2.spef,$(TOP_BUILD)/5_eco3.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) ECO_INPUT=5_eco2.odb ECO_PARASITICS=5_eco2.spef ECO_OUTPUT=5_eco3.odb ECO_NAME=eco3 ECO_CLOCK=0 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+	$(call top_stage,eco3,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_DIR)/view_gaps.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco2.odb $(TOP_BUILD)/5_eco2.spef,$(TOP_BUILD)/5_eco3.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) ECO_INPUT=5_eco2.odb ECO_PARASITICS=5_eco2.spef ECO_OUTPUT=5_eco3.odb ECO_NAME=eco3 ECO_CLOCK=0 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
 # With TOP_ECO=1, the default, the three ECO rounds repair the routed
 # database and the Vt step reads the third round's result; TOP_ECO=0
@@ -143,11 +143,12 @@ TOP_ECO ?= 1
 TOP_VT_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco3.odb,5_route.odb)
 
 # Leakage and Vt step (flow/scripts/vt_recover.tcl): writes 5_vt.odb and
-# reports/vt_*.txt. The final stage reads 5_vt.odb, so that the signed-off
+# reports/vt_*.txt. It reads the top's SDC with the margins at the tiles'
+# clock pins (flow/top/vt_timing.sdc). The final stage reads 5_vt.odb, so that the signed-off
 # database is the recovered one (Requirements, item 7: close first, then
 # the Vt mix with no loss of setup or hold).
 top-vt: $(if $(filter 1,$(TOP_ECO)),top-eco3,top-route)
-	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_BUILD)/$(TOP_VT_INPUT),$(TOP_BUILD)/5_vt.odb,env VT_INPUT=$(TOP_VT_INPUT) VT_OUTPUT=5_vt.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
+	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_DIR)/vt_timing.sdc $(TOP_DIR)/view_gaps.tcl $(TOP_BUILD)/$(TOP_VT_INPUT),$(TOP_BUILD)/5_vt.odb,env VT_INPUT=$(TOP_VT_INPUT) VT_OUTPUT=5_vt.odb SDC_FILE=$(TOP_DIR)/vt_timing.sdc $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
 
 top-final: top-vt
 	$(call top_stage,final,$(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_BUILD)/5_vt.odb,$(TOP_BUILD)/6_final.odb,env FINAL_INPUT=5_vt.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,$(TOP_OPENROAD_VERSION))

@@ -40,3 +40,5 @@ tile-route-7,2026-12-22,1fd1f20,proj_tile,final,15.6,0.0,12.8,0,0,26528,56.5,mak
 top-route-6,2026-12-22,535671e,proj_top,final,5.0,0.0,4.9,0,,24820,1.9,make top-gds around tile-route-7; ECO trims by clock leaf (76 buffers added and 3 taken out in three rounds against 215 one-register pads) and pads the early columns' taps (15 BUFx4); tiles' flops 30 ps apart at SS after the ECO (75 before); route 12 threads 474 s 7.7 GB; ECO rounds 698/652/671 s; Vt RVT 54.3->86.0%; top-signoff-7 fails only on the pending row of its port skew miss, which now passes; flat func SS -11.3 ps on 7 track inputs (reference mean with the tiles' flops); flat FF hold +0.9 ps; clock report tiles pass, bus stages fail on b0_cfg_q_reg; idle ratio 15.2%; see runs/closure.rst
 top-route-7,2026-12-22,88f7c81,proj_top,final,-65.6,-26381.0,,0,,24550,1.9,make top-gds; tree and global route rerun gave top-route-6's database so detailed route kept; split chain cells take BUFx8; gate-level trim (lane 2 and 3 slot gates); input hold cells shrunk; third round's root cell and column pads timed on unextracted wires left -65.6 ps at SS; not used further
 top-route-8,2026-12-22,9138007,proj_top,final,5.1,0.0,5.0,0,,24507,1.9,make top-gds; third ECO round repairs only (ECO_CLOCK=0); ECO rounds 703/799/394 s; Vt RVT 53.7->96.0%; flat func SS -8.0 ps on the bus into the tiles (track inputs pass) and FF hold -0.1 ps; clock report passes at TT and FF and fails at SS 52.2 ps; idle ratio 15.2%; top-signoff-9 SIGNOFF PASS (30 checks; setup +5.13 ps SS hold +4.98 ps FF); see runs/closure.rst
+top-route-9,2026-12-23,e293a96+32baa15 global-route fixes,proj_top,final,6.1,0.0,4.6,0,,24938,1.9,make top-gds from the tree stage; ECO repairs with the tiles' view-to-flat gaps (14 ps setup / 6 ps hold); bus-stage windows about the registers' mean; column pads below the tap driver; one chain per column's register clusters; ECO rounds 691/647/645 s; Vt RVT 54.3->95.3%; top-signoff-10 SIGNOFF PASS (30 checks); flat func SS -21.6 ps (track inputs) and -8.3 ps (bus; the Vt step spent the ECO's margin); FF hold +2.1 ps; clock report fails (column 0 90 ps late from a misplaced pad); idle ratio 15.1% (8.676/57.581 mW); see runs/closure.rst
+top-route-10,2026-12-23,32baa15,proj_top,final,15.0,0.0,5.5,0,,24869,1.9,make top-gds from the first ECO round; Vt step with the tiles' margins (18 ps setup / 6 ps hold); input hold cells made BUFx2 chains (12/14/8 in three rounds); column pads at a root gate; ECO rounds 770/656/618 s; Vt RVT 54.2->93.6%; flat func SS -22.1 ps on 49 track inputs only (bus +17.8 ps; reset +37.0 ps); FF hold +4.0 ps; clock report SS 52.3 ps (u_tile_0 late) and FF 52.1 ps (lane registers early), TT passes; idle ratio 15.1% (8.678/57.593 mW); see runs/closure.rst

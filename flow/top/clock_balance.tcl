@@ -305,24 +305,36 @@ proc find_tree_roots { } {
   }
 }
 
-# Clock arrival (ps) at a corner. get_property gives the latest arrival
-# over all corners, so the arrival of one corner is read from the pin's
-# paths of that corner's scene.
+# Clock arrival (ps) at a corner, midway between its early and late
+# arrival, as sign-off's port-budget reference and the project's clock
+# report take it. get_property gives the latest arrival over all corners,
+# so the arrivals of one corner are read from the pin's paths of that
+# corner's scene. Up to top-route-10 the flow read the late arrival alone
+# and added the tile's insertion delay from its view, which is the middle
+# of its least and most: the top's registers then carried the late
+# derate of their whole path and the tiles' flops only that of the path
+# to the tile pin, so that the flow put the tiles' flops 8.6 ps after the
+# bus-stage registers at SS where the clock report read 39.5 ps, and the
+# top's own mean, sign-off's reference, 41.5 ps before the tiles' flops.
 proc clock_arrival { pin corner } {
   get_property $pin arrival_max_rise
-  set iterator [[lindex [$pin vertices] 0] path_iterator rise max]
-  set value ""
-  while { [$iterator has_next] } {
-    set path [$iterator next]
-    if { [lindex [$path tag] 1] == $corner } {
-      set value [expr { 1e12 * [$path arrival] }]
+  set values {}
+  foreach side {max min} {
+    set iterator [[lindex [$pin vertices] 0] path_iterator rise $side]
+    set value ""
+    while { [$iterator has_next] } {
+      set path [$iterator next]
+      if { [lindex [$path tag] 1] == $corner } {
+        set value [expr { 1e12 * [$path arrival] }]
+      }
     }
+    $iterator finish
+    if { $value == "" } {
+      error "no $side clock arrival at [get_full_name $pin] at $corner"
+    }
+    lappend values $value
   }
-  $iterator finish
-  if { $value == "" } {
-    error "no clock arrival at [get_full_name $pin] at $corner"
-  }
-  return $value
+  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
 }
 
 proc lane_arrivals { { corner SS } } {
@@ -362,11 +374,15 @@ proc tile_insertion { corner } {
   return [expr { $scale * ($value(min) + $value(max)) / 2 }]
 }
 
+# The insertion delay by which the flow places the tiles' flops: the
+# view's, with the flat design's gap from it (flow/top/settings.tcl)
 proc read_tile_insertion { } {
-  global kit_corners tile_insertion_ps
+  global kit_corners tile_insertion_ps tile_insertion_gap_ps
   foreach corner $kit_corners {
-    set tile_insertion_ps($corner) [tile_insertion $corner]
-    puts [format "Tile insertion delay at %s from its view: %.1f ps" $corner $tile_insertion_ps($corner)]
+    set view [tile_insertion $corner]
+    set tile_insertion_ps($corner) [expr { $view + [dict get $tile_insertion_gap_ps $corner] }]
+    puts [format "Tile insertion delay at %s: %.1f ps, %.1f ps from its view and %.1f ps of the flat design's gap" \
+      $corner $tile_insertion_ps($corner) $view [dict get $tile_insertion_gap_ps $corner]]
   }
 }
 
@@ -759,19 +775,20 @@ proc align_root { update } {
 
 # Bring the lane input registers to the mean of all the top's registers
 # less the lead, to the nearest whole buffer at every corner: pad their
-# branch when they are early, and every other branch, the root gates' tree
-# with it, when they are late. That mean is the reference of the track
-# inputs' budgets and of sign-off's port skew. Aligned to the tiles' flops
-# instead, the lanes stood 67, 67 and 66 ps before the registers' mean at
-# SS, TT and FF on global routes (scratch run of the top on the lane
-# branch's own tree), since the root gates' tree, whose long wires shrink
-# less from SS to FF than cells, leaves the tiles 78 ps before the
-# bus-stage registers at SS and with them at FF. The lane branch's own tree
-# and the register tree's pads are both cells, so the lanes track the
-# registers' mean at every corner. Returns the buffers added.
-proc align_lanes { update } {
-  global kit_corners port_register_lead_ps lane_buffer kit_buffer root_gate_buffer
-  set inserted 0
+# branch when they are early, and take cells out of the chain that feeds
+# lane_clock_buffer alone when they are late and remove is 1. That mean is
+# the reference of the track inputs' budgets and of sign-off's port skew.
+# The branch hangs on the register tree (flow/top/cts.tcl, lane tap), so
+# that the lanes share the registers' path up to the tap. Fed from the
+# port buffer through a chain of 27 BUFx4 and a BUFx8 (842 ps at SS), as
+# up to top-route-10, the lanes stood 18.3 ps after the top's registers'
+# mean at SS and 24.0 ps before it at FF in the clock report, since the
+# chain's cells grow more from FF to SS than the register tree's buffers
+# and wires, and the chain ran at idle. Returns the buffers added or
+# taken out.
+proc align_lanes { update { remove 1 } } {
+  global kit_corners port_register_lead_ps lane_buffer kit_buffer
+  set changed 0
   foreach round {1 2} {
     set lane_need [dict create]
     foreach corner $kit_corners {
@@ -780,43 +797,31 @@ proc align_lanes { update } {
     set lane_stages [whole_buffers $lane_need]
     puts [format "Lane input registers, round %d: before the registers' mean less the lead by %s; %d delay buffers" $round \
       [join [lmap { corner value } $lane_need { format "%.1f ps at %s" $value $corner }] ", "] $lane_stages]
-    if { $lane_stages <= 0 } {
+    set input [$lane_buffer findITerm [lindex $kit_buffer 1]]
+    if { $lane_stages > 0 } {
+      # A buffer of the lane branch's chain drives the next one alone, so
+      # it is faster than the chains' mean: 5 buffers moved the lanes 140
+      # ps at SS and 72 ps at FF where the mean gave 169 and 88 (scratch
+      # run of the top), hence a second round
+      pad [list $input] $lane_stages $::cts_track_cell
+    } elseif { $lane_stages < 0 && $remove } {
+      set chain [chain_above [$input getNet]]
+      if { [llength $chain] < -$lane_stages } {
+        error "the lane branch has [llength $chain] delay buffers of its own to take out, [expr { -$lane_stages }] needed: its tap on the register tree is too late"
+      }
+      foreach inst [lrange $chain 0 [expr { -$lane_stages - 1 }]] {
+        remove_chain_buffer $inst
+      }
+    } else {
+      if { $lane_stages < 0 } {
+        puts "Lane input registers late by [expr { -$lane_stages }] buffers; the chain stays, since cells may not come out at this stage"
+      }
       break
     }
-    # A buffer of the lane branch's chain drives the next one alone, so it
-    # is faster than the chains' mean: 5 buffers moved the lanes 140 ps at
-    # SS and 72 ps at FF where the mean gave 169 and 88 (scratch run of
-    # the top), hence a second round
-    pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $lane_stages $::cts_track_cell
     uplevel #0 $update
-    incr inserted $lane_stages
+    incr changed [expr { abs($lane_stages) }]
   }
-  if { $inserted > 0 } {
-    return $inserted
-  }
-  if { $lane_stages < 0 } {
-    # The lane branch leaves the register tree where a net of the root's
-    # delay chains first has other loads: those loads, and the root gates'
-    # tree, take the buffers
-    set inst $lane_buffer
-    set net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
-    while { [llength [set loads [input_loads $net]]] == 1 && [string match clock_delay* [[driver_of $net] getName]] } {
-      set inst [driver_of $net]
-      set net [[$inst findITerm [lindex $kit_buffer 1]] getNet]
-    }
-    set others [lmap iterm $loads {
-      expr { [$iterm getInst] == $inst || [leads_to [$iterm getInst] $root_gate_buffer] ? [continue] : $iterm }
-    }]
-    if { [llength $others] == 0 } {
-      error "the lane input registers' branch shares no net with the register tree"
-    }
-    pad $others [expr { -$lane_stages }] $::cts_track_cell
-    pad [list [$root_gate_buffer findITerm [lindex $kit_buffer 1]]] [expr { -$lane_stages }] $::cts_track_cell
-    uplevel #0 $update
-  }
-  puts [format "Lane input registers: before the registers' mean less the lead by %s; %d delay buffers (a negative count delays every other branch)" \
-    [join [lmap { corner value } $lane_need { format "%.1f ps at %s" $value $corner }] ", "] $lane_stages]
-  return [expr { abs($lane_stages) * ($lane_stages < 0 ? 2 : 1) }]
+  return $changed
 }
 
 # Report the balance at every corner

@@ -86,6 +86,13 @@ proc split_leaf { inst flops least_groups } {
       incr sum_x [lindex $item 1]
       incr sum_y [lindex $item 2]
     }
+    # A name that no cell or net holds yet: the counter starts again in
+    # each round, and the second round of top-route-11 met a net of the
+    # first round's splits (dbNet_create gave NULL)
+    while { [$block findInst clock_split_$clock_split_count] != "NULL"
+            || [$block findNet clock_split_${clock_split_count}_net] != "NULL" } {
+      incr clock_split_count
+    }
     set name clock_split_$clock_split_count
     incr clock_split_count
     set buffer [odb::dbInst_create $block $master $name]
@@ -152,42 +159,126 @@ proc split_clock_leaves { } {
 
 # Bring each column's tiles to the latest column at every corner, by whole
 # buffers (whole_buffers) on the column's tap, the net that clocks the
-# column's two root gates and its column registers, between its driver in
-# the root gates' tree and those loads. A chain at the driver's clock
-# input, as in top-route-8, changed the pins of the net that the driver
-# shares with its sibling column, which the round then routed again: the
-# first round's one buffer moved columns 4 and 5 by 9 to 10 ps at SS and
-# its two buffers columns 6 and 7 by 80 to 82 ps, against needs of 37 to
-# 70 ps, and the columns ended 33 ps apart. The H-tree is symmetric in its cells and
-# wires as drawn, but routed and extracted it is not: on top-route-5's
-# extracted wires the tiles' clock pins spread from 722.9 ps (u_tile_6) to
-# 795.3 ps (u_tile_0) at SS, the east columns early, and the bus into
-# u_tile_7 missed setup by 7.4 ps in flat timing while the west columns
-# had room. A column within column_tolerance_ps of the latest at SS is
-# left. Returns the buffers added.
+# column's two root gates and its column registers. The chain stands at
+# the tap's driver in the root gates' tree, between it and all of the
+# tap's loads, and its last cell, a cts_delay_buffer, drives the tap's
+# wire as the driver did. A chain at the driver's clock input, as in
+# top-route-8, changed the pins of the net that the driver shares with its
+# sibling column, which the round then routed again: the first round's
+# one buffer moved columns 4 and 5 by 9 to 10 ps at SS and its two
+# buffers columns 6 and 7 by 80 to 82 ps, against needs of 37 to 70 ps. A
+# chain at the first root gate's clock pin, as in top-route-10 and the
+# first attempt of top-route-11, drove the other gate and the column
+# registers over a new wire across the spine, which the round's timing
+# could not see until extracted: in top-route-11's second round the
+# columns padded by one BUFx4 for needs of 16 to 27 ps at SS moved by 60
+# to 80 ps, and the tiles' flops spread from 1138.4 to 1235.6 ps at SS.
+# The H-tree is symmetric in its cells and wires as drawn, but routed and
+# extracted it is not: on top-route-11's routed wires the columns' clock
+# pins spread over 74 ps at SS, the west half's branch stages taking 80
+# to 86 ps against the east's 58 to 64 ps. A column within
+# column_tolerance_ps of the latest at SS is left. Returns the buffers
+# added or taken out.
 set column_tolerance_ps 12
-proc align_tile_columns { } {
-  global column_info kit_corners clock_port kit_icg kit_buffer cts_track_cell column_tolerance_ps
-  set taps [dict create]
-  foreach column $column_info {
-    set column_tiles [lindex $column 2]
-    set gate [driver_of [[[lindex $column_tiles 0] findITerm $clock_port] getNet]]
-    set tap [[$gate findITerm [lindex $kit_icg 2]] getNet]
-    dict set taps [$tap getName] $column_tiles
+
+# The two tiles of a column: the earlier one's root gate takes a chain of
+# cts_chain_cell at its clock input for the difference at SS, or the later
+# one's chain of this kind gives up cells, when the difference is more
+# than tile_pair_tolerance_ps. Each root gate drives its own tile pin from
+# the column's tap, and the routed wires differ: on top-route-10's
+# extracted wires u_tile_0 took its clock 21.1 ps after u_tile_8 at SS,
+# and the clock report read u_tile_0's latest flops 52.3 ps after the port
+# registers' mean, against 47 ps.
+set tile_pair_tolerance_ps 10
+
+# The tap of a root gate: up from its clock pin through the cells of a
+# chain that serves it alone
+proc gate_tap { gate } {
+  global kit_icg
+  return [lindex [chain_top [[$gate findITerm [lindex $kit_icg 2]] getNet]] 1]
+}
+
+# The cells of the chain that drives a net alone, nearest the net first,
+# and the net above them: {cells net}
+proc chain_top { net } {
+  global kit_buffer
+  set cells [chain_above $net]
+  if { [llength $cells] > 0 } {
+    set net [[[lindex $cells end] findITerm [lindex $kit_buffer 1]] getNet]
   }
+  return [list $cells $net]
+}
+
+# A chain between a tap's driver and all of the tap's loads, standing at
+# the driver
+proc pad_tap { net stages } {
+  global cts_delay_buffer cts_track_cell kit_buffer
+  set driver [driver_of $net]
+  lassign [center [$driver findITerm [lindex $kit_buffer 2]]] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -buffer_cell $cts_delay_buffer -net [get_nets [$net getName]] \
+    -load_pins [lmap iterm [input_loads $net] { get_pins [pin_name $iterm] }] \
+    -location $location -buffer_name clock_delay -net_name clock_delay_net
+  set end_input [[driver_of [[lindex [input_loads $net] 0] getNet]] findITerm [lindex $kit_buffer 1]]
+  for { set stage 1 } { $stage < $stages } { incr stage } {
+    insert_buffer -buffer_cell $cts_track_cell -net [get_nets [[$end_input getNet] getName]] \
+      -load_pins [get_pins [pin_name $end_input]] \
+      -location $location -buffer_name clock_delay -net_name clock_delay_net
+  }
+}
+
+proc align_tile_columns { } {
+  global tiles kit_corners clock_port kit_icg kit_buffer column_tolerance_ps
+  global tile_pair_tolerance_ps cts_chain_cell step
+  # Tiles by tap, through the chains of their own that the earlier rounds
+  # put at their root gates
+  set taps [dict create]
+  foreach tile $tiles {
+    set gate [driver_of [[$tile findITerm $clock_port] getNet]]
+    dict lappend taps [[gate_tap $gate] getName] $tile
+  }
+  set changed 0
   set arrivals [dict create]
   dict for { name column_tiles } $taps {
+    set pins [lmap tile $column_tiles { get_pins [$tile getName]/$clock_port }]
     foreach corner $kit_corners {
-      dict set arrivals $name $corner [mean [lmap tile $column_tiles {
-        clock_arrival [get_pins [$tile getName]/$clock_port] $corner
-      }]]
+      dict set arrivals $name $corner [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin $corner }]]
+    }
+    if { [llength $pins] != 2 } {
+      puts "Column tap $name: [llength $pins] tiles, [join [lmap tile $column_tiles { $tile getName }] {, }]"
+      continue
+    }
+    set ss [lmap pin $pins { clock_arrival $pin SS }]
+    set early [expr { [lindex $ss 0] < [lindex $ss 1] ? 0 : 1 }]
+    set gap [expr { abs([lindex $ss 0] - [lindex $ss 1]) }]
+    set stages [expr { $gap > $tile_pair_tolerance_ps ? max(1, int(round($gap / $step))) : 0 }]
+    set early_tile [lindex $column_tiles $early]
+    set late_tile [lindex $column_tiles [expr { 1 - $early }]]
+    set late_gate [driver_of [[$late_tile findITerm $clock_port] getNet]]
+    set late_chain [lindex [chain_top [[$late_gate findITerm [lindex $kit_icg 2]] getNet]] 0]
+    set removed [expr { min($stages, [llength $late_chain]) }]
+    foreach inst [lrange $late_chain end-[expr { $removed - 1 }] end] {
+      if { $removed > 0 } {
+        remove_chain_buffer $inst
+      }
+    }
+    set added [expr { $stages - $removed }]
+    puts [format "Column tap %s: %s %.1f ps before %s at SS; %d chain cells out at the later gate, %d in at the earlier" \
+      $name [$early_tile getName] $gap [$late_tile getName] $removed $added]
+    if { $added > 0 } {
+      set gate [driver_of [[$early_tile findITerm $clock_port] getNet]]
+      pad [list [$gate findITerm [lindex $kit_icg 2]]] $added $cts_chain_cell
+    }
+    incr changed [expr { $removed + $added }]
+    # The column counts by its later tile, less what came out of its chain
+    foreach corner $kit_corners {
+      dict set arrivals $name $corner [expr { [dict get $arrivals $name $corner] - $removed * $step * ($corner == "SS" ? 1.0 : 0.5) }]
     }
   }
   set latest [dict create]
   foreach corner $kit_corners {
     dict set latest $corner [tcl::mathfunc::max {*}[lmap name [dict keys $taps] { dict get $arrivals $name $corner }]]
   }
-  set added 0
   dict for { name column_tiles } $taps {
     set need [dict map { corner value } $latest { expr { $value - [dict get $arrivals $name $corner] } }]
     set stages [expr { [dict get $need SS] > $column_tolerance_ps ? [whole_buffers $need] : 0 }]
@@ -195,19 +286,11 @@ proc align_tile_columns { } {
       [join [lmap tile $column_tiles { $tile getName }] ", "] \
       [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
     if { $stages > 0 } {
-      # The chain stands at the first pin, a root gate's clock input: at
-      # the first load alone, the second round's pad of column 0 in
-      # top-route-9 stood by the column registers' chain and drove the
-      # gates from there, and delayed the column by 90 ps at SS against
-      # 36 ps for column 1's
-      set loads [input_loads [[ord::get_db_block] findNet $name]]
-      set gate_loads [lmap iterm $loads { expr { [[$iterm getInst] findITerm [lindex $kit_icg 3]] != "NULL" ? $iterm : [continue] } }]
-      set other_loads [lmap iterm $loads { expr { [[$iterm getInst] findITerm [lindex $kit_icg 3]] == "NULL" ? $iterm : [continue] } }]
-      pad [concat $gate_loads $other_loads] $stages $cts_track_cell
-      incr added $stages
+      pad_tap [[ord::get_db_block] findNet $name] $stages
+      incr changed $stages
     }
   }
-  return $added
+  return $changed
 }
 
 # Bring the bus-stage registers' mean to the tiles' flops less
@@ -300,11 +383,14 @@ proc align_lanes_routed { } {
   if { $stages > 0 } {
     pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $stages $cts_track_cell
   }
+  # The branch hangs on the register tree (flow/top/cts.tcl) behind a
+  # chain of its own, which may be short or empty: only its cells come out
   for { set removed 0 } { $removed < -$stages } { incr removed } {
     set chain [driver_of [[$lane_buffer findITerm [lindex $kit_buffer 1]] getNet]]
     if { $chain == "NULL" || ![string match clock_delay* [$chain getName]]
          || [llength [input_loads [output_net $chain]]] != 1 } {
-      error "the lane branch has only $removed delay buffers of its own to take out, [expr { -$stages }] needed"
+      puts "Lane input registers: the branch has only $removed delay buffers of its own to take out, [expr { -$stages }] needed"
+      return [expr { -$removed }]
     }
     remove_chain_buffer $chain
   }

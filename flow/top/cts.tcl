@@ -574,6 +574,103 @@ if { [catch { measure_pad_delay } message] } {
 }
 incr inserted [align_root { estimate_parasitics -placement }]
 
+# Hang the lane branch on the register tree, at the net within
+# lane_tap_reach_um of the lane buffer that reaches the lanes' aim with
+# the least delay of the branch's own, and no less than lane_tap_spare_ps
+# at SS and none at FF, so that the later stages can take cells out as
+# well as add them; the nearest such net when none lies within reach.
+# The net's driver is a buffer of the tree builder's tree above no clock
+# gate. The lanes then share the registers' path up to the tap: the track
+# inputs' budgets count from a register of that tree, and the lanes track
+# its mean from corner to corner. Fed from the port buffer, as up to
+# top-route-10, the branch needed a chain of 27 BUFx4 and a BUFx8 (842 ps
+# at SS) that ran at idle, and the lanes moved 42 ps against the
+# registers' mean from SS to FF (clock report of top-route-10).
+proc lane_tap_candidates { } {
+  global block kit_buffer_pattern kit_buffer lane_buffer
+  # The net that feeds the branch now, behind the root's chain
+  set candidates [list [[$lane_buffer findITerm [lindex $kit_buffer 1]] getNet]]
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![string match clkbuf_* [$driver getName]]
+         || ![regexp $kit_buffer_pattern [[$driver getMaster] getName]] || ![is_ungated $net] } {
+      continue
+    }
+    lappend candidates $net
+  }
+  return $candidates
+}
+proc tap_lanes { } {
+  global lane_buffer kit_buffer kit_corners port_register_lead_ps
+  global lane_tap_reach_um lane_tap_spare_ps
+  set input [$lane_buffer findITerm [lindex $kit_buffer 1]]
+  lassign [center $input] lane_x lane_y
+  # The lane branch's own delay, from its buffer's input to its registers,
+  # and the arrival that its input needs at every corner. The registers'
+  # mean takes in the lanes, which stand hundreds of ps early until the
+  # branch is aligned: the aim counts from the mean of the others, M_o, as
+  # the mean M that the lanes at M less the lead will give, M_o less the
+  # lead times the lanes' share over the others'.
+  global lane_registers
+  array set is_lane {}
+  foreach name $lane_registers {
+    set is_lane([get_full_name [get_cells $name]]) 1
+  }
+  set others {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    if { [get_property $pin arrival_max_rise] != "" && ![info exists is_lane([get_full_name [get_cells -of_objects $pin]])] } {
+      lappend others $pin
+    }
+  }
+  set share [expr { [llength $lane_registers] / double([llength $others]) }]
+  set aim [dict create]
+  foreach corner $kit_corners {
+    set own [expr { [mean [lane_arrivals $corner]] - [clock_arrival [get_pins [pin_name $input]] $corner] }]
+    set others_mean [mean [lmap pin $others { clock_arrival $pin $corner }]]
+    dict set aim $corner [expr { $others_mean - $port_register_lead_ps * (1 + $share) - $own }]
+  }
+  set best ""
+  set nearest ""
+  foreach net [lane_tap_candidates] {
+    set driver [driver_of $net]
+    set output [get_pins [$driver getName]/[lindex $kit_buffer 2]]
+    set need [dict create]
+    foreach corner $kit_corners {
+      dict set need $corner [expr { [dict get $aim $corner] - [clock_arrival $output $corner] }]
+    }
+    lassign [center [$driver findITerm [lindex $kit_buffer 2]]] x y
+    set distance [ord::dbu_to_microns [expr { abs($x - $lane_x) + abs($y - $lane_y) }]]
+    if { [dict get $need SS] < $lane_tap_spare_ps || [dict get $need FF] < 0 } {
+      continue
+    }
+    set item [list $net $need $distance]
+    if { $nearest == "" || $distance < [lindex $nearest 2] } {
+      set nearest $item
+    }
+    if { $distance <= $lane_tap_reach_um && ($best == "" || [dict get $need SS] < [dict get [lindex $best 1] SS]) } {
+      set best $item
+    }
+  }
+  puts [format "Lane tap: %d candidate nets, %s within %.0f um and early enough" [llength [lane_tap_candidates]] \
+    [expr { $best == "" ? "none" : "some" }] $lane_tap_reach_um]
+  if { $best == "" } {
+    set best $nearest
+  }
+  if { $best == "" } {
+    error "no net of the register tree arrives early enough to feed the lane branch"
+  }
+  lassign $best net need distance
+  $input disconnect
+  $input connect $net
+  puts [format "Lane branch on %s, driven by %s %.1f um away; its aim lies %s after the net" [$net getName] \
+    [[driver_of $net] getName] $distance [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "]]
+}
+tap_lanes
+estimate_parasitics -placement
+
 # Bring the lane input registers to the registers' mean less their lead. The
 # rounds pad their branch only to the latest register below the root, up
 # to a buffer short of it, which left them 82 ps before the tiles' flops in

@@ -72,7 +72,7 @@ set reroute {
 detailed_placement
 global_route -start_incremental
 set inserted [align_root $reroute]
-incr inserted [align_lanes $reroute]
+incr inserted [align_lanes $reroute 0]
 incr inserted [align_columns $reroute 0]
 incr inserted [trim_port_registers $reroute]
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_balance.rpt

@@ -218,6 +218,21 @@ set lane_tree_buffer $cts_root_buffer
 set lane_leaf_buffer BUFx8_ASAP7_75t_R
 set lane_leaf_size 20
 
+# The lane branch hangs on the register tree (flow/top/cts.tcl): at a net
+# whose driver lies within this reach (um) of the lane buffer, and that
+# leaves at least this much delay (ps) of the branch's own between the tap
+# and the lane buffer at SS, and some at FF, so that the later stages can
+# move the lanes either way. The lane buffer stands at the west edge, and on the
+# tree stage of top-route-11 the register tree's nearest ungated nodes
+# above its leaves stood 117 to 145 um from it, 30 to 100 ps ahead of
+# the lanes' need; within 60 um none was early enough, and the branch
+# stayed behind a chain of 22 BUFx4 from the root. The upper nodes' long
+# wires shrink less from SS to FF than the lane branch's cells: a node
+# with 64.8 ps to spare at SS had 18.0 ps at FF, so that two BUFx4 (32.6
+# ps at SS) as the spare would have excluded it.
+set lane_tap_reach_um 150
+set lane_tap_spare_ps 50
+
 # The delays that balance the register tree and align it with the tiles'
 # flops are chains of RVT buffers, so that they track the tile's tree of
 # RVT buffers across corners. Each chain ends in a BUFx8, which drives a
@@ -265,6 +280,19 @@ set cts_pad_rounds 4
 # clock report allows about the port registers' mean, and the bus paths
 # into the tiles are long enough to cover it in hold at FF.
 set bus_stage_lead_ps 20
+
+# Flops of one tile, 2,918 in its final netlist (the project's clock report
+# of top-route-10), by which flow/top/view_gaps.tcl weighs the tiles' flops
+# against the top's registers in the mean clock arrival of the whole block
+set tile_register_count 2918
+
+# The tiles' own insertion delay in the flat design less that of the
+# tile's view (ps): the project's clock report of top-route-10 read the
+# flops' mean 309.6 / 217.2 / 164.2 ps after the tile pin at SS / TT / FF,
+# where the middle of the view's clock-tree arcs gives 298.2 / 219.6 /
+# 166.3 ps. The flow adds it to the view's figure, so that it places the
+# tiles' flops where flat timing and the clock report find them.
+set tile_insertion_gap_ps [dict create SS 11.4 TT -2.4 FF -2.1]
 
 # Repair margins in ps, as in the tile. Hold is repaired at FF 10 ps beyond
 # the SDC's 8 ps uncertainty, since extracted wires differ from the

@@ -148,7 +148,7 @@ TOP_VT_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco3.odb,5_route.odb)
 # database is the recovered one (Requirements, item 7: close first, then
 # the Vt mix with no loss of setup or hold).
 top-vt: $(if $(filter 1,$(TOP_ECO)),top-eco3,top-route)
-	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_DIR)/vt_timing.sdc $(TOP_DIR)/view_gaps.tcl $(TOP_BUILD)/$(TOP_VT_INPUT),$(TOP_BUILD)/5_vt.odb,env VT_INPUT=$(TOP_VT_INPUT) VT_OUTPUT=5_vt.odb SDC_FILE=$(TOP_DIR)/vt_timing.sdc $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
+	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_DIR)/vt_timing.sdc $(TOP_DIR)/view_gaps.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_BUILD)/$(TOP_VT_INPUT),$(TOP_BUILD)/5_vt.odb,env VT_INPUT=$(TOP_VT_INPUT) VT_OUTPUT=5_vt.odb SDC_FILE=$(TOP_DIR)/vt_timing.sdc $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
 
 top-final: top-vt
 	$(call top_stage,final,$(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_BUILD)/5_vt.odb,$(TOP_BUILD)/6_final.odb,env FINAL_INPUT=5_vt.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl,$(TOP_OPENROAD_VERSION))

@@ -25,30 +25,20 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 PACKAGE = ROOT / "rtl" / "common" / "proj_pkg.sv"
 SRAM_MODEL = ROOT / "tb" / "models" / "fakeram7_256x32.sv"
-
 TILE = "proj_tile"
 TOP = "proj_top"
-SCAN_IN = "scan_in"
-SCAN_OUT = "scan_out"
-SCAN_ENABLE = "scan_en"
-CLOCK = "clk"
-RESET = "rst_n"
-
-# Tile instance names of the top's RTL, u_tile_0 to u_tile_15
-TILE_INSTANCE = "u_tile_{}"
 
 # Kit Liberty read for the cells' function; the corner does not matter
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 LIBERTY_FLAVOURS = ("RVT", "LVT", "SLVT")
 LIBERTY_CORNER = "TT"
 
-# Cells on a scan path, by the kit's names
+# Cells on a scan path, by the kit's names; the kit's clock gates are all of
+# one kind, a latch open while CLK is low
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LATCH = re.compile(r"^(DLL|DHL)")
-
-# Clock gates of the kit, all of one kind: a latch open while CLK is low
 CLOCK_GATE_KIND = "latch_posedge_precontrol"
 
 # Longest run of buffers, inverters and latches searched for a scan input
@@ -56,13 +46,12 @@ CLOCK_GATE_KIND = "latch_posedge_precontrol"
 REACH_DEPTH = 64
 
 # Pattern: 0011 repeated, a single 1 between zeros that fixes the alignment,
-# then the chain's number, so that no two chains carry the same bits
+# then the chain's number, so that no two chains carry the same bits; shifted
+# for the longest chain, the pattern and a margin
 PATTERN_REPEATS = 8
 MARK_GAP = 4
 CHAIN_NUMBER_BITS = 8
 PATTERN_TAIL = 4
-
-# Cycles shifted beyond the longest chain and the pattern
 SHIFT_MARGIN = 16
 
 # A tool run that takes longer has hung: the top's simulation takes about 5 minutes
@@ -75,18 +64,15 @@ def fail_exit(level, message):
     sys.exit(1)
 
 
-def package_constant(name):
-    """An integer constant of proj_pkg, whose expression may use the constants before it."""
+def package_constants():
+    """Integer constants of proj_pkg, whose expressions may use the constants before them."""
     values = {}
-    for match in re.finditer(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", PACKAGE.read_text()):
-        expression = match.group(2)
+    for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", PACKAGE.read_text()):
         for known, value in values.items():
             expression = re.sub(rf"\b{known}\b", str(value), expression)
         if re.fullmatch(r"[\d\s+\-*/()]+", expression):
-            values[match.group(1)] = int(eval(expression))
-    if name not in values:
-        raise ValueError(f"{name} not found in {PACKAGE}")
-    return values[name]
+            values[name] = int(eval(expression))
+    return values
 
 
 def run_tool(command, log, cwd=None, env=None):
@@ -106,29 +92,26 @@ def run_tool(command, log, cwd=None, env=None):
 
 
 def tail(log, lines=8):
-    text = Path(log).read_text(errors="replace").splitlines()
-    return "\n".join("      " + line for line in text[-lines:])
+    return "\n".join("      " + line for line in Path(log).read_text(errors="replace").splitlines()[-lines:])
 
 
 def bit_range(msb, lsb):
     """Bits from msb to lsb, in either direction."""
-    step = -1 if msb >= lsb else 1
-    return range(msb, lsb + step, step)
+    return range(msb, lsb - 1, -1) if msb >= lsb else range(msb, lsb + 1)
 
 
 # Verilog netlists
 
 TOKEN = re.compile(r"\s*(?:(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+)|(\d+)|(\S))")
-TOKEN_KINDS = ("id", "id", "const", "num", "punct")
+TOKEN_KINDS = (None, "id", "id", "const", "num", "punct")
 
 
 def tokens_of(text):
     """(kind, value) of each token, comments left out; escaped names lose their backslash."""
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"(^|\s)//[^\n]*", " ", text)
+    text = re.sub(r"(^|\s)//[^\n]*", " ", re.sub(r"/\*.*?\*/", " ", text, flags=re.S))
     tokens = []
     for match in TOKEN.finditer(text):
-        kind, value = TOKEN_KINDS[match.lastindex - 1], match.group(match.lastindex)
+        kind, value = TOKEN_KINDS[match.lastindex], match.group(match.lastindex)
         tokens.append((kind, value[1:] if match.lastindex == 1 else int(value) if kind == "num" else value))
     return tokens
 
@@ -163,10 +146,9 @@ class Parser:
 
     def next_is(self, value):
         """Takes the next token if it is value."""
-        if self.peek()[1] == value:
-            self.index += 1
-            return True
-        return False
+        found = self.peek()[1] == value
+        self.index += found
+        return found
 
     def range(self):
         self.take("[")
@@ -195,36 +177,6 @@ class Parser:
             return [(name, None)]
         return [(name, msb)] if lsb is None else [(name, bit) for bit in bit_range(msb, lsb)]
 
-    def declaration(self, module, keyword):
-        declared = self.range() if self.peek()[1] == "[" else None
-        while True:
-            name = self.take()
-            if declared:
-                module.ranges[name] = declared
-            if keyword != "wire":
-                module.ports[name] = (keyword, *(declared or (None, None)))
-            if not self.next_is(","):
-                self.take(";")
-                return
-
-    def instance(self, module, cell):
-        if self.next_is("#"):
-            self.skip_group()
-        name = self.take()
-        self.take("(")
-        connections = []
-        while self.peek()[1] != ")":
-            self.take(".")
-            pin = self.take()
-            self.take("(")
-            bits = [] if self.peek()[1] == ")" else self.expression(module)
-            self.take(")")
-            connections.append((pin, bits))
-            self.next_is(",")
-        self.take(")")
-        self.take(";")
-        module.instances.append((cell, name, connections))
-
     def skip_group(self):
         depth = 0
         while True:
@@ -243,17 +195,41 @@ class Parser:
             while not self.next_is("endmodule"):
                 keyword = self.take()
                 if keyword in ("input", "output", "inout", "wire"):
-                    self.declaration(module, keyword)
+                    declared = self.range() if self.peek()[1] == "[" else None
+                    while True:
+                        name = self.take()
+                        if declared:
+                            module.ranges[name] = declared
+                        if keyword != "wire":
+                            module.ports[name] = (keyword, *(declared or (None, None)))
+                        if not self.next_is(","):
+                            break
+                    self.take(";")
                 elif keyword == "assign":
                     targets = self.expression(module)
                     self.take("=")
-                    sources = self.expression(module)
+                    module.assigns.extend(zip(targets, self.expression(module)))
                     self.take(";")
-                    module.assigns.extend(zip(targets, sources))
                 else:
                     self.instance(module, keyword)
             found[module.name] = module
         return found
+
+    def instance(self, module, cell):
+        if self.next_is("#"):
+            self.skip_group()
+        name = self.take()
+        self.take("(")
+        connections = []
+        while not self.next_is(")"):
+            self.take(".")
+            pin = self.take()
+            self.take("(")
+            connections.append((pin, [] if self.peek()[1] == ")" else self.expression(module)))
+            self.take(")")
+            self.next_is(",")
+        self.take(";")
+        module.instances.append((cell, name, connections))
 
 
 def port_directions(text):
@@ -267,9 +243,8 @@ def port_directions(text):
         if value == "module":
             module = found.setdefault(tokens[index + 1][1], {})
             direction = None
-            index += 2
-            continue
-        if value == "endmodule":
+            index += 1
+        elif value == "endmodule":
             module = None
         elif module is not None and value in ("input", "output", "inout"):
             direction = value
@@ -300,18 +275,18 @@ def pin_bits(ports, pin, bits):
     return [(pin, bit) for bit in bit_range(msb, lsb)]
 
 
+def net_name(net):
+    return net[0] if net[1] is None else f"{net[0]}[{net[1]}]"
+
+
 # Chain tracing
 
 class Chain:
-    def __init__(self, number):
-        self.number = number
-        self.exit = None
-        self.flops = 0
-        self.inverting = 0
-        self.latches = 0
+    def __init__(self):
+        self.exit = self.error = None
+        self.flops = self.inverting = self.latches = 0
         self.blocks = []       # (instance, entry chain, exit chain)
         self.members = []
-        self.error = None
 
 
 class Tracer:
@@ -337,7 +312,7 @@ class Tracer:
             self.cells[position] = ("assign", f"assign {target}")
             self.loads.setdefault(source, []).append((position, ("A", None)))
             self.outputs[(position, ("Y", None))] = target
-        self.scan_out_bits = {(SCAN_OUT, index): index for index in self.port_indices(SCAN_OUT)}
+        self.scan_out_bits = {("scan_out", index): index for index in self.port_indices("scan_out")}
         self.reach_memo = {}
 
     def port_indices(self, port):
@@ -348,15 +323,14 @@ class Tracer:
         """What a load is on a scan path: (kind, output net), or None if it is not one."""
         cell, _ = self.cells[position]
         pin = key[0]
-        if cell in self.blocks and pin == SCAN_IN:
+        if cell in self.blocks and pin == "scan_in":
             return "block", None
         if SCAN_FLOP.match(cell) and pin == "SI":
             inverting = (position, ("QN", None)) in self.outputs
             return ("flop_inverting" if inverting else "flop"), self.outputs.get((position, ("QN" if inverting else "Q", None)))
-        kinds = (("buffer", cell == "assign" or (BUFFER.match(cell) and pin == "A"), "Y"),
-                 ("inverter", INVERTER.match(cell) and pin == "A", "Y"),
-                 ("latch", LATCH.match(cell) and pin == "D", "Q"))
-        for kind, matches, output in kinds:
+        for kind, matches, output in (("buffer", cell == "assign" or (BUFFER.match(cell) and pin == "A"), "Y"),
+                                      ("inverter", INVERTER.match(cell) and pin == "A", "Y"),
+                                      ("latch", LATCH.match(cell) and pin == "D", "Q")):
             if matches:
                 return kind, self.outputs.get((position, (output, None)))
         return None
@@ -369,11 +343,8 @@ class Tracer:
             return False
         self.reach_memo[net] = False
         found = net in self.scan_out_bits
-        for position, key in self.loads.get(net, []):
-            step = self.step_of(position, key)
-            if step is not None:
-                kind, output = step
-                found |= kind in ("block", "flop", "flop_inverting") or self.reaches_scan(output, depth + 1)
+        for step in filter(None, (self.step_of(position, key) for position, key in self.loads.get(net, []))):
+            found |= step[0] in ("block", "flop", "flop_inverting") or self.reaches_scan(step[1], depth + 1)
         self.reach_memo[net] = found
         return found
 
@@ -382,27 +353,27 @@ class Tracer:
         steps = [("port", None, None, None)] if net in self.scan_out_bits else []
         for position, key in self.loads.get(net, []):
             step = self.step_of(position, key)
-            if step is None:
-                continue
-            kind, output = step
-            if kind in ("buffer", "inverter", "latch") and not self.reaches_scan(output):
-                continue
-            steps.append((kind, position, key, output))
+            if step and (step[0] not in ("buffer", "inverter", "latch") or self.reaches_scan(step[1])):
+                steps.append((step[0], position, key, step[1]))
         return steps
 
+    def step_name(self, step):
+        kind, position, key, _ = step
+        if kind == "port":
+            return "the scan_out port"
+        cell, name = self.cells[position]
+        return f"{name}/{key[0]} ({cell})"
+
     def trace(self, number):
-        chain = Chain(number)
-        net = (SCAN_IN, number if self.module.ports[SCAN_IN][1] is not None else None)
+        chain = Chain()
+        net = ("scan_in", number if self.module.ports["scan_in"][1] is not None else None)
         seen = set()
-        while True:
-            if net in seen:
-                chain.error = f"loops back to net {net_name(net)}"
-                return chain
+        while net not in seen:
             seen.add(net)
             steps = self.next_steps(net)
             if not steps:
                 chain.error = (f"ends on net {net_name(net)} after {chain.flops} flops: "
-                               f"no scan input, buffer or {SCAN_OUT} bit takes it")
+                               "no scan input, buffer or scan_out bit takes it")
                 return chain
             if len(steps) > 1:
                 chain.error = f"net {net_name(net)} forks to {', '.join(self.step_name(step) for step in steps[:4])}"
@@ -416,39 +387,24 @@ class Tracer:
                 chain.flops += 1
                 chain.inverting += kind == "flop_inverting"
                 chain.members.append(name)
-            elif kind == "inverter":
-                chain.inverting += 1
-            elif kind == "latch":
-                chain.latches += 1
-            elif kind == "block":
+            chain.inverting += kind == "inverter"
+            chain.latches += kind == "latch"
+            if kind == "block":
                 inner = self.blocks[cell].get(key[1])
                 if inner is None or inner.error or inner.exit is None:
-                    chain.error = f"enters {name} at {SCAN_IN}[{key[1]}], a chain that its own trace did not pass"
+                    chain.error = f"enters {name} at scan_in[{key[1]}], a chain that its own trace did not pass"
                     return chain
                 chain.flops += inner.flops
                 chain.inverting += inner.inverting
                 chain.latches += inner.latches
                 chain.blocks.append((name, key[1], inner.exit))
-                output = self.outputs.get((position, (SCAN_OUT, inner.exit)))
+                output = self.outputs.get((position, ("scan_out", inner.exit)))
             if output is None:
                 chain.error = f"{name} ({cell}) on the path has no output net"
                 return chain
             net = output
-
-    def step_name(self, step):
-        kind, position, key, _ = step
-        if kind == "port":
-            return f"the {SCAN_OUT} port"
-        cell, name = self.cells[position]
-        return f"{name}/{key[0]} ({cell})"
-
-    def scan_flops(self):
-        return [name for cell, name in self.cells.values() if SCAN_FLOP.match(cell)]
-
-
-def net_name(net):
-    name, index = net
-    return name if index is None else f"{name}[{index}]"
+        chain.error = f"loops back to net {net_name(net)}"
+        return chain
 
 
 # Models
@@ -466,23 +422,18 @@ endmodule
 """
 
 
-def liberty_files(flow_home):
+def make_models(flow_home, folder):
+    """Cell models from Liberty, and the clock gates' model; returns (files, seconds)."""
+    folder.mkdir(parents=True, exist_ok=True)
     directory = Path(flow_home) / "platforms" / "asap7" / "lib" / "NLDM"
-    files = []
+    libraries = []
     for group in LIBERTY_GROUPS:
         for flavour in LIBERTY_FLAVOURS:
             found = sorted(directory.glob(f"asap7sc7p5t_{group}_{flavour}_{LIBERTY_CORNER}_nldm_*.lib*"))
             if len(found) != 1:
                 raise ValueError(f"expected one {group} {flavour} {LIBERTY_CORNER} Liberty file in {directory}, "
                                  f"found {len(found)}")
-            files.append(found[0])
-    return files
-
-
-def make_models(flow_home, folder):
-    """Cell models from Liberty, and the clock gates' model; returns (files, seconds)."""
-    folder.mkdir(parents=True, exist_ok=True)
-    libraries = liberty_files(flow_home)
+            libraries.append(found[0])
     cells = folder / "cells.v"
     script = " ".join(f"read_liberty -ignore_miss_func {library};" for library in libraries)
     # Merge each cell's repeated inverters and drop its unread internal flop,
@@ -492,8 +443,8 @@ def make_models(flow_home, folder):
     if not ok:
         raise RuntimeError(f"yosys read_liberty failed, see {folder / 'cells.log'}\n{tail(folder / 'cells.log')}")
 
-    # Write the clock gates, which read_liberty leaves out: a latch open while
-    # CLK is low holds ENA or SE, as the Liberty's statetable gives
+    # Clock gates, which read_liberty leaves out: a latch open while CLK is
+    # low holds ENA or SE, as the Liberty's statetable gives
     gates = {}
     for library in libraries:
         cell = None
@@ -534,12 +485,10 @@ def model_netlists(flow_home, netlists, folder, sram):
         modules[name] = found[name]
         models[name] = found[name].ports
     stubs = set()
-    for module in modules.values():
-        for cell, instance, connections in module.instances:
-            if cell in models:
-                continue
-            if any(bits for _, bits in connections):
-                raise ValueError(f"no simulation model for {cell} ({instance})")
+    for cell, instance, connections in (entry for module in modules.values() for entry in module.instances):
+        if cell not in models and any(bits for _, bits in connections):
+            raise ValueError(f"no simulation model for {cell} ({instance})")
+        if cell not in models:
             stubs.add(cell)
     stub_file = folder / "physical_cells.v"
     stub_file.write_text("// generated by scripts/scan_flush.py: cells without logic, do not edit\n"
@@ -553,13 +502,13 @@ def write_chain_model(path, module, chains):
              for port, (direction, msb, lsb) in sorted(module.ports.items())]
     for number, chain in sorted(chains.items()):
         lines += [f"  reg [{chain.flops - 1}:0] chain_{number};",
-                  f"  always @(posedge {CLOCK})",
-                  f"    if ({SCAN_ENABLE}) chain_{number} <= {{chain_{number}[{chain.flops - 2}:0], {SCAN_IN}[{number}]}};",
-                  f"  assign {SCAN_OUT}[{chain.exit}] = chain_{number}[{chain.flops - 1}] ^ 1'b{chain.inverting % 2};"]
+                  "  always @(posedge clk)",
+                  f"    if (scan_en) chain_{number} <= {{chain_{number}[{chain.flops - 2}:0], scan_in[{number}]}};",
+                  f"  assign scan_out[{chain.exit}] = chain_{number}[{chain.flops - 1}] ^ 1'b{chain.inverting % 2};"]
     driven = {chain.exit for chain in chains.values()}
     for port, (direction, msb, lsb) in sorted(module.ports.items()):
-        if direction == "output" and port == SCAN_OUT:
-            lines += [f"  assign {SCAN_OUT}[{index}] = 1'b0;"
+        if direction == "output" and port == "scan_out":
+            lines += [f"  assign scan_out[{index}] = 1'b0;"
                       for index in sorted(set(range(min(msb, lsb), max(msb, lsb) + 1)) - driven)]
         elif direction == "output":
             lines.append(f"  assign {port} = '0;")
@@ -571,18 +520,16 @@ def write_chain_model(path, module, chains):
 # Bench
 
 def pattern(chain):
-    bits = [0, 0, 1, 1] * PATTERN_REPEATS
-    bits += [0] * MARK_GAP + [1] + [0] * MARK_GAP
-    bits += [(chain >> bit) & 1 for bit in reversed(range(CHAIN_NUMBER_BITS))]
-    return bits + [0] * PATTERN_TAIL
+    return ([0, 0, 1, 1] * PATTERN_REPEATS + [0] * MARK_GAP + [1] + [0] * MARK_GAP
+            + [(chain >> bit) & 1 for bit in reversed(range(CHAIN_NUMBER_BITS))] + [0] * PATTERN_TAIL)
 
 
 def write_bench(folder, module, chains, cycles, period_ns):
     """Bench that holds scan_en at 1, drives every scan_in bit from stream.mem and logs scan_out."""
-    driven = {CLOCK: "clk", SCAN_ENABLE: "1'b1", SCAN_IN: "scan_in", SCAN_OUT: "scan_out", RESET: "1'b1"}
+    driven = {"clk": "clk", "scan_en": "1'b1", "scan_in": "scan_in", "scan_out": "scan_out", "rst_n": "1'b1"}
     ports = ",\n".join("    .{}({})".format(port, driven.get(port, "'0")) for port, (direction, _, _)
                        in sorted(module.ports.items()) if port in driven or direction == "input")
-    bench = f"""// generated by scripts/scan_flush.py, do not edit
+    (folder / "scan_flush_tb.sv").write_text(f"""// generated by scripts/scan_flush.py, do not edit
 `timescale 1ns/1ps
 
 module scan_flush_tb;
@@ -618,8 +565,7 @@ module scan_flush_tb;
   end
 
 endmodule
-"""
-    (folder / "scan_flush_tb.sv").write_text(bench)
+""")
     patterns = [pattern(chain) for chain in reversed(range(chains))]
     (folder / "stream.mem").write_text("".join("".join(str(bits[cycle]) if cycle < len(bits) else "0"
                                                        for bits in patterns) + "\n" for cycle in range(cycles)))
@@ -681,9 +627,8 @@ def main():
         fail_exit(level, "the top needs the tile's netlist or database (--tile-netlist)")
 
     # Write a netlist from each database given
-    sources = ([(TILE, Path(args.tile_netlist))] if level == TOP else []) + [(level, Path(args.netlist))]
     netlists = {}
-    for name, source in sources:
+    for name, source in ([(TILE, Path(args.tile_netlist))] if level == TOP else []) + [(level, Path(args.netlist))]:
         if not source.exists():
             fail_exit(level, f"{source} does not exist")
         netlists[name] = source
@@ -699,8 +644,7 @@ def main():
 
     # Model every connected cell of the netlists
     try:
-        model_files, models, modules, stubs, seconds = model_netlists(flow_home, netlists, out / "models",
-                                                                      level == TOP)
+        model_files, models, modules, stubs, seconds = model_netlists(flow_home, netlists, out / "models", level == TOP)
     except (RuntimeError, ValueError) as error:
         fail_exit(level, str(error))
     print(f"scan_flush {level}: cell models from the kit's {LIBERTY_CORNER} Liberty in {seconds:.1f} s")
@@ -715,57 +659,56 @@ def main():
         print(f"{status:<4}  {item:<20} {text}")
 
     # Trace the chains, the tile's first at the top
+    constants = package_constants()
+    missing = [name for name in ("TILE_SCAN_CHAINS", "SCAN_PORTS", "TILES")[:1 if level == TILE else 3]
+               if name not in constants]
+    if missing:
+        fail_exit(level, f"no integer constant {', '.join(missing)} in {PACKAGE}")
+    tile_chains = constants["TILE_SCAN_CHAINS"]
     blocks = {}
-    tile_chains = package_constant("TILE_SCAN_CHAINS")
     if level == TOP:
         tracer = Tracer(modules[TILE], models, {})
         blocks[TILE] = {chain: tracer.trace(chain) for chain in range(tile_chains)}
     module = modules[level]
-    for port in (SCAN_IN, SCAN_OUT, SCAN_ENABLE, CLOCK):
+    for port in ("scan_in", "scan_out", "scan_en", "clk"):
         if port not in module.ports:
             fail_exit(level, f"{netlists[level]} has no port {port}")
     tracer = Tracer(module, models, blocks)
-    expected_chains = tile_chains if level == TILE else package_constant("SCAN_PORTS")
-    chain_numbers = tracer.port_indices(SCAN_IN)
-    if chain_numbers != list(range(expected_chains)) or tracer.port_indices(SCAN_OUT) != chain_numbers:
-        result("FAIL", "scan ports", f"{SCAN_IN} and {SCAN_OUT} must have {expected_chains} bits each, "
-               f"as proj_pkg gives")
+    expected_chains = constants["SCAN_PORTS"] if level == TOP else tile_chains
+    chain_numbers = tracer.port_indices("scan_in")
+    if chain_numbers != list(range(expected_chains)) or tracer.port_indices("scan_out") != chain_numbers:
+        result("FAIL", "scan ports", f"scan_in and scan_out must have {expected_chains} bits each, as proj_pkg gives")
         chain_numbers = [number for number in chain_numbers if number is not None]
     chains = {number: tracer.trace(number) for number in chain_numbers}
 
     # The top's hook-up: chain k runs through tile k / TILE_SCAN_CHAINS at its
     # own chain k mod TILE_SCAN_CHAINS, and the top's own chains through no tile
     def tile_text(passes):
-        return ", ".join(f"{name} {SCAN_IN}[{entry}] to {SCAN_OUT}[{exit}]" for name, entry, exit in passes) or "no tile"
+        return ", ".join(f"{name} scan_in[{entry}] to scan_out[{exit}]" for name, entry, exit in passes) or "no tile"
 
-    if level == TOP:
-        tiles = package_constant("TILES")
-        for number, chain in chains.items():
-            inner = number % tile_chains
-            wanted = [(TILE_INSTANCE.format(number // tile_chains), inner, inner)] if number < tiles * tile_chains else []
-            if chain.error is None and chain.blocks != wanted:
-                chain.error = f"passes {tile_text(chain.blocks)}, not {tile_text(wanted)}"
+    tile_bits = constants.get("TILES", 0) * tile_chains
     for number, chain in chains.items():
+        inner = number % tile_chains
+        tile = [(f"u_tile_{number // tile_chains}", inner, inner)] if number < tile_bits else []
+        if level == TOP and chain.error is None and chain.blocks != tile:
+            chain.error = f"passes {tile_text(chain.blocks)}, not {tile_text(tile)}"
         if chain.error is None and chain.exit != number:
-            chain.error = f"reaches {SCAN_OUT}[{chain.exit}]"
+            chain.error = f"reaches scan_out[{chain.exit}]"
         elif chain.error is None and chain.flops == 0:
-            chain.error = f"reaches {SCAN_OUT}[{chain.exit}] through no flop"
-
-    own_flops = tracer.scan_flops()
+            chain.error = f"reaches scan_out[{chain.exit}] through no flop"
+    own_flops = [name for cell, name in tracer.cells.values() if SCAN_FLOP.match(cell)]
     on_chains = [name for chain in chains.values() for name in chain.members]
     print(f"scan_flush {level}: traced {len(chains)} chains in {time.time() - parsed:.1f} s")
 
     # Simulate every chain from the unknown state, for the longest chain and the pattern
-    longest = max([chain.flops for chain in chains.values()] + [0])
-    cycles = longest + len(pattern(0)) + SHIFT_MARGIN
+    cycles = max([chain.flops for chain in chains.values()] + [0]) + len(pattern(0)) + SHIFT_MARGIN
     write_bench(out, module, len(chain_numbers), cycles, args.period_ns)
     sources = [str(file.resolve()) for file in model_files]
     if level == TOP and args.tile_model == "chains":
         if any(chain.error for chain in blocks[TILE].values()):
             fail_exit(level, "the tile's own chains do not trace, so no chain model can stand for it")
-        chain_model = out / "proj_tile_chains.v"
-        write_chain_model(chain_model, modules[TILE], blocks[TILE])
-        sources += [str(SRAM_MODEL), str(chain_model.resolve())]
+        write_chain_model(out / "proj_tile_chains.v", modules[TILE], blocks[TILE])
+        sources += [str(SRAM_MODEL), str((out / "proj_tile_chains.v").resolve())]
     elif level == TOP:
         sources += [str(SRAM_MODEL), str(netlists[TILE].resolve())]
     sources += [str(netlists[level].resolve()), str((out / "scan_flush_tb.sv").resolve())]
@@ -775,40 +718,37 @@ def main():
         print(f"scan_flush {level}: shifted {cycles} cycles at {args.period_ns:g} ns with scan_en 1 from the unknown state")
         words = (out / "scan_out.txt").read_text().split()
         if len(words) != cycles or any(len(word) != len(chain_numbers) for word in words):
-            result("FAIL", "simulation", f"scan_out.txt has {len(words)} words, not {cycles} of "
-                   f"{len(chain_numbers)} bits")
+            result("FAIL", "simulation", f"scan_out.txt has {len(words)} words, not {cycles} of {len(chain_numbers)} bits")
             simulated = False
 
     # Judge each chain: its pattern must come out after as many cycles as it has flops
     for number, chain in sorted(chains.items()):
-        item = f"chain {number}"
         bits = pattern(number)
         outputs = [word[len(chain_numbers) - 1 - number] for word in words] if simulated else []
         if chain.error:
             seen = f"; {where_seen(outputs, bits, 0) or 'the pattern never came out'}" if simulated else ""
-            result("FAIL", item, f"{SCAN_IN}[{number}]: {chain.error}{seen}")
+            result("FAIL", f"chain {number}", f"scan_in[{number}]: {chain.error}{seen}")
             continue
         inverted = chain.inverting % 2
         model = " (chain model)" if args.tile_model == "chains" else ""
-        text = (f"{SCAN_IN}[{number}] -> {SCAN_OUT}[{chain.exit}]"
-                + (" through " + ", ".join(f"{name} chain {entry}{model}" for name, entry, _ in chain.blocks)
-                   if chain.blocks else "")
+        text = (f"scan_in[{number}] -> scan_out[{chain.exit}]"
+                + "".join(f"{', ' if index else ' through '}{name} chain {entry}{model}"
+                          for index, (name, entry, _) in enumerate(chain.blocks))
                 + f", {chain.flops} flops, {chain.inverting} inverting stages"
                 + (f", {chain.latches} lock-up latches" if chain.latches else "")
                 + f", out {'inverted' if inverted else 'not inverted'} after {chain.flops} cycles")
-        if not simulated:
-            result("FAIL", item, f"{text}; not simulated")
-            continue
         window = outputs[chain.flops:chain.flops + len(bits)]
         wanted = [str(bit ^ inverted) for bit in bits]
-        if window == wanted:
-            result("PASS", item, text)
-            continue
-        wrong = next(i for i in range(len(bits)) if i >= len(window) or window[i] != wanted[i])
-        got = window[wrong] if wrong < len(window) else "nothing"
-        seen = where_seen(outputs, bits, inverted) or (f"the pattern never came out; bit {wrong} at cycle "
-                                                       f"{chain.flops + wrong} was {got}, not {wanted[wrong]}")
-        result("FAIL", item, f"{text}; {seen}")
+        if not simulated:
+            result("FAIL", f"chain {number}", f"{text}; not simulated")
+        elif window == wanted:
+            result("PASS", f"chain {number}", text)
+        else:
+            wrong = next(i for i in range(len(bits)) if i >= len(window) or window[i] != wanted[i])
+            got = window[wrong] if wrong < len(window) else "nothing"
+            seen = where_seen(outputs, bits, inverted) or (f"the pattern never came out; bit {wrong} at cycle "
+                                                           f"{chain.flops + wrong} was {got}, not {wanted[wrong]}")
+            result("FAIL", f"chain {number}", f"{text}; {seen}")
 
     # Every scan flop of the level on exactly one chain
     missing = len(set(own_flops) - set(on_chains))

@@ -164,13 +164,23 @@ proc registers_behind { net } {
 
 # Whether a clock gate takes its clock from the net
 proc has_gate_load { net } {
+  return [expr { [llength [gates_below $net]] > 0 }]
+}
+
+# Clock gates that a net clocks directly or through chains of delay
+# buffers that serve one gate alone, which the ECO puts at the root gates
+proc gates_below { net } {
   global kit_icg
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [[$iterm getInst] findITerm [lindex $kit_icg 3]] != "NULL" } {
-      return 1
+  set gates {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if { [$inst findITerm [lindex $kit_icg 3]] != "NULL" } {
+      lappend gates $inst
+    } elseif { [string match clock_delay* [$inst getName]] && [llength [input_loads [output_net $inst]]] == 1 } {
+      lappend gates {*}[gates_below [output_net $inst]]
     }
   }
-  return 0
+  return $gates
 }
 
 # Column registers, on a buffer of their own per column that cts.tcl
@@ -193,15 +203,10 @@ proc find_column_registers { } {
       set net [[[driver_of $net] findITerm [lindex $kit_buffer 1]] getNet]
     }
     set column_tiles {}
-    foreach iterm [$net getITerms] {
-      set gate [$iterm getInst]
-      if { [$iterm isInputSignal] && [$gate findITerm [lindex $kit_icg 3]] != "NULL" } {
-        foreach load [[$gate findITerm [lindex $kit_icg 3]] getNet] {
-          foreach tile_pin [$load getITerms] {
-            if { [[[$tile_pin getInst] getMaster] isBlock] } {
-              lappend column_tiles [$tile_pin getInst]
-            }
-          }
+    foreach gate [gates_below $net] {
+      foreach tile_pin [[[$gate findITerm [lindex $kit_icg 3]] getNet] getITerms] {
+        if { [[[$tile_pin getInst] getMaster] isBlock] } {
+          lappend column_tiles [$tile_pin getInst]
         }
       }
     }

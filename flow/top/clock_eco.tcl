@@ -157,139 +157,84 @@ proc split_clock_leaves { } {
   return $added
 }
 
-# Bring each column's tiles to the latest column at every corner, by whole
-# buffers (whole_buffers) on the column's tap, the net that clocks the
-# column's two root gates and its column registers. The chain stands at
-# the tap's driver in the root gates' tree, between it and all of the
-# tap's loads, and its last cell, a cts_delay_buffer, drives the tap's
-# wire as the driver did. A chain at the driver's clock input, as in
-# top-route-8, changed the pins of the net that the driver shares with its
-# sibling column, which the round then routed again: the first round's
-# one buffer moved columns 4 and 5 by 9 to 10 ps at SS and its two
-# buffers columns 6 and 7 by 80 to 82 ps, against needs of 37 to 70 ps. A
-# chain at the first root gate's clock pin, as in top-route-10 and the
-# first attempt of top-route-11, drove the other gate and the column
-# registers over a new wire across the spine, which the round's timing
-# could not see until extracted: in top-route-11's second round the
-# columns padded by one BUFx4 for needs of 16 to 27 ps at SS moved by 60
-# to 80 ps, and the tiles' flops spread from 1138.4 to 1235.6 ps at SS.
-# The H-tree is symmetric in its cells and wires as drawn, but routed and
-# extracted it is not: on top-route-11's routed wires the columns' clock
-# pins spread over 74 ps at SS, the west half's branch stages taking 80
-# to 86 ps against the east's 58 to 64 ps. A column within
-# column_tolerance_ps of the latest at SS is left. Returns the buffers
-# added or taken out.
-set column_tolerance_ps 12
-
-# The two tiles of a column: the earlier one's root gate takes a chain of
-# cts_chain_cell at its clock input for the difference at SS, or the later
-# one's chain of this kind gives up cells, when the difference is more
-# than tile_pair_tolerance_ps. Each root gate drives its own tile pin from
-# the column's tap, and the routed wires differ: on top-route-10's
-# extracted wires u_tile_0 took its clock 21.1 ps after u_tile_8 at SS,
-# and the clock report read u_tile_0's latest flops 52.3 ps after the port
-# registers' mean, against 47 ps.
-set tile_pair_tolerance_ps 10
-
-# The tap of a root gate: up from its clock pin through the cells of a
-# chain that serves it alone
-proc gate_tap { gate } {
-  global kit_icg
-  return [lindex [chain_top [[$gate findITerm [lindex $kit_icg 2]] getNet]] 1]
-}
-
-# The cells of the chain that drives a net alone, nearest the net first,
-# and the net above them: {cells net}
-proc chain_top { net } {
-  global kit_buffer
-  set cells [chain_above $net]
-  if { [llength $cells] > 0 } {
-    set net [[[lindex $cells end] findITerm [lindex $kit_buffer 1]] getNet]
-  }
-  return [list $cells $net]
-}
-
-# A chain between a tap's driver and all of the tap's loads, standing at
-# the driver
-proc pad_tap { net stages } {
-  global cts_delay_buffer cts_track_cell kit_buffer
-  set driver [driver_of $net]
-  lassign [center [$driver findITerm [lindex $kit_buffer 2]]] x y
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  insert_buffer -buffer_cell $cts_delay_buffer -net [get_nets [$net getName]] \
-    -load_pins [lmap iterm [input_loads $net] { get_pins [pin_name $iterm] }] \
-    -location $location -buffer_name clock_delay -net_name clock_delay_net
-  set end_input [[driver_of [[lindex [input_loads $net] 0] getNet]] findITerm [lindex $kit_buffer 1]]
-  for { set stage 1 } { $stage < $stages } { incr stage } {
-    insert_buffer -buffer_cell $cts_track_cell -net [get_nets [[$end_input getNet] getName]] \
-      -load_pins [get_pins [pin_name $end_input]] \
-      -location $location -buffer_name clock_delay -net_name clock_delay_net
-  }
-}
-
+# Bring every tile's clock pin within tile_window_ps of the latest tile at
+# SS (scaled to the other corners), by whole buffers (whole_buffers) of a
+# chain of cts_track_cell at its root gate's clock pin, and take cells out
+# of such a chain where its tile stands later than the latest tile without
+# one; then the column registers follow their tiles (align_columns). A
+# chain at the gate's pin leaves the wire from the column's tap as it was
+# and drives the gate beside it, so that it adds what its cells take. A
+# chain on the tap, at its first root gate (top-route-10) or at its driver
+# with a BUFx8 that drove the tap's wire (first attempts of top-route-11),
+# moved the tap's wire or its driver: one BUFx4 and the BUFx8 moved their
+# columns by 50 to 72 ps at SS against needs of 19 to 47 ps, and a
+# column's two tiles, whose root gates each drive their own pin, stood up
+# to 21.1 ps apart on one tap (top-route-10). A chain at the driver's
+# clock input, as in top-route-8, changed the net that the driver shares
+# with its sibling column and moved columns by 9 to 82 ps against needs of
+# 37 to 70 ps. The H-tree is symmetric as drawn but not as routed: on
+# top-route-11's routed wires the west half's branch stages took 80 to 86
+# ps at SS against the east's 58 to 64 ps, and the columns' clock pins
+# spread over 74 ps. The window keeps the chains few, since each cell runs
+# at idle: the tiles' own flops spread over 33 ps, so that tile pins within
+# 30 ps of each other keep every tile's flops within 32 ps of the tiles'
+# middle, under the 47 ps that the clock report allows about the port
+# registers' mean. Returns the cells added or taken out.
+set tile_window_ps 30
+set tile_tolerance_ps 10
 proc align_tile_columns { } {
-  global tiles kit_corners clock_port kit_icg kit_buffer column_tolerance_ps
-  global tile_pair_tolerance_ps cts_chain_cell step
-  # Tiles by tap, through the chains of their own that the earlier rounds
-  # put at their root gates
-  set taps [dict create]
+  global tiles kit_corners clock_port kit_icg kit_buffer cts_track_cell buffer_delay
+  global tile_window_ps tile_tolerance_ps
+  set pins [dict create]
+  set chains [dict create]
   foreach tile $tiles {
     set gate [driver_of [[$tile findITerm $clock_port] getNet]]
-    dict lappend taps [[gate_tap $gate] getName] $tile
+    dict set pins [$tile getName] [$gate findITerm [lindex $kit_icg 2]]
+    dict set chains [$tile getName] [chain_above [[$gate findITerm [lindex $kit_icg 2]] getNet]]
   }
-  set changed 0
   set arrivals [dict create]
-  dict for { name column_tiles } $taps {
-    set pins [lmap tile $column_tiles { get_pins [$tile getName]/$clock_port }]
+  foreach tile $tiles {
     foreach corner $kit_corners {
-      dict set arrivals $name $corner [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin $corner }]]
+      dict set arrivals [$tile getName] $corner [clock_arrival [get_pins [$tile getName]/$clock_port] $corner]
     }
-    if { [llength $pins] != 2 } {
-      puts "Column tap $name: [llength $pins] tiles, [join [lmap tile $column_tiles { $tile getName }] {, }]"
-      continue
-    }
-    set ss [lmap pin $pins { clock_arrival $pin SS }]
-    set early [expr { [lindex $ss 0] < [lindex $ss 1] ? 0 : 1 }]
-    set gap [expr { abs([lindex $ss 0] - [lindex $ss 1]) }]
-    set stages [expr { $gap > $tile_pair_tolerance_ps ? max(1, int(round($gap / $step))) : 0 }]
-    set early_tile [lindex $column_tiles $early]
-    set late_tile [lindex $column_tiles [expr { 1 - $early }]]
-    set late_gate [driver_of [[$late_tile findITerm $clock_port] getNet]]
-    set late_chain [lindex [chain_top [[$late_gate findITerm [lindex $kit_icg 2]] getNet]] 0]
-    set removed [expr { min($stages, [llength $late_chain]) }]
-    foreach inst [lrange $late_chain end-[expr { $removed - 1 }] end] {
-      if { $removed > 0 } {
-        remove_chain_buffer $inst
-      }
-    }
-    set added [expr { $stages - $removed }]
-    puts [format "Column tap %s: %s %.1f ps before %s at SS; %d chain cells out at the later gate, %d in at the earlier" \
-      $name [$early_tile getName] $gap [$late_tile getName] $removed $added]
-    if { $added > 0 } {
-      set gate [driver_of [[$early_tile findITerm $clock_port] getNet]]
-      pad [list [$gate findITerm [lindex $kit_icg 2]]] $added $cts_chain_cell
-    }
-    incr changed [expr { $removed + $added }]
-    # The column counts by its later tile, less what came out of its chain
-    foreach corner $kit_corners {
-      dict set arrivals $name $corner [expr { [dict get $arrivals $name $corner] - $removed * $step * ($corner == "SS" ? 1.0 : 0.5) }]
-    }
+  }
+  # The reference: the latest tile without a chain of its own, so that a
+  # chain that overshot is not chased
+  set free [lmap tile $tiles { expr { [llength [dict get $chains [$tile getName]]] == 0 ? [$tile getName] : [continue] } }]
+  if { [llength $free] == 0 } {
+    set free [lmap tile $tiles { $tile getName }]
   }
   set latest [dict create]
   foreach corner $kit_corners {
-    dict set latest $corner [tcl::mathfunc::max {*}[lmap name [dict keys $taps] { dict get $arrivals $name $corner }]]
+    dict set latest $corner [tcl::mathfunc::max {*}[lmap name $free { dict get $arrivals $name $corner }]]
   }
-  dict for { name column_tiles } $taps {
-    set need [dict map { corner value } $latest { expr { $value - [dict get $arrivals $name $corner] } }]
-    set stages [expr { [dict get $need SS] > $column_tolerance_ps ? [whole_buffers $need] : 0 }]
-    puts [format "Column tap %s (%s): tiles' clock pins before the latest column by %s; %d delay buffers" $name \
-      [join [lmap tile $column_tiles { $tile getName }] ", "] \
+  set changed 0
+  foreach tile $tiles {
+    set name [$tile getName]
+    set need [dict create]
+    foreach corner $kit_corners {
+      set window [expr { $tile_window_ps * [dict get $latest $corner] / [dict get $latest SS] }]
+      dict set need $corner [expr { [dict get $latest $corner] - $window - [dict get $arrivals $name $corner] }]
+    }
+    set stages 0
+    if { [dict get $need SS] > $tile_tolerance_ps } {
+      set stages [whole_buffers $need]
+    } elseif { [dict get $need SS] + $tile_window_ps < -$tile_tolerance_ps } {
+      set late [expr { -([dict get $need SS] + $tile_window_ps) }]
+      set stages [expr { -min([llength [dict get $chains $name]], int(round($late / $buffer_delay(SS)))) }]
+    }
+    puts [format "Tile %s: clock pin before the latest tile less the window by %s; %d cells at its root gate" $name \
       [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
     if { $stages > 0 } {
-      pad_tap [[ord::get_db_block] findNet $name] $stages
-      incr changed $stages
+      pad [list [dict get $pins $name]] $stages $cts_track_cell
     }
+    foreach inst [lrange [dict get $chains $name] 0 [expr { -$stages - 1 }]] {
+      remove_chain_buffer $inst
+    }
+    incr changed [expr { abs($stages) }]
   }
+  # The column registers follow their tiles, timed with the new cells
+  incr changed [align_columns {} 1]
   return $changed
 }
 

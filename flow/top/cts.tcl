@@ -605,7 +605,7 @@ proc lane_tap_candidates { } {
 }
 proc tap_lanes { } {
   global lane_buffer kit_buffer kit_corners port_register_lead_ps
-  global lane_tap_reach_um lane_tap_spare_ps
+  global lane_tap_reach_um lane_tap_spare_ps lane_tap_step_um buffer_delay
   set input [$lane_buffer findITerm [lindex $kit_buffer 1]]
   lassign [center $input] lane_x lane_y
   # The lane branch's own delay, from its buffer's input to its registers,
@@ -637,12 +637,14 @@ proc tap_lanes { } {
   foreach net [lane_tap_candidates] {
     set driver [driver_of $net]
     set output [get_pins [$driver getName]/[lindex $kit_buffer 2]]
-    set need [dict create]
-    foreach corner $kit_corners {
-      dict set need $corner [expr { [dict get $aim $corner] - [clock_arrival $output $corner] }]
-    }
     lassign [center [$driver findITerm [lindex $kit_buffer 2]]] x y
     set distance [ord::dbu_to_microns [expr { abs($x - $lane_x) + abs($y - $lane_y) }]]
+    # The need less the repeaters that the wire from this net will take
+    set repeaters [expr { max(0, int(ceil($distance / double($lane_tap_step_um))) - 1) }]
+    set need [dict create]
+    foreach corner $kit_corners {
+      dict set need $corner [expr { [dict get $aim $corner] - [clock_arrival $output $corner] - $repeaters * $buffer_delay($corner) }]
+    }
     if { [dict get $need SS] < $lane_tap_spare_ps || [dict get $need FF] < 0 } {
       continue
     }
@@ -665,8 +667,30 @@ proc tap_lanes { } {
   lassign $best net need distance
   $input disconnect
   $input connect $net
-  puts [format "Lane branch on %s, driven by %s %.1f um away; its aim lies %s after the net" [$net getName] \
-    [[driver_of $net] getName] $distance [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "]]
+  # The estimator learns of the new connection before insert_buffer, which
+  # otherwise stops with EST-0104
+  estimate_parasitics -placement
+  # Repeaters along the wire from the tap, every lane_tap_step_um (their
+  # delay is counted in the need above): on top-route-11's first routed database the tap stood 144 um from the
+  # lane buffer, whose wire took 75.7 ps at FF with the buffer, about as
+  # much as at SS, so that the lanes came 22 ps later against the
+  # registers' mean at FF than at SS and the track inputs missed hold at
+  # FF by 57 ps behind one hold cell, with too little setup at SS for more
+  global cts_track_cell
+  lassign [center [[driver_of $net] findITerm [lindex $kit_buffer 2]]] tap_x tap_y
+  set repeaters [expr { max(0, int(ceil($distance / double($lane_tap_step_um))) - 1) }]
+  set load $input
+  for { set index 1 } { $index <= $repeaters } { incr index } {
+    set share [expr { $index / double($repeaters + 1) }]
+    set x [ord::dbu_to_microns [expr { round($lane_x + $share * ($tap_x - $lane_x)) }]]
+    set y [ord::dbu_to_microns [expr { round($lane_y + $share * ($tap_y - $lane_y)) }]]
+    insert_buffer -buffer_cell $cts_track_cell -net [get_nets [[$load getNet] getName]] -load_pins [get_pins [pin_name $load]] \
+      -location [list $x $y] -buffer_name clock_delay -net_name clock_delay_net
+    set load [[driver_of [$load getNet]] findITerm [lindex $kit_buffer 1]]
+  }
+  puts [format "Lane branch on %s, driven by %s %.1f um away, through %d repeaters; its aim lies %s after the net" \
+    [$net getName] [[driver_of $net] getName] $distance $repeaters \
+    [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "]]
 }
 tap_lanes
 estimate_parasitics -placement

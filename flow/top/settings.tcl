@@ -233,6 +233,11 @@ set lane_leaf_size 20
 set lane_tap_reach_um 150
 set lane_tap_spare_ps 50
 
+# Repeaters on the wire from the lane branch's tap, at most this far apart
+# (um), so that the wire's delay, which shrinks little from SS to FF, stays
+# small against the cells'
+set lane_tap_step_um 50
+
 # The delays that balance the register tree and align it with the tiles'
 # flops are chains of RVT buffers, so that they track the tile's tree of
 # RVT buffers across corners. Each chain ends in a BUFx8, which drives a

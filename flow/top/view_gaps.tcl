@@ -50,19 +50,21 @@ puts "The tiles' clock pins timed with [expr { $view_gaps_uncertainty(setup) + $
 # tiles' flops are taken at the tile pin's arrival plus the tile's own
 # insertion delay, the view's with the flat design's gap, and
 # tile_register_count of them a tile (flow/top/settings.tcl).
-if { [info commands clock_arrival] == "" } {
-  source [file join [file dirname [info script]] clock_balance.tcl]
-}
+# The clock measures of flow/top/clock_balance.tcl, read into a namespace
+# of their own: read into the global one, its procedure arrival replaced
+# the Vt step's own of that name (flow/scripts/vt_recover.tcl), which then
+# stopped on top-route-11's database
+namespace eval ::view_gaps [list source [file join [file dirname [info script]] clock_balance.tcl]]
 set view_gaps_top_arrivals {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
   if { [get_property $pin arrival_max_rise] != "" } {
-    lappend view_gaps_top_arrivals [clock_arrival $pin SS]
+    lappend view_gaps_top_arrivals [::view_gaps::clock_arrival $pin SS]
   }
 }
-set view_gaps_insertion [expr { [tile_insertion SS] + [dict get $::tile_insertion_gap_ps SS] }]
-set view_gaps_tile_flops [mean [lmap pin $tile_clock_pins { expr { [clock_arrival $pin SS] + $view_gaps_insertion } }]]
+set view_gaps_insertion [expr { [::view_gaps::tile_insertion SS] + [dict get $::tile_insertion_gap_ps SS] }]
+set view_gaps_tile_flops [::view_gaps::mean [lmap pin $tile_clock_pins { expr { [::view_gaps::clock_arrival $pin SS] + $view_gaps_insertion } }]]
 set view_gaps_tile_count [expr { [llength $tile_clock_pins] * $::tile_register_count }]
-set view_gaps_top_mean [mean $view_gaps_top_arrivals]
+set view_gaps_top_mean [::view_gaps::mean $view_gaps_top_arrivals]
 set track_reference_gap_ps [expr { $view_gaps_tile_count * ($view_gaps_tile_flops - $view_gaps_top_mean)
                                    / double($view_gaps_tile_count + [llength $view_gaps_top_arrivals]) }]
 set track_capture_pins [get_pins -of_objects [get_fanout -from [get_ports {trk*}] -flat -endpoints_only -only_cells] \

@@ -8,7 +8,7 @@ The specification is [spec/projector.rst](spec/projector.rst). Ports, words and 
 
 ## Status
 
-The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PASS on tile-route-7 (run tile-signoff-8, 28 checks; the layout repeats tile-route-5's). The top is signed off on top-route-10, the layout that the flow of commit 32baa15 builds: top-signoff-11 ends in SIGNOFF PASS with 30 checks (lock included; setup +15.05 ps at SS, hold +5.52 ps at FF), and runs/signoff.csv holds its figures. Its predecessor top-route-9 passed too (top-signoff-10, 30 checks, setup +6.10 ps, hold +4.65 ps). The project's own checks across the hierarchy do not all pass yet on top-route-10: flat timing passes at FF and in shift mode and on the bus and reset into the tiles, and misses by 22.1 ps at SS on 49 track inputs, whose port budgets flat timing counts from a mean that takes in the tiles' flops; the clock report passes at TT and misses at SS (`u_tile_0`, 52.3 ps late) and FF (the lane input registers, 52.1 ps early) against 47 ps; the idle power ratio is 15.1% against 15%, 0.04 mW over. Release 1.0 has not been made. The closure work and its runs are in [runs/closure.rst](runs/closure.rst) (the last two sections cover this round), the first full pass in [runs/first_pass.rst](runs/first_pass.rst), and every run in [runs/runs.csv](runs/runs.csv).
+The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PASS on tile-route-7 (run tile-signoff-8, 28 checks; the layout repeats tile-route-5's). The top's last SIGNOFF PASS is top-signoff-11 on top-route-10, the layout of the flow of commit 32baa15 (30 checks with the lock; setup +15.05 ps at SS, hold +5.52 ps at FF); runs/signoff.csv holds its figures. The current flow (commit 8286275) builds top-route-11, on which the project's checks across the hierarchy now pass for flat timing (every mode and corner; func SS +5.3 ps setup, +5.8 ps hold; FF hold +5.0 ps) and the clock report (45.1 / 42.7 / 45.0 ps against 47 ps at SS / TT / FF), and the idle power ratio misses by 0.015 mW (15.03% against 15%). Sign-off of top-route-11 was killed by the system before it finished and has not been run again, so top-route-11 is not signed off. Release 1.0 has not been made. The closure work and its runs are in [runs/closure.rst](runs/closure.rst) (the last section before the tile's hold-cell analysis covers top-route-11), the first full pass in [runs/first_pass.rst](runs/first_pass.rst), and every run in [runs/runs.csv](runs/runs.csv).
 
 **RTL freeze.** The RTL is frozen at commit 3561751 (rtl/ is unchanged since). Later RTL changes need a reason from a report, a review or a failing test, named in their commit.
 
@@ -16,9 +16,9 @@ The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PAS
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +15.6 ps worst setup slack (sign-off); top +15.05 ps (sign-off, top-route-10), +6.10 ps (sign-off, top-route-9); flat, the top with its tiles: -22.1 ps on 49 track inputs, the bus into the tiles +17.8 ps (top-route-10); -21.6 ps on track inputs and -8.3 ps on the bus (top-route-9) | tile-signoff-8, top-signoff-11, top-signoff-10, flat timing on top-route-10 and top-route-9 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +15.6 ps worst setup slack (sign-off); top +15.05 ps (sign-off, top-route-10), +6.10 ps (sign-off, top-route-9); flat, the top with its tiles: +5.3 ps (top-route-11, not yet signed off); -22.1 ps on 49 track inputs, the bus into the tiles +17.8 ps (top-route-10); -21.6 ps on track inputs and -8.3 ps on the bus (top-route-9) | tile-signoff-8, top-signoff-11, top-signoff-10, flat timing on top-route-10 and top-route-9 |
 | Hold at FF and every corner | met | tile +12.8 ps at FF (sign-off); top +5.52 ps at FF (sign-off, top-route-10), +4.65 ps (sign-off, top-route-9); flat +4.0 ps at FF (top-route-10), +2.1 ps (top-route-9) | tile-signoff-8, top-signoff-11, top-signoff-10, flat timing on top-route-10 and top-route-9 |
-| Clock: port skew and clock slew | 47.05 ps about the registers' mean; 60 ps at TT | sign-off: port skew and clock slew pass at every corner (top-route-10); clock report on top-route-10: port registers 33.6 / 44.0 / 52.1 ps and bus and tile registers 52.3 / 44.5 / 39.4 ps from the port registers' mean at SS / TT / FF (fails at SS on `u_tile_0`, late, and at FF on the lane input registers, early); top-route-9 failed at every corner (column 0 90 ps late behind a misplaced pad) | top-signoff-11, make clock-report on top-route-10 and top-route-9 |
+| Clock: port skew and clock slew | 47.05 ps about the registers' mean; 60 ps at TT | sign-off: port skew and clock slew pass at every corner (top-route-10); clock report on top-route-11: PASS, port registers 36.3 / 31.8 / 38.3 ps and bus and tile registers 45.1 / 42.7 / 45.0 ps at SS / TT / FF; clock report on top-route-10: port registers 33.6 / 44.0 / 52.1 ps and bus and tile registers 52.3 / 44.5 / 39.4 ps from the port registers' mean at SS / TT / FF (fails at SS on `u_tile_0`, late, and at FF on the lane input registers, early); top-route-9 failed at every corner (column 0 90 ps late behind a misplaced pad) | top-signoff-11, make clock-report on top-route-10 and top-route-9 |
 | Latency, last track to first list word | at most 15 cycles | 11 cycles in full load; at most 15 with a held list | bench workload, every bench run |
 | Event interval on a link | 32 cycles | 32 cycles | bench workload |
 | Tile size | about 24,000 cells | 26,528 routed cells (25,261 after synthesis) at LIST_DEPTH 22 | tile-route-7 |
@@ -28,20 +28,21 @@ The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PAS
 | Leakage, before and after the Vt step | recorded | tile 0.0116 to 0.0062 mW at TT, 0.1045 to 0.0613 mW at SS; the top's step, whose report counts the tiles' and SRAMs' views too, 1.0540 to 1.0377 mW at TT and 1.2315 to 1.0983 mW at SS (top-route-10) | tile-route-5 (repeated by tile-route-7), top-route-10 (reports/vt_summary.txt) |
 | Coverage, lines and branches | 90% | 100% at both levels | tile-signoff-8, top-signoff-11 |
 | Mutants caught | 26 of 30, 14 of 20 control | tile 30 and 18; top passes | tile-signoff-8, top-signoff-11 |
-| Idle power over full load | at most 15% | 15.1% at TT (8.678 of 57.593 mW) on top-route-10: fails, 0.04 mW over; 15.1% (8.676 of 57.581 mW) on top-route-9; 15.2% on top-route-8; leakage at SS with the default activity 1.0643 mW (top-route-10) | make power-ratio on top-route-10, top-route-9 and top-route-8 with tile-route-7 |
+| Idle power over full load | at most 15% | 15.03% at TT (8.657 of 57.613 mW) on top-route-11: fails, 0.015 mW over; 15.1% at TT (8.678 of 57.593 mW) on top-route-10: fails, 0.04 mW over; 15.1% (8.676 of 57.581 mW) on top-route-9; 15.2% on top-route-8; leakage at SS with the default activity 1.0643 mW (top-route-10) | make power-ratio on top-route-11, top-route-10, top-route-9 and top-route-8 with tile-route-7 |
 | Static IR drop | 3% per rail | tile 0.105% on VDD and 0.106% on VSS (its goal 0.6%); top passes (its goal 2.4%) | tile-signoff-8, top-signoff-11 |
 | SIGNOFF PASS, tile and top | required | tile SIGNOFF PASS; top SIGNOFF PASS on top-route-10 and on top-route-9 (30 checks each) | tile-signoff-8, top-signoff-11, top-signoff-10 |
 
 Closed in this round (runs/closure.rst, section Flat gaps, bus-stage windows and lighter clock chains): the bus and the reset into the tiles in flat timing, by ECO repairs and a Vt step that time each tile's clock pin with the gaps by which the tile's views read better than flat timing (18 ps of setup, 6 ps of hold); hold at FF in flat timing; the bus-stage registers in the clock report, by a trim window about the registers' mean; 0.09 mW of the top's idle clock tree, by one chain for a column's register clusters and chains without a BUFx8 end at single pins.
 
-Open (causes and attempts in runs/closure.rst; signoff/pending is empty, since sign-off passes):
+Open (causes and attempts in runs/closure.rst; signoff/pending is empty, since the last sign-off run passes):
 
-1. Flat timing across the hierarchy (top-route-10): -22.1 ps at SS on 49 track inputs. Flat timing counts the port budgets from a mean that takes in the tiles' flops, about 40 ps later at SS than the top's own registers, from which sign-off and the flow count; the inputs keep two HB4xp67 hold cells each, which the ECO's chains of BUFx2 would replace once the ECO takes that gap as a setup margin on them.
-2. Clock report: 52.3 ps at SS (`u_tile_0`, 21.4 ps after `u_tile_8` on the same tap) and 52.1 ps at FF (the lane input registers, early), against 47 ps.
-3. Idle power ratio: 15.1% at TT, 0.04 mW over at idle. The lane branch's chain of 27 BUFx4 and the lane tree's BUFx12 are the next cuts.
-4. The tile's hold cells on shift paths: analysed (runs/closure.rst, section The tile's hold cells on shift paths), not fixed; the cause is the chains' order by location across clock-gate branches, and the fix reorders the chains by branch and sizes the hold cells to their need, which rebuilds the tile. The faults of the flat timing, clock report and power ratio in sign-off wait for those checks to pass. The release waits for the above.
+1. Sign-off of top-route-11 (flow of commit 8286275): not run to the end. Until it passes, the signed-off top is top-route-10, on which flat timing missed by 22.1 ps on 49 track inputs and the clock report missed at SS and FF (figures in the table below).
+2. Idle power ratio: 15.03% at TT on top-route-11 (8.657 of 57.613 mW), 0.015 mW over. The lane branch's root chain of 22 BUFx4 and the root-gate chains that even out the H-tree's slower west half are the next cuts.
+3. The tile's hold cells on shift paths: analysed (runs/closure.rst), not fixed; the fix reorders the chains by clock branch and sizes the hold cells, which rebuilds the tile.
+4. Weaknesses of the own checks, found while shortening them: the floorplan check's scan-enable item ignores the clock gates' scan-enable pins; the scan flush passes a database whose `scan_in[1]` or `scan_en` port is cut from its net, and does not judge latches off the chains. Each case is caught by the other check.
+5. The faults of the flat timing, clock report and power ratio are not yet in sign-off; the first two checks now pass on top-route-11. The release waits for the above.
 
-The figures in this section come from the runs that they name: tile-route-7 on the tile flow of commit 1fd1f20 (the layout of tile-route-5), tile-signoff-8 on the sign-off configuration of commit 535671e; top-route-10 on the top flow of commit 32baa15 (`make top-gds`, which reran from the first ECO round); top-route-9 on the flow of commit e293a96 with the two global-route fixes that commit 32baa15 carries; top-signoff-10 and top-signoff-11 on those layouts with the sign-off configuration of commit 32baa15 (unchanged since commit 90f0f23), top-signoff-11's figures in runs/signoff.csv (written by its --record); the checks across the hierarchy (make flat-timing, clock-report and power-ratio with `HIER_SOURCE=flow`) on the final views of top-route-9 and top-route-10 with tile-route-7's; rows that name tile-route-5 keep that run's figures.
+The figures in this section come from the runs that they name: top-route-11 on the top flow of commit 8286275 (`make top-gds` from synthesis) and its checks across the hierarchy (`HIER_SOURCE=flow`); tile-route-7 on the tile flow of commit 1fd1f20 (the layout of tile-route-5), tile-signoff-8 on the sign-off configuration of commit 535671e; top-route-10 on the top flow of commit 32baa15 (`make top-gds`, which reran from the first ECO round); top-route-9 on the flow of commit e293a96 with the two global-route fixes that commit 32baa15 carries; top-signoff-10 and top-signoff-11 on those layouts with the sign-off configuration of commit 32baa15 (unchanged since commit 90f0f23), top-signoff-11's figures in runs/signoff.csv (written by its --record); the checks across the hierarchy (make flat-timing, clock-report and power-ratio with `HIER_SOURCE=flow`) on the final views of top-route-9 and top-route-10 with tile-route-7's; rows that name tile-route-5 keep that run's figures.
 
 ## Build and test
 

@@ -42,4 +42,4 @@ top-route-7,2026-12-22,88f7c81,proj_top,final,-65.6,-26381.0,,0,,24550,1.9,make 
 top-route-8,2026-12-22,9138007,proj_top,final,5.1,0.0,5.0,0,,24507,1.9,make top-gds; third ECO round repairs only (ECO_CLOCK=0); ECO rounds 703/799/394 s; Vt RVT 53.7->96.0%; flat func SS -8.0 ps on the bus into the tiles (track inputs pass) and FF hold -0.1 ps; clock report passes at TT and FF and fails at SS 52.2 ps; idle ratio 15.2%; top-signoff-9 SIGNOFF PASS (30 checks; setup +5.13 ps SS hold +4.98 ps FF); see runs/closure.rst
 top-route-9,2026-12-23,e293a96+32baa15 global-route fixes,proj_top,final,6.1,0.0,4.6,0,,24938,1.9,make top-gds from the tree stage; ECO repairs with the tiles' view-to-flat gaps (14 ps setup / 6 ps hold); bus-stage windows about the registers' mean; column pads below the tap driver; one chain per column's register clusters; ECO rounds 691/647/645 s; Vt RVT 54.3->95.3%; top-signoff-10 SIGNOFF PASS (30 checks); flat func SS -21.6 ps (track inputs) and -8.3 ps (bus; the Vt step spent the ECO's margin); FF hold +2.1 ps; clock report fails (column 0 90 ps late from a misplaced pad); idle ratio 15.1% (8.676/57.581 mW); see runs/closure.rst
 top-route-10,2026-12-23,32baa15,proj_top,final,15.0,0.0,5.5,0,,24869,1.9,make top-gds from the first ECO round; Vt step with the tiles' margins (18 ps setup / 6 ps hold); input hold cells made BUFx2 chains (12/14/8 in three rounds); column pads at a root gate; ECO rounds 770/656/618 s; Vt RVT 54.2->93.6%; flat func SS -22.1 ps on 49 track inputs only (bus +17.8 ps; reset +37.0 ps); FF hold +4.0 ps; clock report SS 52.3 ps (u_tile_0 late) and FF 52.1 ps (lane registers early), TT passes; idle ratio 15.1% (8.678/57.593 mW); see runs/closure.rst
-top-route-11,2026-12-23,8286275,proj_top,final,5.3,0.0,,0,,24910,1.8,make top-gds from synthesis; midway clock measure with the flat insertion gap; per-tile root-gate chains in the ECO; lane tap fell back to the root chain (22 BUFx4); ECO rounds 699/581/351 s; Vt RVT 92.6% SLVT 0.6%; flat timing PASS (func SS +5.3/+5.8 ps; FF hold +5.0 ps; shift pass); clock report PASS (45.1/42.7/45.0 ps); idle ratio 15.03% (8.657/57.613 mW) FAIL by 0.015 mW; sign-off killed before it finished; not rerun; see runs/closure.rst
+top-route-11,2026-12-23,8286275,proj_top,final,5.3,0.0,5.0,0,,24910,1.8,make top-gds from synthesis; midway clock measure with the flat insertion gap; per-tile root-gate chains in the ECO; lane tap fell back to the root chain (22 BUFx4); ECO rounds 699/581/351 s; Vt RVT 92.6% SLVT 0.6%; flat timing PASS (func SS +5.3/+5.8 ps; FF hold +5.0 ps; shift pass); clock report PASS (45.1/42.7/45.0 ps); idle ratio 15.03% (8.657/57.613 mW) FAIL by 0.015 mW; top-signoff-12 SIGNOFF PASS (30 checks, 17 faults; setup +5.31 ps at SS, hold +5.02 ps at FF; 49 min at 8 cores, run alone; an earlier run beside the flat checks was killed); see runs/closure.rst

@@ -215,11 +215,30 @@ says = "FAIL  RVT"
 needs = ["build/proj_top/4_place.odb"]
 
 # Own checks across the hierarchy. The IR sum's fault runs on the test
-# reports of tests/cases/hier; the faults of the flat timing, clock and
-# power checks join once those checks pass on the clean views, since a
-# fault must fail a check that passes without it.
+# reports of tests/cases/hier. The flat timing's and the clock report's
+# run on the final views of both levels' flows (HIER_SOURCE=flow), on
+# which both checks pass since top-route-11; each run takes 5 to 20
+# minutes on the clean copy and again on the faulted one, so they run with
+# --release alone. The power ratio's fault joins once that check passes on
+# the clean views, since a fault must fail a check that passes without it.
 [[fault]]
 name = "hier_ir_over"
 build = "tclsh tests/faults/hier_ir_over.tcl"
 command = "make ir-sum IR_TILE_REPORT=tests/cases/hier/ir_tile.json IR_TOP_REPORT=tests/cases/hier/ir_top.json"
 says = "FAIL  VDD"
+
+[[fault]]
+name = "hier_bus_resistance"
+build = "tclsh tests/faults/hier_bus_resistance.tcl"
+command = "make flat-timing-func-SS HIER_SOURCE=flow"
+says = "FAIL  bus into tiles"
+release = true
+needs = ["build/proj_top/6_final.v", "build/proj_top/6_final.spef", "build/proj_tile/6_final.v", "build/proj_tile/6_final.spef"]
+
+[[fault]]
+name = "hier_tile_clock_late"
+build = "tclsh tests/faults/hier_tile_clock_late.tcl"
+command = "make clock-report-SS HIER_SOURCE=flow"
+says = "FAIL  bus and tile registers"
+release = true
+needs = ["build/proj_top/6_final.v", "build/proj_top/6_final.spef", "build/proj_tile/6_final.v", "build/proj_tile/6_final.spef"]

@@ -89,12 +89,6 @@ set clock_rc_layer M5
 # that cells cluster by connection instead of filling the core evenly
 set place_density 0.62
 
-# Scan restitch
-
-# Columns in which each chain's band is walked, about the width that makes
-# the vertical and the sideways hops equal at the tile's 0.47 flops per um2
-set scan_column_width 2.5
-
 # Clock tree
 
 # Clock buffers are RVT (Specification, section Vt plan), and the root is

@@ -114,7 +114,12 @@ set hold_margin 15
 # Hold repair may also use the kit's hold buffers, which the platform's
 # *xp* pattern bars with the other smallest cells. Each delays as much as
 # two or three BUFx2, and the tile's 270 inputs need about 50 ps each at SS
-# against the 5% derates on a 385 ps tree.
+# against the 5% derates on a 385 ps tree. The repair puts the same cell on
+# every path, the one with the most delay for its area (HB4xp67), so a hop
+# that needs a few ps gets a whole HB4xp67 too. The list stays whole: with
+# HB1xp67 alone, the tree stage of the chains ordered by clock branch
+# stacked 1,100 cells (991 on 307 input paths, 64.2 um2) in place of 406
+# HB4xp67 (41.4 um2), while the shift paths, the small needs, hold 56.
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing

@@ -247,15 +247,27 @@ set lane_tap_step_um 50
 # of the 47 ps allowed, in at most this many rounds of timing.
 set cts_delay_buffer BUFx8_ASAP7_75t_R
 
-# Inside a chain, where a cell drives only the next one, BUFx2: with the
-# inner cells of top-route-3's chains swapped (a scratch probe), a stage
-# took 27.5 / 18.8 / 13.7 ps at SS / TT / FF on extracted wires against
-# BUFx8's 33.5 / 23.6 / 17.6, at a quarter of BUFx8's internal energy a
-# transition (0.137 against 0.54 fJ at SS). Global routes read a BUFx2
-# stage 1.7 ps slow at SS (BUFx8 1.0 ps). HB1xp67 costs less again (0.063
-# fJ) but global routes read its stage 4.0 ps slow at SS and its delay
-# grows 2.1 times from FF to SS, against the tiles' tree's 1.9.
-set cts_chain_cell BUFx2_ASAP7_75t_R
+# Inside a chain, where a cell drives only the next one, HB1xp67. The
+# chains run at idle, and on top-route-11 the 333 BUFx2 inside them took
+# 0.480 mW of the top's 2.674 mW idle clock tree at TT (1.44 uW each;
+# power of each top cell under the idle activity, scratch probe), while
+# the idle ratio missed by 0.015 mW. Alone in a chain of ten, HB1xp67
+# takes 17.6 ps at TT for 0.65 uW against BUFx2's 17.1 ps for 1.35 uW
+# (the kit's RVT Liberty, no wire; 27.1 / 12.3 ps at SS / FF against
+# 26.5 / 12.1 ps). With the 333 swapped in place on top-route-11's
+# netlist and parasitics, the power ratio read 14.7% (8.434 of 57.387 mW)
+# and the registers behind the longest chains moved up to 85 ps later at
+# SS and 28 ps at FF, so that a stage of HB1xp67 on its routed wire takes
+# about 7 ps more than BUFx2's at SS and 2 ps more at FF: its weaker
+# drive feels the wire. The flow measures the chain cell's delay on the
+# built tree, so fewer cells give a branch its delay at SS; at FF a
+# padded branch then comes about 3.5 ps per 100 ps of padding earlier
+# than behind BUFx2, which the later stages' alignments at every corner
+# see. Up to top-route-11 the chains were BUFx2: with the inner cells of
+# top-route-3's chains swapped (a scratch probe), a stage took 27.5 /
+# 18.8 / 13.7 ps at SS / TT / FF on extracted wires against BUFx8's 33.5
+# / 23.6 / 17.6.
+set cts_chain_cell HB1xp67_ASAP7_75t_R
 
 # The chains that align one structure against another (the port
 # registers' branch against the registers' mean, the column registers and

@@ -297,34 +297,65 @@ proc median { values } {
   return [lindex $sorted [expr { [llength $sorted] / 2 }]]
 }
 
-# Bring the lane input registers' median to the registers' mean less the
-# lead, to the whole buffers nearest at every corner: take delay buffers
-# out of the chain that feeds lane_clock_buffer when the lanes are late,
-# add them when early. The median, not the mean, since the leaves that
-# split_clock_leaves rebuilt have no extracted wires yet. On global
-# routes the lanes stood at the mean less the lead; on top-route-3's
-# extracted wires the register tree, which sets the mean, came 46 ps
-# earlier against the tiles at every corner, and the lanes stood 40, 17
-# and 3 ps after the mean at SS, TT and FF. Returns the buffers removed
-# (negative) or added.
+# Place the lane input registers on the extracted wires by whole buffers
+# of the chain that feeds lane_clock_buffer: add them when the lanes are
+# early, take the chain's own cells out when late. The count is the one
+# that keeps the lanes nearest both references of the port registers at
+# every corner: the mean of the top's own registers, from which sign-off
+# counts the port budgets, and the port registers' mean of the project's
+# clock report, which holds the lanes with the tiles' link registers
+# (tile_port_register_count a tile, taken at the tiles' flops). Each
+# reference moves with the lanes by their share of it. Up to top-route-12
+# the lanes were brought to the top's own mean less the lead, by their
+# median; on top-route-12 that put them 13 ps before the tiles' flops at
+# SS and 51 ps before them at FF, since the lanes' chain of BUFx4 shrinks
+# more from SS to FF than the tiles' wire-heavy tree, and the clock report
+# read the earliest lane input register 50.4 ps before the port registers'
+# mean at FF, against 47 ps; one more BUFx4 gives about 39 ps at worst.
+# The least and most arrivals count, not the median, since the window
+# holds every register. Returns the buffers removed (negative) or added.
+# Link registers of one tile among the port registers of the project's
+# clock report: its 1,043 port registers on top-route-11 less the 229 lane
+# input registers, over 16 tiles (50.9)
+set tile_port_register_count 51
 proc align_lanes_routed { } {
-  global kit_corners port_register_lead_ps lane_buffer kit_buffer buffer_delay cts_track_cell
-  set need [dict create]
+  global kit_corners lane_buffer kit_buffer buffer_delay cts_track_cell tiles tile_port_register_count
+  set lane_count [llength [lane_arrivals SS]]
+  set top_count [llength [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"]]
+  set tile_count [expr { [llength $tiles] * $tile_port_register_count }]
   foreach corner $kit_corners {
-    dict set need $corner [expr { [register_mean $corner] - $port_register_lead_ps - [median [lane_arrivals $corner]] }]
+    set lanes [lane_arrivals $corner]
+    set least($corner) [tcl::mathfunc::min {*}$lanes]
+    set most($corner) [tcl::mathfunc::max {*}$lanes]
+    set lane_mean($corner) [mean $lanes]
+    set top_mean($corner) [register_mean $corner]
+    set tile_mean($corner) [mean [tile_arrivals $corner]]
   }
-  # Whole buffers nearest the need at every corner, among the counts that
-  # do not move the lanes past the need at SS: moving the lanes earlier
-  # costs the track inputs' setup at SS, which had 64.6 ps in top-signoff-3,
-  # and two buffers (67 ps at SS) where 52 ps were asked would leave it
-  # short; one short of the need costs only some of the hold at FF that the
-  # lead buys
-  set stages [whole_buffers $need]
-  while { $stages != 0 && abs($stages) * $buffer_delay(SS) > abs([dict get $need SS]) } {
-    set stages [expr { $stages > 0 ? $stages - 1 : $stages + 1 }]
+  # Worst distance of a lane from either reference at any corner (ps),
+  # with the lanes moved by count buffers
+  set best ""
+  set report {}
+  for { set count -3 } { $count <= 3 } { incr count } {
+    set worst 0.0
+    foreach corner $kit_corners {
+      set shift [expr { $count * $buffer_delay($corner) }]
+      set port_ref [expr { ($lane_count * ($lane_mean($corner) + $shift) + $tile_count * $tile_mean($corner))
+                           / double($lane_count + $tile_count) }]
+      set top_ref [expr { $top_mean($corner) + $shift * $lane_count / double($top_count) }]
+      foreach ref [list $port_ref $top_ref] {
+        set worst [expr { max($worst, $ref - ($least($corner) + $shift), ($most($corner) + $shift) - $ref) }]
+      }
+    }
+    lappend report [format "%d: %.1f ps" $count $worst]
+    if { $best == "" || $worst < [lindex $best 1] - 0.05
+         || (abs($worst - [lindex $best 1]) <= 0.05 && abs($count) < abs([lindex $best 0])) } {
+      set best [list $count $worst]
+    }
   }
-  puts [format "Lane input registers on extracted wires: median before the registers' mean less the lead by %s; %d delay buffers" \
-    [join [lmap { corner value } $need { format "%.1f ps at %s" $value $corner }] ", "] $stages]
+  set stages [lindex $best 0]
+  puts [format "Lane input registers on extracted wires: %s before the tiles' flops at %s; worst distance from either reference by buffers added, %s; %d delay buffers" \
+    [join [lmap corner $kit_corners { format "%.1f to %.1f ps" [expr { $tile_mean($corner) - $most($corner) }] [expr { $tile_mean($corner) - $least($corner) }] }] ", "] \
+    [join $kit_corners /] [join $report ", "] $stages]
   if { $stages > 0 } {
     pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $stages $cts_track_cell
   }

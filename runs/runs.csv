@@ -43,4 +43,5 @@ top-route-8,2026-12-22,9138007,proj_top,final,5.1,0.0,5.0,0,,24507,1.9,make top-
 top-route-9,2026-12-23,e293a96+32baa15 global-route fixes,proj_top,final,6.1,0.0,4.6,0,,24938,1.9,make top-gds from the tree stage; ECO repairs with the tiles' view-to-flat gaps (14 ps setup / 6 ps hold); bus-stage windows about the registers' mean; column pads below the tap driver; one chain per column's register clusters; ECO rounds 691/647/645 s; Vt RVT 54.3->95.3%; top-signoff-10 SIGNOFF PASS (30 checks); flat func SS -21.6 ps (track inputs) and -8.3 ps (bus; the Vt step spent the ECO's margin); FF hold +2.1 ps; clock report fails (column 0 90 ps late from a misplaced pad); idle ratio 15.1% (8.676/57.581 mW); see runs/closure.rst
 top-route-10,2026-12-23,32baa15,proj_top,final,15.0,0.0,5.5,0,,24869,1.9,make top-gds from the first ECO round; Vt step with the tiles' margins (18 ps setup / 6 ps hold); input hold cells made BUFx2 chains (12/14/8 in three rounds); column pads at a root gate; ECO rounds 770/656/618 s; Vt RVT 54.2->93.6%; flat func SS -22.1 ps on 49 track inputs only (bus +17.8 ps; reset +37.0 ps); FF hold +4.0 ps; clock report SS 52.3 ps (u_tile_0 late) and FF 52.1 ps (lane registers early), TT passes; idle ratio 15.1% (8.678/57.593 mW); see runs/closure.rst
 top-route-11,2026-12-23,8286275,proj_top,final,5.3,0.0,5.0,0,,24910,1.8,make top-gds from synthesis; midway clock measure with the flat insertion gap; per-tile root-gate chains in the ECO; lane tap fell back to the root chain (22 BUFx4); ECO rounds 699/581/351 s; Vt RVT 92.6% SLVT 0.6%; flat timing PASS (func SS +5.3/+5.8 ps; FF hold +5.0 ps; shift pass); clock report PASS (45.1/42.7/45.0 ps); idle ratio 15.03% (8.657/57.613 mW) FAIL by 0.015 mW; top-signoff-12 SIGNOFF PASS (30 checks, 17 faults; setup +5.31 ps at SS, hold +5.02 ps at FF; 49 min at 8 cores, run alone; an earlier run beside the flat checks was killed); see runs/closure.rst
-tile-route-8,2026-12-23,d27c4f2,proj_tile,final,20.6,0.0,12.3,0,0,25566,54.9,make LEVEL=proj_tile gds views with FLOW_THREADS=4 (load above 6) from an empty build folder; chains stitched by clock branch: 17 branch changes (1361 before) and 7366 um of scan wire (5048); 411 hold cells (shift 61 inputs 307 other 43) against 1385; route 4 threads 2209 s; 3586 s synthesis to views; Vt step RVT 75.0->79.5% SLVT 2.3->1.6% (its first round taken back whole); view insertion 298.1/219.3/166.1 ps at SS/TT/FF (298.2/219.6/166.3); SS setup and FF hold from sign-off (tile-signoff-9: SIGNOFF FAIL on record only: cell area 3335.9 um2 against 3434.1 recorded); see runs/closure.rst
+tile-route-8,2026-12-23,199ca59,proj_tile,final,20.6,0.0,12.3,0,0,25566,54.9,make LEVEL=proj_tile gds views with FLOW_THREADS=4 (load above 6) from an empty build folder; chains stitched by clock branch: 17 branch changes (1361 before) and 7366 um of scan wire (5048); 411 hold cells (shift 61 inputs 307 other 43) against 1385; route 4 threads 2209 s; 3586 s synthesis to views; Vt step RVT 75.0->79.5% SLVT 2.3->1.6% (its first round taken back whole); view insertion 298.1/219.3/166.1 ps at SS/TT/FF (298.2/219.6/166.3); SS setup and FF hold from sign-off (tile-signoff-9: SIGNOFF FAIL on record only: cell area 3335.9 um2 against 3434.1 recorded); see runs/closure.rst
+top-route-12,2026-12-23,efa3319,proj_top,final,1.2,0.0,5.7,0,,24916,1.8,make top-gds from synthesis around tile-route-7 in its own build folder; delay chains' inner cells HB1xp67 (251; 333 BUFx2 on top-route-11); route 12 threads 433 s 7.5 GB; ECO rounds 662/669/728 s (run again from the ECO for the lane placement of efa3319: same choices and same database; Vt and final not rerun); Vt RVT 53.2->94.9% SLVT 0.7%; top-signoff-13 SIGNOFF PASS (29 checks, lock not applicable in that checkout; setup +1.24 ps SS hold +5.70 ps FF; 58 min 8 cores); idle ratio PASS 14.64% (8.396/57.336 mW); flat timing PASS (func SS +1.2/+7.1 ps; FF hold +5.7 ps); clock report FAIL at FF port registers 50.4 ps (lane input registers early; SS 26.8 TT 43.5); see runs/closure.rst

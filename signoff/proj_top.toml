@@ -216,11 +216,14 @@ needs = ["build/proj_top/4_place.odb"]
 
 # Own checks across the hierarchy. The IR sum's fault runs on the test
 # reports of tests/cases/hier. The flat timing's and the clock report's
-# run on the final views of both levels' flows (HIER_SOURCE=flow), on
-# which both checks pass since top-route-11; each run takes 5 to 20
+# run on the final views of both levels' flows (HIER_SOURCE=flow) at SS,
+# where both checks pass on top-route-11 and top-route-12; each run takes 5 to 20
 # minutes on the clean copy and again on the faulted one, so they run with
-# --release alone. The power ratio's fault joins once that check passes on
-# the clean views, since a fault must fail a check that passes without it.
+# --release alone. The power ratio's fault (tests/faults/hier_idle_activity.tcl)
+# has no row: it replaces the idle run's activity, which make power-ratio
+# writes after sign-off in make results, so a clean copy would have none
+# to read; it was seen to fail by hand on top-route-12 (Top closure,
+# section Delay chains of HB1xp67).
 [[fault]]
 name = "hier_ir_over"
 build = "tclsh tests/faults/hier_ir_over.tcl"

@@ -639,7 +639,7 @@ proc whole_buffers { need } {
 # balance counts. Each falls back on the mean of all inner cells while no
 # chain of its cell stands.
 proc measure_pad_delay { } {
-  global block buffer_delay step kit_corners kit_buffer cts_chain_cell cts_track_cell
+  global block buffer_delay chain_delay step kit_corners kit_buffer cts_chain_cell cts_track_cell
   set delays [dict create]
   foreach inst [$block getInsts] {
     # Cells inside a chain, whose load is the next cell; the last of a

@@ -297,80 +297,142 @@ proc median { values } {
   return [lindex $sorted [expr { [llength $sorted] / 2 }]]
 }
 
-# Place the lane input registers on the extracted wires by whole buffers
-# of the chain that feeds lane_clock_buffer: add them when the lanes are
-# early, take the chain's own cells out when late. The count is the one
-# that keeps the lanes nearest both references of the port registers at
-# every corner: the mean of the top's own registers, from which sign-off
-# counts the port budgets, and the port registers' mean of the project's
-# clock report, which holds the lanes with the tiles' link registers
-# (tile_port_register_count a tile, taken at the tiles' flops). Each
-# reference moves with the lanes by their share of it. Up to top-route-12
-# the lanes were brought to the top's own mean less the lead, by their
-# median; on top-route-12 that put them 13 ps before the tiles' flops at
-# SS and 51 ps before them at FF, since the lanes' chain of BUFx4 shrinks
-# more from SS to FF than the tiles' wire-heavy tree, and the clock report
-# read the earliest lane input register 50.4 ps before the port registers'
-# mean at FF, against 47 ps; one more BUFx4 gives about 39 ps at worst.
-# The least and most arrivals count, not the median, since the window
-# holds every register. Returns the buffers removed (negative) or added.
+# Place the lane input registers on the extracted wires by the cells of
+# the chain that feeds lane_clock_buffer: whole tracking cells added when
+# the lanes are early or the chain's own cells taken out when late, and
+# one chain cell more or not, whose delay is smaller than a tracking
+# cell's. The choice is the one that keeps the lanes nearest both
+# references of the port registers at every corner: the mean of the top's
+# own registers, from which sign-off counts the port budgets, and the port
+# registers' mean of the project's clock report, which holds the lanes with
+# the tiles' link registers (tile_port_register_count a tile, taken at the
+# tiles' flops). Each reference moves with the lanes by their share of it.
+# Up to top-route-12 the lanes were brought to the top's own mean less the
+# lead, by their median; on top-route-12 that put them 13 ps before the
+# tiles' flops at SS and 51 ps before them at FF, since the lanes' chain of
+# BUFx4 shrinks more from SS to FF than the tiles' wire-heavy tree, and the
+# clock report read the earliest lane input register 50.4 ps before the
+# port registers' mean at FF, against 47 ps. Whole BUFx4 alone could not
+# hold both references there: the second ECO round of top-route-12 read
+# the worst distance at 49.9 ps with no cell added (the clock report's
+# mean at FF) and 51.6 ps with one (the top's own mean at SS). One
+# HB1xp67, about 0.7 of a BUFx4's delay, lies between them: by the same
+# round's figures about 40 ps at FF and 44 ps at SS. The least and most
+# arrivals count, not the median, since the window holds every register.
+# Returns the net count of cells added (negative when removed).
 # Link registers of one tile among the port registers of the project's
 # clock report: its 1,043 port registers on top-route-11 less the 229 lane
 # input registers, over 16 tiles (50.9)
 set tile_port_register_count 51
+# Whole cells that the choice may add to the lane branch's chain or take
+# out of it
+set lane_most_cells 3
+
+# The lane branch's own chain, from the cell that drives lane_clock_buffer
+# upwards: the delay cells that each drive the next one alone
+proc lane_chain { } {
+  global lane_buffer kit_buffer
+  set chain {}
+  set inst $lane_buffer
+  while { 1 } {
+    set driver [driver_of [[$inst findITerm [lindex $kit_buffer 1]] getNet]]
+    if { $driver == "NULL" || ![string match clock_delay* [$driver getName]]
+         || [llength [input_loads [output_net $driver]]] != 1 } {
+      return $chain
+    }
+    lappend chain $driver
+    set inst $driver
+  }
+}
+
+# Shift of the lanes at a corner (ps) by count tracking cells added
+# (count > 0) or the first -count cells of the chain taken out (count < 0),
+# and fine chain cells added: the measured delays of the cells taken out,
+# the mean delays of the inner cells for those added
+proc lane_shift { chain count fine corner } {
+  global buffer_delay chain_delay kit_buffer
+  set shift [expr { $fine * $chain_delay($corner) }]
+  if { $count >= 0 } {
+    return [expr { $shift + $count * $buffer_delay($corner) }]
+  }
+  foreach inst [lrange $chain 0 [expr { -$count - 1 }]] {
+    set in [get_pins [$inst getName]/[lindex $kit_buffer 1]]
+    set out [get_pins [$inst getName]/[lindex $kit_buffer 2]]
+    set shift [expr { $shift - ([clock_arrival $out $corner] - [clock_arrival $in $corner]) }]
+  }
+  return $shift
+}
+
+# Worst distance of the lanes from either reference (ps) over the corners,
+# with the lanes shifted by shift(corner): the least and most lane arrival,
+# the lanes' mean, the top's mean over top_count registers and the tiles'
+# mean over tile_count port registers, each a dict by corner
+proc lane_distance { shift least most lane_mean top_mean tile_mean lane_count top_count tile_count } {
+  set worst 0.0
+  dict for { corner value } $shift {
+    set port_ref [expr { ($lane_count * ([dict get $lane_mean $corner] + $value)
+                          + $tile_count * [dict get $tile_mean $corner]) / double($lane_count + $tile_count) }]
+    set top_ref [expr { [dict get $top_mean $corner] + $value * $lane_count / double($top_count) }]
+    foreach ref [list $port_ref $top_ref] {
+      set worst [expr { max($worst, $ref - ([dict get $least $corner] + $value),
+                            ([dict get $most $corner] + $value) - $ref) }]
+    }
+  }
+  return $worst
+}
+
 proc align_lanes_routed { } {
-  global kit_corners lane_buffer kit_buffer buffer_delay cts_track_cell tiles tile_port_register_count
+  global kit_corners lane_buffer kit_buffer cts_track_cell cts_chain_cell tiles
+  global tile_port_register_count lane_most_cells
   set lane_count [llength [lane_arrivals SS]]
   set top_count [llength [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"]]
   set tile_count [expr { [llength $tiles] * $tile_port_register_count }]
   foreach corner $kit_corners {
     set lanes [lane_arrivals $corner]
-    set least($corner) [tcl::mathfunc::min {*}$lanes]
-    set most($corner) [tcl::mathfunc::max {*}$lanes]
-    set lane_mean($corner) [mean $lanes]
-    set top_mean($corner) [register_mean $corner]
-    set tile_mean($corner) [mean [tile_arrivals $corner]]
+    dict set least $corner [tcl::mathfunc::min {*}$lanes]
+    dict set most $corner [tcl::mathfunc::max {*}$lanes]
+    dict set lane_mean $corner [mean $lanes]
+    dict set top_mean $corner [register_mean $corner]
+    dict set tile_mean $corner [mean [tile_arrivals $corner]]
   }
-  # Worst distance of a lane from either reference at any corner (ps),
-  # with the lanes moved by count buffers
+  set chain [lane_chain]
   set best ""
   set report {}
-  for { set count -3 } { $count <= 3 } { incr count } {
-    set worst 0.0
-    foreach corner $kit_corners {
-      set shift [expr { $count * $buffer_delay($corner) }]
-      set port_ref [expr { ($lane_count * ($lane_mean($corner) + $shift) + $tile_count * $tile_mean($corner))
-                           / double($lane_count + $tile_count) }]
-      set top_ref [expr { $top_mean($corner) + $shift * $lane_count / double($top_count) }]
-      foreach ref [list $port_ref $top_ref] {
-        set worst [expr { max($worst, $ref - ($least($corner) + $shift), ($most($corner) + $shift) - $ref) }]
+  for { set count -$lane_most_cells } { $count <= $lane_most_cells } { incr count } {
+    if { -$count > [llength $chain] } {
+      continue
+    }
+    foreach fine {0 1} {
+      set shift [dict create]
+      foreach corner $kit_corners {
+        dict set shift $corner [lane_shift $chain $count $fine $corner]
+      }
+      set worst [lane_distance $shift $least $most $lane_mean $top_mean $tile_mean $lane_count $top_count $tile_count]
+      set cells [expr { abs($count) + $fine }]
+      lappend report [format "%+d%s: %.1f ps" $count [expr { $fine ? " and one $cts_chain_cell" : "" }] $worst]
+      if { $best == "" || $worst < [lindex $best 2] - 0.05
+           || (abs($worst - [lindex $best 2]) <= 0.05 && $cells < [lindex $best 3]) } {
+        set best [list $count $fine $worst $cells]
       }
     }
-    lappend report [format "%d: %.1f ps" $count $worst]
-    if { $best == "" || $worst < [lindex $best 1] - 0.05
-         || (abs($worst - [lindex $best 1]) <= 0.05 && abs($count) < abs([lindex $best 0])) } {
-      set best [list $count $worst]
-    }
   }
-  set stages [lindex $best 0]
-  puts [format "Lane input registers on extracted wires: %s before the tiles' flops at %s; worst distance from either reference by buffers added, %s; %d delay buffers" \
-    [join [lmap corner $kit_corners { format "%.1f to %.1f ps" [expr { $tile_mean($corner) - $most($corner) }] [expr { $tile_mean($corner) - $least($corner) }] }] ", "] \
-    [join $kit_corners /] [join $report ", "] $stages]
-  if { $stages > 0 } {
-    pad [list [$lane_buffer findITerm [lindex $kit_buffer 1]]] $stages $cts_track_cell
+  lassign $best count fine worst
+  puts [format "Lane input registers on extracted wires: %s before the tiles' flops at %s; worst distance from either reference by cells of %s added or of the chain taken out, %s; chosen %+d and %d %s" \
+    [join [lmap corner $kit_corners { format "%.1f to %.1f ps" [expr { [dict get $tile_mean $corner] - [dict get $most $corner] }] [expr { [dict get $tile_mean $corner] - [dict get $least $corner] }] }] ", "] \
+    [join $kit_corners /] $cts_track_cell [join $report ", "] $count $fine $cts_chain_cell]
+  set lane_input [list [$lane_buffer findITerm [lindex $kit_buffer 1]]]
+  if { $count > 0 } {
+    pad $lane_input $count $cts_track_cell
   }
   # The branch hangs on the register tree (flow/top/cts.tcl) behind a
   # chain of its own, which may be short or empty: only its cells come out
-  for { set removed 0 } { $removed < -$stages } { incr removed } {
-    set chain [driver_of [[$lane_buffer findITerm [lindex $kit_buffer 1]] getNet]]
-    if { $chain == "NULL" || ![string match clock_delay* [$chain getName]]
-         || [llength [input_loads [output_net $chain]]] != 1 } {
-      puts "Lane input registers: the branch has only $removed delay buffers of its own to take out, [expr { -$stages }] needed"
-      return [expr { -$removed }]
-    }
-    remove_chain_buffer $chain
+  foreach inst [lrange $chain 0 [expr { -$count - 1 }]] {
+    remove_chain_buffer $inst
   }
-  return $stages
+  if { $fine } {
+    pad $lane_input 1 $cts_chain_cell
+  }
+  return [expr { $count + $fine }]
 }
 
 # Lift the nodes of the lane branch whose flops all arrive later than the

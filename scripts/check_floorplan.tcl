@@ -703,7 +703,7 @@ item "scan flops" {
     }
   }
   set text "$scan scan flops, [expr { $scan - [llength $off] }] on a chain; non-scan flops: [llength $plain];\
-    clock gates, not judged: $gates"
+    clock gates, judged under scan enable: $gates"
   if { $scan == 0 } { judge "scan flops" $text {"no scan flop found"} ""; return }
   judge "scan flops" $text [concat $plain $off] "off the chains: "
 }
@@ -736,8 +736,9 @@ if { $level == "proj_top" } {
   }
 }
 
-# SE of every scan flop, and scan_en of every tile, comes from the scan
-# enable port through repeaters
+# SE of every scan flop and every clock gate, and scan_en of every tile,
+# comes from the scan enable port through repeaters: a gate whose SE is
+# tied low stays shut in shift unless its enable is high
 item "scan enable" {
   set bterm [$block findBTerm scan_en]
   set reached [dict create]
@@ -751,8 +752,10 @@ item "scan enable" {
     set flops [lmap inst [$block getInsts] {
       expr { ![[$inst getMaster] isBlock] && [is_scan_flop [$inst getMaster]] ? [$inst getName] : [continue] }
     }]
-    set missing [lmap name $flops { expr { [dict exists $reached $name/SE] ? [continue] : $name } }]
-    set text "[expr { [llength $flops] - [llength $missing] }] of [llength $flops] scan flops take SE from scan_en"
+    set gates [lmap inst [$block getInsts] { expr { [regexp {^ICG} [[$inst getMaster] getName]] ? [$inst getName] : [continue] } }]
+    set missing [lmap name [concat $flops $gates] { expr { [dict exists $reached $name/SE] ? [continue] : $name } }]
+    set text "[expr { [llength $flops] + [llength $gates] - [llength $missing] }] of [expr { [llength $flops] + [llength $gates] }]\
+      SE pins ([llength $flops] scan flops, [llength $gates] clock gates) take scan_en"
     if { $flops == {} } { judge "scan enable" $text {"no scan flop found"} "" } else { judge "scan enable" $text $missing "not: " }
   }
   if { $level == "proj_top" } {

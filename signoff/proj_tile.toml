@@ -146,6 +146,13 @@ says = "FAIL  scan enable"
 needs = ["build/proj_tile/4_place.odb"]
 
 [[fault]]
+name = "tile_gate_scan_enable"
+build = "FAULT=gate_se openroad -no_init -exit tests/faults/damage_scan.tcl"
+command = "make check-floorplan-tile"
+says = "FAIL  scan enable"
+needs = ["build/proj_tile/4_place.odb"]
+
+[[fault]]
 name = "tile_missing_database"
 build = "rm build/proj_tile/4_place.odb"
 command = "make check-floorplan-tile"
@@ -172,6 +179,13 @@ name = "tile_scan_chain_break"
 build = "FAULT=chain_break openroad -no_init -exit tests/faults/damage_scan.tcl"
 command = "make scan-flush-tile"
 says = "no scan input, buffer or scan_out bit takes it"
+needs = ["build/proj_tile/4_place.odb"]
+
+[[fault]]
+name = "tile_scan_port_cut"
+build = "FAULT=port_cut openroad -no_init -exit tests/faults/damage_scan.tcl"
+command = "make scan-flush-tile"
+says = "ports cut from their nets"
 needs = ["build/proj_tile/4_place.odb"]
 
 [[fault]]

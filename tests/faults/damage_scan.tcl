@@ -8,6 +8,7 @@
 array set fault_database {
   gate_se build/proj_tile/4_place.odb
   chain_break build/proj_tile/4_place.odb
+  port_cut build/proj_tile/4_place.odb
   tile_hookup build/proj_top/4_place.odb
 }
 if { ![info exists fault_database($::env(FAULT))] } {
@@ -55,6 +56,11 @@ switch $::env(FAULT) {
     $pin disconnect
     $pin connect [tie_low_net]
     puts "Tied SI of [$flop getName] low"
+  }
+  port_cut {
+    # Port scan_in[1] cut from its net, whose name stays scan_in[1]
+    [[ord::get_db_block] findBTerm {scan_in[1]}] disconnect
+    puts "Cut port scan_in\[1\] from its net"
   }
   tile_hookup {
     # Scan inputs of tiles 3 and 4 swapped at the top, so that chain 6 runs

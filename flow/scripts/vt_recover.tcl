@@ -140,6 +140,7 @@ proc step_master { inst } {
 proc timing_figures { } {
   set figures [dict create]
   dict set figures setup_SS [expr { 1e12 * [sta::worst_slack_scene [sta::find_scene SS] max] }]
+  dict set figures setup_tns_SS [expr { 1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max] }]
   foreach corner {SS TT FF} {
     dict set figures hold_$corner [expr { 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min] }]
   }
@@ -148,8 +149,14 @@ proc timing_figures { } {
   return $figures
 }
 
-# Names of the figures that lie beyond their bounds: slacks below, counts above
-set slack_names {setup_SS hold_SS hold_TT hold_FF}
+# Names of the figures that lie beyond their bounds: slacks below, counts
+# above. The total negative setup slack at SS is bound as well as the
+# worst: on an input that misses setup, a bound on the worst slack alone
+# lets every other path fall to it. The top's step on the release build
+# of commit a865473, whose input missed by 84.6 ps on one bus stem, moved
+# 11,723 cells to RVT and took the total negative slack at SS from -163.5
+# ps to -18,144.8 ps, with its worst slack no worse.
+set slack_names {setup_SS setup_tns_SS hold_SS hold_TT hold_FF}
 proc broken_bounds { figures bounds } {
   set broken {}
   dict for {name bound} $bounds {
@@ -445,8 +452,9 @@ proc cells_to_take_back { broken live whole_paths } {
   global bounds slack_tolerance step_growth takeback_margin
   set found [dict create]
   foreach name $broken {
-    if { $name == "setup_SS" } {
-      set bound [dict get $bounds $name]
+    if { $name in {setup_SS setup_tns_SS} } {
+      # The total counts every path below 0
+      set bound [expr { $name == "setup_SS" ? [dict get $bounds $name] : 0.0 }]
       foreach path [lsort -real -index 0 [timing_paths SS max [expr { $bound - $slack_tolerance }] 5]] {
         lassign $path slack pins
         set shortfall [expr { $whole_paths ? 1e30 : $takeback_margin * ($bound - $slack) }]
@@ -605,8 +613,9 @@ close $report
 set failures {}
 foreach name $slack_names {
   if { [dict get $after $name] < [dict get $before $name] - $slack_tolerance } {
-    lappend failures [format "FAIL  %s worst slack %.2f ps after the step, %.2f ps before" \
-      $name [dict get $after $name] [dict get $before $name]]
+    lappend failures [format "FAIL  %s %s %.2f ps after the step, %.2f ps before" \
+      $name [expr { $name == "setup_tns_SS" ? "total negative slack" : "worst slack" }] \
+      [dict get $after $name] [dict get $before $name]]
   }
 }
 foreach name {slew capacitance} {
@@ -650,6 +659,8 @@ foreach corner {TT SS} {
 }
 puts $report [format "  %-34s %14.2f %14.2f" "Setup at SS, worst slack, ps" \
   [dict get $before setup_SS] [dict get $after setup_SS]]
+puts $report [format "  %-34s %14.2f %14.2f" "Setup at SS, total negative, ps" \
+  [dict get $before setup_tns_SS] [dict get $after setup_tns_SS]]
 foreach corner {SS TT FF} {
   puts $report [format "  %-34s %14.2f %14.2f" "Hold at $corner, worst slack, ps" \
     [dict get $before hold_$corner] [dict get $after hold_$corner]]

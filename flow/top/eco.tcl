@@ -103,15 +103,19 @@ proc repair_step { name command required } {
 # the tiles' bus inputs, where one bus net reaches a pin that misses hold
 # and another that is tight in setup. A cell at the load pin delays that
 # pin's paths only. Each round times the endpoints within the margin at
-# every corner and gives each pin whose setup slack at SS is at least
-# hold_setup_ratio times its miss, plus the margin, the smallest delay
-# cell of hold_load_cells whose delay at FF covers the miss; pins with
-# less room are reported and left. Returns the cells added.
-# Delay cells with their delay at FF (ps), from the kit's RVT Liberty at
-# FF for a 10 ps input edge into 0.72 fF; at SS each takes about twice as
-# long (28.3, 42.2, 57.8 and 74.8 ps), hence the setup room asked for
+# every corner and gives each pin the smallest delay cell that covers its
+# miss at each corner where it misses (at SS by the cell's delay at SS,
+# elsewhere by its delay at FF, the least), if the pin's setup slack at SS
+# is at least the cell's delay at SS plus the margin; pins with less room
+# are reported and left. Up to the release build of commit a865473 the
+# cell was chosen by its delay at FF alone and the room asked was three
+# times the miss: the track inputs that missed hold at SS by up to 48.1
+# ps, with 103.8 ps of setup, were left, where HB3xp67 (57.8 ps at SS)
+# covers them. Returns the cells added.
+# Delay cells with their delay at FF and at SS (ps), from the kit's RVT
+# Liberty for a 10 ps input edge into 0.72 fF
 set hold_load_cells {HB1xp67_ASAP7_75t_R 14.8 HB2xp67_ASAP7_75t_R 21.7 HB3xp67_ASAP7_75t_R 29.4 HB4xp67_ASAP7_75t_R 37.8}
-set hold_setup_ratio 3
+set hold_load_cells_ss {HB1xp67_ASAP7_75t_R 28.3 HB2xp67_ASAP7_75t_R 42.2 HB3xp67_ASAP7_75t_R 57.8 HB4xp67_ASAP7_75t_R 74.8}
 set hold_load_rounds 3
 proc hold_misses { margin } {
   global kit_corners
@@ -121,15 +125,18 @@ proc hold_misses { margin } {
       set pin [get_property $path endpoint]
       set name [get_full_name $pin]
       set slack [get_property $path slack]
-      if { ![dict exists $pins $name] || $slack < [lindex [dict get $pins $name] 0] } {
-        dict set pins $name [list $slack $pin]
+      if { ![dict exists $pins $name] } {
+        dict set pins $name [list $slack $pin [dict create]]
       }
+      lassign [dict get $pins $name] worst pin needs
+      dict set needs $corner [expr { $margin - $slack }]
+      dict set pins $name [list [expr { min($worst, $slack) }] $pin $needs]
     }
   }
   return $pins
 }
 proc repair_hold_at_loads { margin } {
-  global hold_load_cells hold_setup_ratio hold_load_rounds
+  global hold_load_cells hold_load_cells_ss hold_load_rounds
   set added 0
   set cells [get_lib_cells -quiet [lmap cell [dict keys $hold_load_cells] { string cat */ $cell }]]
   unset_dont_use $cells
@@ -138,20 +145,33 @@ proc repair_hold_at_loads { margin } {
     set count 0
     set left 0
     dict for { name miss } $misses {
-      lassign $miss slack pin
-      set need [expr { $margin - $slack }]
-      set setup [get_property $pin slack_max]
-      if { $setup == "" || $setup < $hold_setup_ratio * $need + $margin } {
-        incr left
-        puts [format "Hold at %s: %.1f ps, setup %s ps; no room for a delay cell" $name $slack $setup]
-        continue
-      }
-      set choice [lindex [dict keys $hold_load_cells] end]
+      lassign $miss slack pin needs
+      # The smallest cell whose delay covers the need at each corner that
+      # misses: its delay at SS where SS misses, at FF elsewhere (TT's
+      # delays lie above FF's)
+      set choice ""
       dict for { cell delay } $hold_load_cells {
-        if { $delay >= $need } {
+        set covers 1
+        dict for { corner need } $needs {
+          set reach [expr { $corner == "SS" ? [dict get $hold_load_cells_ss $cell] : $delay }]
+          if { $reach < $need } {
+            set covers 0
+          }
+        }
+        if { $covers } {
           set choice $cell
           break
         }
+      }
+      if { $choice == "" } {
+        set choice [lindex [dict keys $hold_load_cells] end]
+      }
+      set setup [get_property $pin slack_max]
+      set cost [dict get $hold_load_cells_ss $choice]
+      if { $setup == "" || $setup < $cost + $margin } {
+        incr left
+        puts [format "Hold at %s: %.1f ps, setup %s ps; no room for %s (%.1f ps at SS)" $name $slack $setup $choice $cost]
+        continue
       }
       set net [get_nets -of_objects $pin]
       insert_buffer -buffer_cell $choice -net $net -load_pins $pin -buffer_name hold_load -net_name hold_load_net
@@ -380,6 +400,61 @@ proc eco_repair_hold { } {
   }
 }
 repair_step hold [list eco_repair_hold] 0
+
+# Hold cells of this round that break setup come out again. The repair
+# guards setup by its own estimate of the nets that it makes, which has no
+# parasitics here (EST-0027): in the third round of the release build of
+# commit a865473 it put one HB4xp67 (hold30817) on the stem of
+# g_lane[3].u_lane_proj.slot_q[49], for a hold miss of 5.5 ps at FF at
+# u_tile_9's pin. The stem's wires toward u_tile_3, u_tile_11 and the B1
+# stage, 71 um across, stayed on the delay cell's weak output: 206 ps at
+# SS on 10.1 fF, where the timer had counted the pins alone, and setup at
+# SS fell from -41.2 to -84.6 ps at u_tile_3's pin. A cell that the repair
+# added (named hold and a number) comes out when it is a delay cell whose
+# output net spans more than hold_cell_reach_um (half perimeter of its
+# pins), or when the worst setup slack at SS through it lies below the
+# setup margin; the repair at the load pins, which asks each pin for its
+# own setup room, then takes its place. Returns the cells removed.
+set hold_cell_reach_um 20
+proc remove_setup_breaking_hold_cells { } {
+  global block before setup_margin hold_cell_reach_um
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [info exists before($name)] || ![regexp {^hold[0-9]+$} $name] } {
+      continue
+    }
+    set output ""
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set output [get_pins $name/[[$iterm getMTerm] getName]]
+        set net [$iterm getNet]
+      }
+    }
+    set span 0.0
+    if { $net != "NULL" } {
+      set xs [lmap iterm [$net getITerms] { lindex [center $iterm] 0 }]
+      set ys [lmap iterm [$net getITerms] { lindex [center $iterm] 1 }]
+      set span [ord::dbu_to_microns [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
+    }
+    set slack [expr { $output == "" ? "" : [get_property $output slack_max] }]
+    set master [[$inst getMaster] getName]
+    set far [expr { [string match HB* $master] && $span > $hold_cell_reach_um }]
+    if { $far || ([string is double -strict $slack] && $slack < $setup_margin) } {
+      lappend names $name
+      puts [format "Hold cell %s (%s): output net over %.1f um, setup at SS %s ps through it; removed" \
+        $name $master $span $slack]
+    }
+  }
+  if { [llength $names] > 0 } {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+set hold_cells_removed [remove_setup_breaking_hold_cells]
+puts "Hold cells that broke setup, removed: $hold_cells_removed"
 repair_hold_at_loads $hold_margin
 
 # Legalise the new and resized cells around the others, which stay put

@@ -379,7 +379,13 @@ proc hold_cell_to_buffers { name inst } {
 }
 
 repair_step design [list repair_design -slew_margin $route_slew_margin] 1
-repair_step setup [list repair_timing -setup -setup_margin $setup_margin] 0
+# Setup repair without its buffer removal: in the third round of the
+# release build of commit 0133fb2 the removal's slew estimate crashed the
+# tool (signal 11 in Resizer::stitchTrees under
+# estimateSlewsAfterBufferRemoval, a fault of this OpenROAD build that a
+# later upstream change guards), and in the rounds before it had removed
+# no buffer (reports/eco_repair_setup.txt, eco2_repair_setup.txt)
+repair_step setup [list repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal] 0
 shrink_spare_hold_cells
 # Hold repair keeps this much setup slack (ps) at SS on the paths that it
 # delays: a round's detailed route moves the wires that its repairs were

@@ -106,7 +106,8 @@ proc repair_step { name command required } {
 # every corner and gives each pin the smallest delay cell that covers its
 # miss at each corner where it misses (at SS by the cell's delay at SS,
 # elsewhere by its delay at FF, the least), if the pin's setup slack at SS
-# is at least the cell's delay at SS plus the margin; pins with less room
+# is at least hold_load_setup_ratio times the cell's delay at SS plus the
+# margin; pins with less room
 # are reported and left. Up to the release build of commit a865473 the
 # cell was chosen by its delay at FF alone and the room asked was three
 # times the miss: the track inputs that missed hold at SS by up to 48.1
@@ -116,6 +117,13 @@ proc repair_step { name command required } {
 # Liberty for a 10 ps input edge into 0.72 fF
 set hold_load_cells {HB1xp67_ASAP7_75t_R 14.8 HB2xp67_ASAP7_75t_R 21.7 HB3xp67_ASAP7_75t_R 29.4 HB4xp67_ASAP7_75t_R 37.8}
 set hold_load_cells_ss {HB1xp67_ASAP7_75t_R 28.3 HB2xp67_ASAP7_75t_R 42.2 HB3xp67_ASAP7_75t_R 57.8 HB4xp67_ASAP7_75t_R 74.8}
+# Setup room asked, in times a cell's delay at SS from the table: on the
+# routed path the late derate, the wire and the slower edge into the flop
+# add to it. In the third round of the release build of commit b190e67,
+# with the room asked at once the delay, four track inputs took an
+# HB1xp67 (28.3 ps in the table) that cost 37.3 ps, and ended 2.7 to 10.0
+# ps short of setup at SS, where their hold had been met within the margin.
+set hold_load_setup_ratio 1.5
 set hold_load_rounds 3
 proc hold_misses { margin } {
   global kit_corners
@@ -136,7 +144,7 @@ proc hold_misses { margin } {
   return $pins
 }
 proc repair_hold_at_loads { margin } {
-  global hold_load_cells hold_load_cells_ss hold_load_rounds
+  global hold_load_cells hold_load_cells_ss hold_load_rounds hold_load_setup_ratio
   set added 0
   set cells [get_lib_cells -quiet [lmap cell [dict keys $hold_load_cells] { string cat */ $cell }]]
   unset_dont_use $cells
@@ -167,10 +175,10 @@ proc repair_hold_at_loads { margin } {
         set choice [lindex [dict keys $hold_load_cells] end]
       }
       set setup [get_property $pin slack_max]
-      set cost [dict get $hold_load_cells_ss $choice]
+      set cost [expr { $hold_load_setup_ratio * [dict get $hold_load_cells_ss $choice] }]
       if { $setup == "" || $setup < $cost + $margin } {
         incr left
-        puts [format "Hold at %s: %.1f ps, setup %s ps; no room for %s (%.1f ps at SS)" $name $slack $setup $choice $cost]
+        puts [format "Hold at %s: %.1f ps, setup %s ps; no room for %s (%.1f ps at SS asked)" $name $slack $setup $choice $cost]
         continue
       }
       set net [get_nets -of_objects $pin]

@@ -3,7 +3,7 @@ Integration notes
 
 The projector is one hard block, ``proj_top``, that holds sixteen instances of the hardened region tile ``proj_tile``, eight map SRAMs and the spine logic. It has one clock, one reset and no analog pins. Its ports, formats and framing are given in the Interface, and its floorplan, clocking and power grid in the Specification. These notes give what you need to place the block in the correlator ASIC.
 
-Each figure names the run that produced it and its corner. The tile is run tile-route-5, whose final stage reads the database of the Vt step; its sign-off run tile-signoff-6 ends in SIGNOFF PASS. The top is run top-route-4, built through make around tile-route-5's views, LEF and GDS, after three ECO rounds on its extracted wires; its floorplan, pins and grid are those of top-route-3, from the same scripts. The top's sign-off and the flat timing across the hierarchy are given in the README's table of targets and in runs/closure.rst; flat timing fails on the bus into the tiles (section Port budgets).
+Each figure names the run that produced it and its corner. The figures are measured on the release build of commit aac403c (Release 1.0, section Build 4): the tile is run tile-route-9, whose final stage reads the database of the Vt step, and its sign-off run tile-signoff-11 ends in SIGNOFF PASS; the top is run top-route-16, built through make around tile-route-9's views, LEF and GDS, after three ECO rounds on its extracted wires and the Vt step, and signed off in run top-signoff-14. A figure that names an older run comes from that run and is marked so. The map SRAMs have a typical view only, so every figure that rests on them is an estimate and says so.
 
 Views
 -----
@@ -27,23 +27,23 @@ Outline and floorplan
 =============  ===================================  ==========================================  ============
 Level          Outline                              Core                                        Run
 =============  ===================================  ==========================================  ============
-``proj_tile``  80.244 x 80.730 um (6,478.1 um2)     78.084 x 78.570 um, 1.08 um inside           tile-route-5
-``proj_top``   732.132 x 248.400 um (181,862 um2)   (1.080, 1.080) to (731.052, 247.320) um      top-route-4
+``proj_tile``  80.244 x 80.730 um (6,478.1 um2)     78.084 x 78.570 um, 1.08 um inside           tile-route-9
+``proj_top``   732.132 x 248.400 um (181,862 um2)   (1.080, 1.080) to (731.052, 247.320) um      top-route-16
 =============  ===================================  ==========================================  ============
 
-The die area is held to 182,000 um2 by the top's sign-off limits. Coordinates below are from the die's lower left corner (top-route-3, ``reports/floorplan.txt``).
+The die area is held to 182,000 um2 by the top's sign-off limits. Coordinates below are from the die's lower left corner (top-route-16, ``reports/floorplan.txt``). The Specification's floorplan estimated 85 x 85 um tiles and a die of 790 x 260 um; the built figures above replace them.
 
 1. Tiles 0 to 7 form the north row, placed R0 at y = 155.250 to 235.980 um. Tiles 8 to 15 form the south row, placed MX at y = 12.420 to 93.150 um. Tiles T and T + 8 share column T, and the columns start at x = 12.528, 103.680, 194.832, 285.552, 376.704, 467.856, 559.008 and 649.728 um.
 2. The channels between tiles are 10.476 to 10.908 um wide, against 12 um (Requirements, item 5). Each tile row stands 1.08 um from the spine.
 3. The spine's rows run from y = 94.230 to 154.170 um. Its west end holds four lane groups of 58.260 um (x = 11.340 to 244.380 um), each with its phi and eta SRAM (8.360 x 42.000 um) back to back at y = 103.680 to 145.680 um.
 4. Powered port-buffer bands 10.26 um deep run along the north, south and west edges.
 
-The tile routes on M1 to M5, and its LEF blocks M1 to M5 (tile-route-5). The top routes signals on M2 to M7 and its clock on M5 to M7. M8 and M9 carry only the power mesh. The top uses every layer from M1 to M9, so its LEF blocks them all and you route over the block on no layer.
+The tile routes on M1 to M5, and its LEF blocks M1 to M5 (tile-route-9). The top routes signals on M2 to M7 and its clock on M5 to M7. M8 and M9 carry only the power mesh. The top uses every layer from M1 to M9, so its LEF blocks them all and you route over the block on no layer.
 
 Pins
 ----
 
-Top pins lie on the layer whose direction crosses their edge: M4 on the west edge and M5 on the north and south edges. Each pin is 0.3 um long and as wide as its layer's wire, with a pitch of at least 0.192 um. The east edge has no pins. The figures are those of top-route-3's placed database and ``flow/top/pins.tcl``.
+Top pins lie on the layer whose direction crosses their edge: M4 on the west edge and M5 on the north and south edges. Each pin is 0.3 um long and as wide as its layer's wire, with a pitch of at least 0.192 um. The east edge has no pins. The figures are those of top-route-3's placed database and ``flow/top/pins.tcl``, which has not changed since; top-route-16's floorplan report gives the same die and rows.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ Top pins lie on the layer whose direction crosses their edge: M4 on the west edg
      - 568
      - The same for tiles 8 to 15, at the same x as for tile T - 8.
 
-The supply pins are M9 straps 1.6 um wide over the core's height. ``VDD`` has three straps 5.6 um apart under each bump column x = 25 + 50k um (k = 0 to 14, 45 straps), and ``VSS`` under each column x = 50 + 50k um (k = 0 to 13, 42 straps). Every tile pin is on M5, 0.024 x 0.3 um (tile-route-4 LEF, ``flow/tile/pins.tcl``), and the tile's south edge faces the spine in both rows.
+The supply pins are M9 straps 1.6 um wide over the core's height. ``VDD`` has three straps 5.6 um apart under each bump column x = 25 + 50k um (k = 0 to 14, 45 straps), and ``VSS`` under each column x = 50 + 50k um (k = 0 to 13, 42 straps). Every tile pin is on M5, 0.024 x 0.3 um (tile-route-9 LEF, ``flow/tile/pins.tcl``), and the tile's south edge faces the spine in both rows.
 
 .. list-table::
    :header-rows: 1
@@ -101,27 +101,27 @@ The insertion delay from a clock pin to the registers behind it is given below i
      - FF
      - Run
    * - tile ``clk`` to the tile's flops
-     - 274.3 / 322.0
-     - 194.2 / 227.5
-     - 148.2 / 172.4
-     - tile-route-5
+     - 274.0 / 310.8
+     - 202.5 / 217.9
+     - 153.7 / 159.9
+     - tile-route-9
    * - top ``clk`` to the top's own registers
-     - 866.1 / 939.4 / 994.6
-     - 610.7 / 666.1 / 724.9
-     - 463.1 / 506.8 / 566.2
-     - top-eco-3
+     - 1,009.4 / 1,154.8 / 1,211.1
+     - 735.1 / 827.1 / 868.9
+     - 570.0 / 634.1 / 672.8
+     - top-route-16
    * - top ``clk`` to the flops of the sixteen tiles
-     - 958.1 / 995.0 / 1,041.1
-     - 691.1 / 718.9 / 754.0
-     - 536.2 / 558.6 / 586.4
-     - top-eco-3
-   * - farthest port, bus-stage or tile register from the port registers' mean (limit 47 ps)
-     - 41.9 (port registers); 101.2 (bus stages)
-     - 48.6; 83.2
-     - 54.1; 74.4
-     - top-eco-3
+     - 1,122.8 / 1,156.7 / 1,193.2
+     - 808.7 / 834.6 / 862.0
+     - 625.9 / 647.0 / 668.3
+     - top-route-16
+   * - farthest port register; farthest bus-stage or tile register, from the port registers' mean (limit 47 ps)
+     - 21.8; 56.4 (``u_bus_pipe.b0_cfg_q_reg``, fails)
+     - 32.8; 39.7
+     - 44.1; 34.3
+     - top-route-16
 
-Sign-off puts the mean clock arrival at the tile's port registers at 333.5 ps at SS, 232.1 ps at TT and 174.2 ps at FF, with the SDC's ``BUFx2_ASAP7_75t_R`` driving ``clk``. The port registers lie within 16.2, 11.9 and 8.9 ps of that mean, against 47 ps, the tile's skew is 32.3 ps at SS, and its clock slew 39.0 ps at TT, against 60 ps (tile-signoff-4).
+Sign-off puts the mean clock arrival at the tile's 485 port registers at 334.4 ps at SS, 232.7 ps at TT and 174.6 ps at FF, with the SDC's ``BUFx2_ASAP7_75t_R`` driving ``clk``. The port registers lie within 17.0, 12.0 and 9.0 ps of that mean, against 47 ps, and the tile's clock slew is 38.5 ps at TT, against 60 ps (tile-signoff-11).
 
 ``rst_n`` is active low and asynchronous at the pin. The block synchronises it with two flops and resets itself synchronously, so ``clk`` must run while ``rst_n`` is low. Hold ``rst_n`` low for at least two cycles of ``clk``, since a shorter pulse can be missed by the synchroniser. The block takes words from the second cycle after ``rst_n`` rises (Interface, section Reset). A reset drops any list that a link is sending, and that list ends without ``lnk_eof``.
 
@@ -150,30 +150,30 @@ Ports                                      ``func``, max / min     ``shift``, ma
      - Setup slack, SS
      - Hold slack, FF
      - Run
-   * - track inputs into the lane input registers
-     - +7.0 ps (``trk3_data[5]``)
-     - met; the top's worst hold slack at FF is +5.3 ps (``u_tile_10``)
-     - top-route-4
+   * - track inputs into the lane input registers, and every top path
+     - +3.65 ps (top's worst, inside lane 1)
+     - +5.51 ps (top's worst)
+     - top-signoff-14
    * - tiles' links to the ``lnkT`` ports, flat
-     - +245.1 ps
-     - +50.3 ps
-     - top-route-4
+     - +215.3 ps
+     - +58.9 ps
+     - top-route-16
    * - ``stat_err`` and ``scan_out``
-     - met (flow's final timing)
+     - +144.3 ps (``stat_err[3]``)
      - met
-     - top-route-4
+     - top-signoff-14
    * - bus and reset into the tiles, flat
-     - bus -64.1 ps, reset +5.9 ps
-     - bus -2.8 ps, reset +34.7 ps
-     - top-route-4
+     - bus +8.2 ps, reset +24.7 ps
+     - bus +5.3 ps, reset +43.8 ps
+     - top-route-16
    * - the tile alone, its outputs
-     - +133.7 ps, to ``scan_out[1]``
-     - +54.7 ps, to ``lnk_data[39]``
-     - tile-signoff-4
+     - +111.8 ps, to ``lnk_data[0]``
+     - +55.0 ps, to ``lnk_data[38]``
+     - tile-signoff-11
    * - the tile alone, every path
-     - +12.1 ps, ``u_presort`` to ``u_out_buf``
-     - +12.7 ps, a scan-chain link in ``u_out_buf``; the bus inputs +18.6 ps at TT
-     - tile-signoff-4
+     - +20.6 ps, ``u_presort`` to ``u_out_buf``
+     - +12.3 ps, ``bus_data[223]`` into ``u_tile_in``; +18.1 ps at TT, +31.2 ps at SS
+     - tile-signoff-11
 
 Configuration sequence
 ----------------------
@@ -203,29 +203,29 @@ The block has one supply, with the pins ``VDD`` and ``VSS`` on the M9 straps of 
      - Tiles
      - Run
    * - ``func``, full load, TT
-     - 57.085 mW, clock tree 16.373 mW (28.7%)
-     - 8.459 mW
-     - 48.626 mW
-     - top-route-3
+     - 57.428 mW, clock tree 15.770 mW (27.5%)
+     - 8.700 mW
+     - 48.728 mW
+     - top-route-16
    * - ``func``, idle, TT
-     - 8.827 mW, 15.5% of full load (fails the 15%)
-     - 3.839 mW (its clock tree 2.888 mW)
-     - 4.988 mW
-     - top-route-3
+     - 8.515 mW, 14.8% of full load
+     - 3.365 mW (its clock tree 2.359 mW)
+     - 5.150 mW
+     - top-route-16
    * - leakage, SS, default activity
-     - 1.0552 mW
-     - 0.0357 mW
-     - 1.0195 mW
-     - top-route-3
+     - 1.6806 mW
+     - 0.0758 mW
+     - 1.6048 mW
+     - top-route-16
 
-The figures are standard-cell power from ``make power-ratio`` on top-route-3 with tile-signoff-4's netlist and parasitics, map SRAMs left out. The idle ratio rose from 14.4% on the first full pass to 15.5%: the top's own clock tree idles at 2.888 mW against 2.122 mW, from the delay chains of BUFx8 that align its branches. No check measures the power in ``shift``. The tile alone draws 9.729 mW at TT in its own bench's workload run, of which 2.640 mW in the clock tree and 0.0069 mW of leakage (tile-signoff-4). After the Vt step its leakage with the default activity is 0.0064 mW at TT and 0.0627 mW at SS, against 0.0114 mW and 0.1036 mW before it (tile-route-4, ``reports/vt_summary.txt``).
+The figures are standard-cell power from ``make power-ratio HIER_SOURCE=flow`` on top-route-16 with tile-route-9, map SRAMs left out. No check measures the power in ``shift``. The tile alone draws 9.732 mW at TT in its own bench's workload run, of which 2.641 mW in the clock tree and 0.0127 mW of leakage (tile-signoff-11). Its Vt step took its leakage with the default activity from 0.0129 to 0.0111 mW at TT and from 0.1121 to 0.0993 mW at SS (tile-route-9, ``reports/vt_summary.txt``).
 
 Each of the eight map SRAMs is taken as 3 mW (Requirements, item 5), 24 mW in all, since their view is typical only. At full load the block therefore draws its standard-cell power above plus 24 mW at TT (estimate).
 
 IR drop and the bump map
 ------------------------
 
-The static IR drop is judged with the block fed from a flip-chip bump array over it. Each rail has a bump on a 50 um pitch, ``VDD`` from (25, 25) um and ``VSS`` from (50, 50) um, so that the two rails form a checkerboard. Each bump is a 16 um pad on the three M9 straps of its rail under it, with a feed point every 2 um along each strap inside the pad. This feed is an assumption of the project, since the ASIC's bump map is not given. On the 732.132 x 248.400 um die, ``signoff/proj_top.sources.toml`` holds 70 ``VDD`` bumps with 1,680 feed points and 56 ``VSS`` bumps with 1,344, on the M9 straps of top-route-3's grid. Each SRAM draws its 3 mW in the analysis. If your bump map or the SRAMs' current differs, judge the drop again with your feed points and loads.
+The static IR drop is judged with the block fed from a flip-chip bump array over it. Each rail has a bump on a 50 um pitch, ``VDD`` from (25, 25) um and ``VSS`` from (50, 50) um, so that the two rails form a checkerboard. Each bump is a 16 um pad on the three M9 straps of its rail under it, with a feed point every 2 um along each strap inside the pad. This feed is an assumption of the project, since the ASIC's bump map is not given. On the 732.132 x 248.400 um die, ``signoff/proj_top.sources.toml`` holds 70 ``VDD`` bumps with 1,680 feed points and 56 ``VSS`` bumps with 1,344, on the M9 straps of the top's grid (unchanged since top-route-3). Each SRAM draws its 3 mW in the analysis. If your bump map or the SRAMs' current differs, judge the drop again with your feed points and loads.
 
 The 3% per rail is shared out as 0.6% inside a tile and 2.4% in the top, and ``make ir-sum`` adds the two levels' worst figures (Specification, section Power grid and IR drop).
 
@@ -239,20 +239,20 @@ The 3% per rail is shared out as 0.6% inside a tile and 2.4% in the top, and ``m
      - Limit
      - Run
    * - tile
-     - 0.129% (0.905 mV)
-     - 0.107% (0.747 mV)
+     - 0.108% (0.755 mV)
+     - 0.106% (0.742 mV)
      - 0.6%
-     - tile-signoff-4
+     - tile-signoff-11
    * - top
-     - 1.53% (10.7 mV)
-     - 1.18% (8.29 mV)
+     - 1.530% (10.7 mV)
+     - 1.177% (8.24 mV)
      - 2.4%
-     - top-signoff-3
+     - top-signoff-14
    * - sum
-     - 1.660% (11.60 mV)
-     - 1.291% (9.04 mV)
+     - 1.638% (11.46 mV)
+     - 1.283% (8.98 mV)
      - 3%
-     - ``make ir-sum`` on tile-signoff-4 and top-signoff-3
+     - ``make ir-sum`` on tile-signoff-11 and top-signoff-14
 
 The 3 mW of each SRAM is the figure of the Requirements, not a measured one, since the SRAM's view is typical only. The top's drop near the SRAMs is therefore an estimate.
 
@@ -272,11 +272,11 @@ The block has 34 scan chains, with ``scan_en`` at the west edge. Every flop is a
    * - 2T and 2T + 1 (T = 0 to 15)
      - tile T
      - ``scan_in`` and ``scan_out`` bits 2T and 2T + 1, on the north edge in the columns of tiles 0 to 7 and on the south edge in those of tiles 8 to 15
-     - 1,459 flops each (tile-route-5, ``reports/scan.txt``; ``make scan-flush-tile SCAN_STAGE=6_final``: PASS)
+     - 1,459 flops each (tile-route-9, ``reports/scan.txt``; ``make scan-flush-tile SCAN_STAGE=6_final``: PASS, 3 items, 16 s)
    * - 32 and 33
      - top
      - ``scan_in`` and ``scan_out`` bits 32 and 33, on the west edge
-     - 1,237 flops each at scan insertion (top-route-4, ``reports/scan.txt``). 1,237 flops each on the final database, with 1,237 inverting stages (``make scan-flush-top SCAN_STAGE=6_final`` on top-route-4: PASS, 35 items, 506 s)
+     - 1,237 flops each at scan insertion (top-route-16, ``reports/scan.txt``). 1,237 flops each on the final database, with 1,237 inverting stages (``make scan-flush-top SCAN_STAGE=6_final`` on top-route-16: PASS, 35 items, 304 s)
 
 To shift the chains:
 
@@ -285,7 +285,7 @@ To shift the chains:
 3. Set ``scan_en`` to 0 and run the capture cycles in ``func``. Change ``scan_en`` only while the clock runs at the shift period.
 4. After scan test, reset the block and send the whole configuration again. The map SRAMs are on no chain, and shifting leaves their contents undefined.
 
-No lock-up latch is inserted where a chain changes clock branch. Hold buffers on the shift paths stand in for them (Specification, section Clock plan). The project's scan flush (``make scan-flush-tile`` and ``make scan-flush-top`` with ``SCAN_STAGE=6_final``) shifts a pattern through every chain of a level's final database. On top-route-3 it passes all 34 chains, each of which comes out inverted after as many cycles as it holds flops, and finds every one of the top's 2,474 scan flops on one chain (35 items, 549 s).
+No lock-up latch is inserted where a chain changes clock branch. Hold buffers on the shift paths stand in for them (Specification, section Clock plan). The project's scan flush (``make scan-flush-tile`` and ``make scan-flush-top`` with ``SCAN_STAGE=6_final``) shifts a pattern through every chain of a level's final database. On top-route-16 it passes all 34 chains, each of which comes out inverted after as many cycles as it holds flops, and finds every one of the top's 2,474 scan flops on one chain (35 items, 304 s).
 
 Checks across the hierarchy
 ---------------------------
@@ -307,8 +307,8 @@ The four-state reset check starts a level in Icarus from the all-unknown state, 
 =====  ==============================================  ===============  =============  ==========  ======
 Level  Netlist                                         Cells            Cycles judged  Simulation  Result
 =====  ==============================================  ===============  =============  ==========  ======
-tile   tile-route-5                                    26,528           199            7.3 s       PASS
-top    top-route-4, each tile as tile-route-5          442,755 flat     650            135.9 s     PASS
+tile   tile-route-9                                    25,566           199            2.4 s       PASS
+top    top-route-16, each tile as tile-route-9         433,779 flat     650            58.4 s      PASS
 =====  ==============================================  ===============  =============  ==========  ======
 
-The top's run takes about 4 minutes in all: 78 s to build the bench, with a peak of 4.7 GB, and 129 s to simulate, with 2.2 GB. The tile's netlist also passes the other seven tile cases (``XPROP_TESTS`` with every case of ``tests/cases/tile``), in 134 s of simulation together.
+The top's run took 36.7 s to build the bench and 58.4 s to simulate (top-route-16). On tile-route-5 the tile's netlist also passed the other seven tile cases (``XPROP_TESTS`` with every case of ``tests/cases/tile``), in 134 s of simulation together; they were not run on tile-route-9.

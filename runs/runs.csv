@@ -45,3 +45,8 @@ top-route-10,2026-12-23,32baa15,proj_top,final,15.0,0.0,5.5,0,,24869,1.9,make to
 top-route-11,2026-12-23,8286275,proj_top,final,5.3,0.0,5.0,0,,24910,1.8,make top-gds from synthesis; midway clock measure with the flat insertion gap; per-tile root-gate chains in the ECO; lane tap fell back to the root chain (22 BUFx4); ECO rounds 699/581/351 s; Vt RVT 92.6% SLVT 0.6%; flat timing PASS (func SS +5.3/+5.8 ps; FF hold +5.0 ps; shift pass); clock report PASS (45.1/42.7/45.0 ps); idle ratio 15.03% (8.657/57.613 mW) FAIL by 0.015 mW; top-signoff-12 SIGNOFF PASS (30 checks, 17 faults; setup +5.31 ps at SS, hold +5.02 ps at FF; 49 min at 8 cores, run alone; an earlier run beside the flat checks was killed); see runs/closure.rst
 tile-route-8,2026-12-23,199ca59,proj_tile,final,20.6,0.0,12.3,0,0,25566,54.9,make LEVEL=proj_tile gds views with FLOW_THREADS=4 (load above 6) from an empty build folder; chains stitched by clock branch: 17 branch changes (1361 before) and 7366 um of scan wire (5048); 411 hold cells (shift 61 inputs 307 other 43) against 1385; route 4 threads 2209 s; 3586 s synthesis to views; Vt step RVT 75.0->79.5% SLVT 2.3->1.6% (its first round taken back whole); view insertion 298.1/219.3/166.1 ps at SS/TT/FF (298.2/219.6/166.3); SS setup and FF hold from sign-off (tile-signoff-9: SIGNOFF FAIL on record only: cell area 3335.9 um2 against 3434.1 recorded); see runs/closure.rst
 top-route-12,2026-12-23,efa3319,proj_top,final,1.2,0.0,5.7,0,,24916,1.8,make top-gds from synthesis around tile-route-7 in its own build folder; delay chains' inner cells HB1xp67 (251; 333 BUFx2 on top-route-11); route 12 threads 433 s 7.5 GB; ECO rounds 662/669/728 s (run again from the ECO for the lane placement of efa3319: same choices and same database; Vt and final not rerun); Vt RVT 53.2->94.9% SLVT 0.7%; top-signoff-13 SIGNOFF PASS (29 checks, lock not applicable in that checkout; setup +1.24 ps SS hold +5.70 ps FF; 58 min 8 cores); idle ratio PASS 14.64% (8.396/57.336 mW); flat timing PASS (func SS +1.2/+7.1 ps; FF hold +5.7 ps); clock report FAIL at FF port registers 50.4 ps (lane input registers early; SS 26.8 TT 43.5); see runs/closure.rst
+tile-route-9,2026-12-23,a865473,proj_tile,final,20.6,0.0,12.3,0,0,25566,54.9,"release build: make results on a clean clone with an empty build folder, tile flow of 199ca59 at FLOW_THREADS=8; the same figures as tile-route-8 at 4 threads (25,566 cells; Vt step RVT 75.0->79.5% SLVT 2.3->1.6%, leakage 0.0129->0.0111 mW at TT and 0.1121->0.0993 mW at SS; view insertion 274.0/310.8 ps min/max at SS); synthesis to views 2,435 s (route 1,204 s, Vt 307 s); tile-signoff-10 SIGNOFF PASS (27 checks; lock not applicable in that checkout; setup +20.6 ps SS, hold +12.3 ps FF; recorded); see runs/release.rst"
+top-route-13,2026-12-23,a865473,proj_top,final,-84.4,-18144.8,6.0,0,,25115,1.9,"release build 1 (top flow of f75275f) around tile-route-9: ECO rounds diverged on extracted wires, setup at SS -16.6->-34.2 ps (round 1), -17.0->-15.1 (2), -41.2->-84.6 (3): one HB4xp67 hold cell on the stem of a B0 slot register (71 um of wires, 206 ps at SS); the Vt step bound the worst slack only and moved 11,723 cells (RVT 52.9->99.3%), TNS at SS -163.5->-18,144.8 ps; hold at SS -27.5 ps on track inputs; lane step chose -1 BUFx4 and one HB1xp67 in round 2 (46.9 ps estimated); not signed off (its sign-off was stopped); ECO rounds 986/704/740 s; see runs/release.rst"
+top-route-14,2026-12-23,0133fb2,proj_top,eco3,-10.8,,4.0,0,,,,"release build 2 (ECO hold guard, load-pin repair by the miss's corner, Vt step bound on TNS) from the first ECO round of top-route-13's routed database: setup at SS -16.6->-15.3 ps (round 1), -9.8->-6.3 (2, hold met at every corner: FF +4.0 SS +4.5 TT +9.2), -10.8 at the start of round 3, whose setup repair crashed OpenROAD (signal 11 in Resizer::stitchTrees under the buffer-removal move); figures are the rounds' own timing on extracted wires; ECO round 1 895 s; see runs/release.rst"
+top-route-15,2026-12-23,b190e67,proj_top,vt,-10.0,-23.4,3.1,0,,,,"release build 3 (ECO setup repair without buffer removal) from the first ECO round: setup at SS -16.6/-15.3, -9.8/-6.5, -10.9/-10.0 ps (start/end of each round); hold met at every corner after round 3 (FF +3.1, SS +1.4, TT +9.2); Vt step bound on TNS: RVT 53.4->93.1%, setup unchanged (-10.04 worst, -23.44 total), leakage 1.0571->1.0392 mW TT; the 4 misses are track inputs that took an HB1xp67 at their register in round 3 (37.3 ps on the path against 28.3 in the table); stopped at the final stage; tile-signoff-11 beside it SIGNOFF PASS (701 s, 4 cores); ECO rounds 909/791/725 s; see runs/release.rst"
+top-route-16,2026-12-24,aac403c,proj_top,final,3.7,0.0,5.5,0,,24715,1.8,"Release 1.0 build (tag v1.0) from the first ECO round around tile-route-9: setup at SS -16.6/-9.8, -9.8/-59.6, -59.6/+3.5 ps (start/end of each round); Vt RVT 53.3->93.2% SLVT 0.6%, leakage 1.0563->1.0392 mW TT; top-signoff-14 SIGNOFF PASS (29 checks; setup +3.65 ps SS, hold +5.51 ps FF; 2,889 s on 8 cores; recorded); flat timing PASS (func SS +3.7/+8.3 ps, FF hold +5.3 ps; shift pass); clock report FAIL at SS (bus and tile registers 56.4 ps, u_bus_pipe.b0_cfg_q_reg; TT 39.7 FF 34.3; port registers 21.8/32.8/44.1 ps); idle ratio PASS 14.8% (8.515/57.428 mW); IR sum PASS 1.638%/1.283%; scan flush and four-state PASS; ECO rounds 1026/797/816 s; see runs/release.rst"

@@ -1,28 +1,28 @@
 name,figure,value
-proj_tile,cell_area_um2,3434.11
+proj_tile,cell_area_um2,3335.92
 proj_tile,core_area_um2,6135.06
 proj_tile,die_area_um2,6478.1
 proj_tile,excepted_endpoints,0
 proj_tile,exceptions,2
-proj_tile,hold_slack_ns,0.012764
+proj_tile,hold_slack_ns,0.012328
 proj_tile,period_ns,0.941
-proj_tile,power_mw,9.7214
-proj_tile,setup_slack_ns,0.015617
+proj_tile,power_mw,9.73161
+proj_tile,setup_slack_ns,0.020583
 proj_tile,synth_cells,25261
 proj_tile,timed_endpoints,11812
-proj_tile,wire_length_um,131340
+proj_tile,wire_length_um,132737
 proj_top,bench_event_interval_cycles,32
 proj_top,bench_latency_cycles,11
-proj_top,cell_area_um2,3147.27
+proj_top,cell_area_um2,3137.18
 proj_top,core_area_um2,179748
 proj_top,die_area_um2,181862
 proj_top,excepted_endpoints,38
 proj_top,exceptions,6
-proj_top,hold_slack_ns,0.005698
+proj_top,hold_slack_ns,0.005509
 proj_top,max_delays_ns,0.47
 proj_top,period_ns,0.941
-proj_top,power_mw,212.195
-proj_top,setup_slack_ns,0.001241
+proj_top,power_mw,212.319
+proj_top,setup_slack_ns,0.003653
 proj_top,synth_cells,12353
 proj_top,timed_endpoints,20504
-proj_top,wire_length_um,433182
+proj_top,wire_length_um,433779

@@ -8,46 +8,47 @@ The specification is [spec/projector.rst](spec/projector.rst). Ports, words and 
 
 ## Status
 
-The tile is signed off: `signoff run signoff/proj_tile.toml` ends in SIGNOFF PASS on tile-route-7 (run tile-signoff-8, 28 checks; the layout repeats tile-route-5's). The top is signed off twice, on two layouts that each miss one of the project's own targets:
+Release 1.0 is tagged `v1.0` on commit aac403c. Its build (run record [runs/release.rst](runs/release.rst)) began with an empty build folder and a clean clone and ran the steps of `make results`; the top was built four times as its ECO faults were found and fixed, each time from its first ECO round, and make's stamps, which hash every input's content, show that every stage of the final build read aac403c's files.
 
-1. top-route-12, the top flow of commit efa3319 (delay chains of HB1xp67): top-signoff-13 SIGNOFF PASS (29 checks; setup +1.24 ps at SS, hold +5.70 ps at FF). Idle ratio PASS, 14.64% at TT (8.396 of 57.336 mW). Flat timing PASS in every mode and corner (func SS +1.2 ps setup, +7.1 ps hold; FF hold +5.7 ps). Clock report FAIL at FF: the earliest lane input register stands 50.4 ps before the port registers' mean, against 47 ps (SS 26.8 ps and TT 43.5 ps pass).
-2. top-route-11, the top flow of commit 8286275: top-signoff-12 SIGNOFF PASS (30 checks; setup +5.31 ps at SS, hold +5.02 ps at FF). Flat timing and the clock report PASS (45.1 / 42.7 / 45.0 ps at SS / TT / FF). Idle ratio FAIL, 15.03% (0.015 mW over).
+- The tile is signed off: tile-signoff-11, SIGNOFF PASS (27 checks) on tile-route-9.
+- The top is signed off: top-signoff-14, SIGNOFF PASS (29 checks) on top-route-16; setup +3.65 ps at SS, hold +5.51 ps at FF.
+- Flat timing, the idle ratio (14.8%), the IR sum, the scan flush and the four-state check pass on the final databases.
+- **The project's clock report fails at SS**: four bus-stage registers stand up to 56.4 ps after the port registers' mean (`u_bus_pipe.b0_cfg_q_reg`), against 47 ps. It passes at TT and FF. The block is therefore not closed against every target of its own clock plan; sign-off's own port skew passes at every corner.
 
-The block is therefore not signed off against every target. runs/signoff.csv holds top-signoff-13's figures. The current flow (commit efa3319 for the top) builds top-route-12. The tile flow of main now orders the scan chains by clock branch (commit b8f432e): its first build, tile-route-8, has 411 hold cells against 1,385 and is not yet the tile that the top is built around or signed off. Release 1.0 has not been made. The closure work and its runs are in [runs/closure.rst](runs/closure.rst) (the sections on top-route-11 and top-route-12 stand before the tile's hold-cell analysis), the first full pass in [runs/first_pass.rst](runs/first_pass.rst), and every run in [runs/runs.csv](runs/runs.csv).
+![Routed top level (top-route-16, signed off in top-signoff-14): sixteen tiles around the spine, with the SRAM pairs and lane logic at its west end](runs/pictures/proj_top_route.png)
 
 **RTL freeze.** The RTL is frozen at commit 3561751 (rtl/ is unchanged since). Later RTL changes need a reason from a report, a review or a failing test, named in their commit.
 
-![Routed tile, tile-route-5 (tile-route-6 and tile-route-7 repeat it)](runs/pictures/proj_tile_route.png)
+![Routed tile (tile-route-9)](runs/pictures/proj_tile_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +15.6 ps worst setup slack (sign-off); top +1.24 ps (sign-off, top-route-12), +5.31 ps (sign-off, top-route-11); flat, the top with its tiles: +1.2 ps on top-route-12, +5.3 ps on top-route-11 | tile-signoff-8, top-signoff-13, top-signoff-12, flat timing on top-route-12 and top-route-11 |
-| Hold at FF and every corner | met | tile +12.8 ps at FF (sign-off); top +5.70 ps at FF (sign-off, top-route-12), +5.02 ps (sign-off, top-route-11); flat +5.7 ps at FF and +7.1 ps at SS (top-route-12), +5.0 ps at FF (top-route-11) | tile-signoff-8, top-signoff-13, top-signoff-12, flat timing on top-route-12 and top-route-11 |
-| Clock: port skew and clock slew | 47.05 ps about the registers' mean; 60 ps at TT | sign-off: port skew and clock slew pass at every corner (top-route-12, top-route-11); clock report on top-route-12: FAIL at FF, port registers 26.8 / 43.5 / 50.4 ps and bus and tile registers 45.4 / 41.1 / 37.2 ps at SS / TT / FF (the lane input registers early at FF); on top-route-11: PASS, 36.3 / 31.8 / 38.3 ps and 45.1 / 42.7 / 45.0 ps | top-signoff-13, top-signoff-12, make clock-report on top-route-12 and top-route-11 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | tile +20.6 ps worst setup slack; top +3.65 ps; flat, the top with its tiles, +3.7 ps (bus into tiles +8.2 ps) | tile-signoff-11, top-signoff-14, flat timing on top-route-16 |
+| Hold at FF and every corner | met | tile +12.3 ps at FF; top +5.51 ps at FF, +8.30 ps at SS, +9.24 ps at TT; flat +5.3 ps at FF and +8.3 ps at SS | tile-signoff-11, top-signoff-14, flat timing on top-route-16 |
+| Clock: port skew and clock slew | 47.05 ps about the registers' mean; 60 ps at TT | sign-off: top port skew 40.4 / 31.9 / 40.1 ps at SS / TT / FF, clock slew 42.4 ps; tile 17.0 / 12.0 / 9.0 ps, 38.5 ps. Clock report (flat): port registers 21.8 / 32.8 / 44.1 ps PASS; bus and tile registers 56.4 / 39.7 / 34.3 ps, **FAIL at SS** | top-signoff-14, tile-signoff-11, make clock-report on top-route-16 |
 | Latency, last track to first list word | at most 15 cycles | 11 cycles in full load; at most 15 with a held list | bench workload, every bench run |
 | Event interval on a link | 32 cycles | 32 cycles | bench workload |
-| Tile size | about 24,000 cells | 26,528 routed cells (25,261 after synthesis) at LIST_DEPTH 22 | tile-route-7 |
-| Top size | about 14,000 cells | 24,916 routed cells on top-route-12 (24,910 on top-route-11); the tiles' 60 ps input limit gives their bus pins repeaters of their own | top-route-12, top-route-11 |
-| Tile utilisation | 52% at RTL freeze | 52.0% at placement (56.5% after the tree and repairs) | tile-route-5 |
-| SLVT at most 25%, RVT at least 35% | each level | tile 0.5% and 95.0% (1.6% and 76.3% before the Vt step); top 0.7% and 94.9% on top-route-12 (5.6% and 53.2% before) | tile-route-7, top-route-12 |
-| Leakage, before and after the Vt step | recorded | tile 0.0116 to 0.0062 mW at TT, 0.1045 to 0.0613 mW at SS; the top's step, whose report counts the tiles' and SRAMs' views too, 1.0598 to 1.0393 mW at TT and 1.2662 to 1.1065 mW at SS (top-route-12) | tile-route-5 (repeated by tile-route-7), top-route-12 (reports/vt_summary.txt) |
-| Coverage, lines and branches | 90% | 100% at both levels | tile-signoff-8, top-signoff-13 |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 30 and 18; top passes | tile-signoff-8, top-signoff-13 |
-| Idle power over full load | at most 15% | 14.64% at TT (8.396 of 57.336 mW) on top-route-12: PASS; 15.03% (8.657 of 57.613 mW) on top-route-11: fails, 0.015 mW over; leakage at SS with the default activity 1.0726 mW (top-route-12) | make power-ratio on top-route-12 and top-route-11 with tile-route-7 |
-| Static IR drop | 3% per rail | tile 0.105% on VDD and 0.106% on VSS (its goal 0.6%); top passes (its goal 2.4%) | tile-signoff-8, top-signoff-13 |
-| SIGNOFF PASS, tile and top | required | tile SIGNOFF PASS; top SIGNOFF PASS on top-route-12 (29 checks; the lock check not applicable in that run's checkout) and on top-route-11 (30 checks) | tile-signoff-8, top-signoff-13, top-signoff-12 |
+| Tile size | about 24,000 cells | 25,566 routed cells (25,261 after synthesis) at LIST_DEPTH 22 | tile-route-9 |
+| Top size | about 14,000 cells | 24,715 routed cells; the tiles' 60 ps input limit gives their bus pins repeaters of their own | top-route-16 |
+| Tile utilisation | 52% at RTL freeze | 54.9% after routing | tile-route-9 |
+| SLVT at most 25%, RVT at least 35% | each level | tile 1.6% and 79.5% (2.3% and 75.0% before the Vt step); top 0.6% and 93.2% (4.6% and 53.3% before) | tile-route-9, top-route-16 |
+| Leakage, before and after the Vt step | recorded | tile 0.0129 to 0.0111 mW at TT, 0.1121 to 0.0993 mW at SS; the top's step, whose report counts the tiles' and SRAMs' views too, 1.0563 to 1.0392 mW at TT and 1.2458 to 1.1076 mW at SS; the block flat with the default activity 1.6806 mW at SS | tile-route-9, top-route-16 (reports/vt_summary.txt), make power-ratio |
+| Coverage, lines and branches | 90% | 100% at both levels | tile-signoff-11, top-signoff-14 |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 30 and 18; top passes | tile-signoff-11, top-signoff-14 |
+| Idle power over full load | at most 15% | 14.8% at TT (8.515 of 57.428 mW) | make power-ratio on top-route-16 with tile-route-9 |
+| Static IR drop | 3% per rail | tile 0.108% / 0.106%, top 1.530% / 1.177%, sum 1.638% / 1.283% on VDD / VSS | tile-signoff-11, top-signoff-14, make ir-sum |
+| SIGNOFF PASS, tile and top | required | both | tile-signoff-11, top-signoff-14 |
 
-Closed in this round (runs/closure.rst, section Flat gaps, bus-stage windows and lighter clock chains): the bus and the reset into the tiles in flat timing, by ECO repairs and a Vt step that time each tile's clock pin with the gaps by which the tile's views read better than flat timing (18 ps of setup, 6 ps of hold); hold at FF in flat timing; the bus-stage registers in the clock report, by a trim window about the registers' mean; 0.09 mW of the top's idle clock tree, by one chain for a column's register clusters and chains without a BUFx8 end at single pins.
+Open (causes in runs/release.rst; signoff/pending is empty, since both levels' sign-off runs pass):
 
-Open (causes and attempts in runs/closure.rst; signoff/pending is empty, since both levels' last sign-off runs pass):
+1. The clock report at SS, above. The bus-stage registers' balance at SS moved with this session's ECO changes; top-route-11 met it (45.1 ps) and missed the idle ratio, top-route-12 met the idle ratio and missed the port registers at FF (50.4 ps), top-route-16 meets the port registers (44.1 ps at FF, by the lanes' choice of commit f75275f) and the idle ratio and misses the bus stages at SS by 9.4 ps.
+2. The ECO's hold repairs time the nets that they make without parasitics (EST-0027). Commit 0133fb2 removes a delay cell on a long net and a cell that breaks setup; the second ECO round of top-route-16 still lost 60 ps of setup on an SRAM address path, which its third round recovered.
+3. The tile's Vt step keeps RVT at 79.5% (95.0% on tile-route-7): swaps beside the worst path slow its edges through side inputs; two take-back rules were tried and are not in the flow (runs/release.rst, section The tile's Vt step).
+4. The own checks: the scan flush does not judge latches off the chains (the floorplan check does). The floorplan check's scan-enable item now judges the clock gates' SE pins, and the scan flush fails a cut scan port; each has a fault row.
+5. The faults of the flat timing and the clock report are `release = true` rows of the top's sign-off configuration, each seen to fail by hand on an earlier build; no `signoff run --release` was made for v1.0. The power ratio's fault has no row, since `make results` makes the activity it replaces after sign-off.
+6. `make results` runs its steps one after another; the release build ran the tile's sign-off beside the top's ECO and the checks across the hierarchy beside the top's sign-off by hand.
 
-1. Clock report at FF on top-route-12: the lane input registers stand up to 50.4 ps before the port registers' mean, against 47 ps. Their chain of BUFx4 shrinks more from SS to FF than the tiles' tree (1.92 against 1.79 times), and they spread over 35 ps at SS among themselves; no whole buffer more or less keeps them within 47 ps of both the top's own mean and the clock report's mean. The idle ratio (met on top-route-12) and this window were met together on no run yet.
-2. The tile's chains ordered by clock branch (tile-route-8, 411 hold cells against 1,385): built with 4 threads, its sign-off (tile-signoff-9, not recorded) passes every check but the record's comparison with tile-route-7's figures (cell area 3,335.9 against 3,434.1 um2); its Vt step moved fewer cells (RVT 79.5% against 95.0%). The top has not been built around it.
-3. Weaknesses of the own checks, found while shortening them: the floorplan check's scan-enable item ignores the clock gates' scan-enable pins; the scan flush passes a database whose `scan_in[1]` or `scan_en` port is cut from its net, and does not judge latches off the chains. Each case is caught by the other check.
-4. The faults of the flat timing and the clock report are in the top's sign-off configuration as release faults (run with `--release`), and each was seen to fail by hand; no `--release` run has been made. The power ratio's fault was seen to fail by hand and has no row, since `make results` makes the activity it replaces after sign-off.
-5. Release 1.0 from a clean checkout (`make results`, about 4 hours), which builds the tile with the chains by clock branch and the top around it.
-
-The figures in this section come from the runs that they name: top-route-12 on the top flow of commit efa3319 (`make top-gds` from synthesis, then again from the first ECO round) around tile-route-7, top-signoff-13 on it with the sign-off configuration of commit df00edf (the release faults, which it does not run, came after), its figures in runs/signoff.csv (written by its --record), and its checks across the hierarchy (`HIER_SOURCE=flow`); top-route-11 on the top flow of commit 8286275 and top-signoff-12 on it with the sign-off configuration of commit df00edf; tile-route-7 on the tile flow of commit 1fd1f20 (the layout of tile-route-5), tile-signoff-8 on the sign-off configuration of commit 535671e; tile-route-8 on the tile flow of commit 199ca59 with 4 threads; rows that name tile-route-5 keep that run's figures.
+The figures in this section come from the runs that they name, all on the machine of 2026-12-23 (the earlier builds' folders are gone with the old machine): tile-route-9 (tile flow of 199ca59, identical in every input at aac403c) and tile-signoff-11; top-route-16 and top-signoff-14 on commit aac403c, whose figures runs/signoff.csv holds (written by --record); the checks across the hierarchy with `HIER_SOURCE=flow` on those databases.
 
 ## Build and test
 
@@ -69,7 +70,7 @@ You need the tools of this machine's image: Yosys with read_slang, OpenROAD, Ver
 
 Make `build/` a link to a folder outside the checkout before you build. A stage runs again only when the content of its inputs changes.
 
-The project's own checks (floorplan, Vt mix, scan flush, four-state reset, and the flat timing, clock report, idle power ratio and IR sum across the hierarchy) cover what `signoff` does not judge. The floorplan, Vt-mix, scan-flush and four-state checks and the IR sum are each shown to fail on a bad input by a `[[fault]]` entry in a level's sign-off configuration. The flat timing's fault (tests/faults/hier_bus_resistance.tcl) was seen to fail once outside sign-off. The faults of the clock report and the power ratio have not been run yet, and none of the three can join sign-off until its check passes on the clean views, since a fault must fail a check that passes without it.
+The project's own checks (floorplan, Vt mix, scan flush, four-state reset, and the flat timing, clock report, idle power ratio and IR sum across the hierarchy) cover what `signoff` does not judge. The floorplan, Vt-mix, scan-flush and four-state checks and the IR sum are each shown to fail on a bad input by a `[[fault]]` entry in a level's sign-off configuration. The faults of the flat timing and the clock report are `release = true` rows, run only by `signoff run --release`; each was seen to fail by hand, as was the power ratio's, which has no row.
 
 ## Layout of the repository
 

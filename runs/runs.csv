@@ -37,14 +37,14 @@ top-route-4,2026-12-22,7a55434+53cc9b2,proj_top,final,5.6,0.0,5.3,0,,18299,1.5,m
 tile-route-6,2026-12-22,b6675dd,proj_tile,final,15.6,0.0,12.8,0,0,26528,56.5,make LEVEL=proj_tile gds views on a new machine with an empty build folder; layout repeats tile-route-5 (cells slacks Vt mix); views without driving cells and with a 60 ps limit on data inputs; 2277 s synthesis to views; route 8 threads 1220 s 11.7 GB; tile-signoff-7 SIGNOFF PASS (4 cores) with tile-signoff-6's figures
 top-route-5,2026-12-22,3cb2530,proj_top,final,7.9,0.0,5.2,0,,24854,1.9,make top-gds around tile-route-6; repair gives the tiles' bus pins their own repeaters (21659 cells placed); port register trim finds the lane registers (138 then 77 one-buffer pads; setup -64.8 then -44.0 ps on lane registers into the SRAMs; third round +7.9); route 12 threads 488 s 7.6 GB; ECO rounds 656/671/310 s; Vt RVT 54.3->94.7%; flat func SS -7.4 ps on 10 bus endpoints (east tiles clocked 65-75 ps early); flat FF hold +5.2 ps; see runs/closure.rst
 tile-route-7,2026-12-22,1fd1f20,proj_tile,final,15.6,0.0,12.8,0,0,26528,56.5,make LEVEL=proj_tile gds views on a new machine with an empty build folder; repeats tile-route-6; 2545 s synthesis to views; route 8 threads 1351 s; tile-signoff-8 SIGNOFF PASS (3 cores) with the same figures
-top-route-6,2026-12-22,535671e,proj_top,final,5.0,0.0,4.9,0,,24820,1.9,make top-gds around tile-route-7; ECO trims by clock leaf (76 buffers added and 3 taken out in three rounds against 215 one-register pads) and pads the early columns' taps (15 BUFx4); tiles' flops 30 ps apart at SS after the ECO (75 before); route 12 threads 474 s 7.7 GB; ECO rounds 698/652/671 s; Vt RVT 54.3->86.0%; top-signoff-7 fails only on the pending row of its port skew miss, which now passes; flat func SS -11.3 ps on 7 track inputs (reference mean with the tiles' flops); flat FF hold +0.9 ps; clock report tiles pass, bus stages fail on b0_cfg_q_reg; idle ratio 15.2%; see runs/closure.rst
+top-route-6,2026-12-22,535671e,proj_top,final,5.0,0.0,4.9,0,,24820,1.9,"make top-gds around tile-route-7; ECO trims by clock leaf (76 buffers added and 3 taken out in three rounds against 215 one-register pads) and pads the early columns' taps (15 BUFx4); tiles' flops 30 ps apart at SS after the ECO (75 before); route 12 threads 474 s 7.7 GB; ECO rounds 698/652/671 s; Vt RVT 54.3->86.0%; top-signoff-7 fails only on the pending row of its port skew miss, which now passes; flat func SS -11.3 ps on 7 track inputs (reference mean with the tiles' flops); flat FF hold +0.9 ps; clock report tiles pass, bus stages fail on b0_cfg_q_reg; idle ratio 15.2%; see runs/closure.rst"
 top-route-7,2026-12-22,88f7c81,proj_top,final,-65.6,-26381.0,,0,,24550,1.9,make top-gds; tree and global route rerun gave top-route-6's database so detailed route kept; split chain cells take BUFx8; gate-level trim (lane 2 and 3 slot gates); input hold cells shrunk; third round's root cell and column pads timed on unextracted wires left -65.6 ps at SS; not used further
 top-route-8,2026-12-22,9138007,proj_top,final,5.1,0.0,5.0,0,,24507,1.9,make top-gds; third ECO round repairs only (ECO_CLOCK=0); ECO rounds 703/799/394 s; Vt RVT 53.7->96.0%; flat func SS -8.0 ps on the bus into the tiles (track inputs pass) and FF hold -0.1 ps; clock report passes at TT and FF and fails at SS 52.2 ps; idle ratio 15.2%; top-signoff-9 SIGNOFF PASS (30 checks; setup +5.13 ps SS hold +4.98 ps FF); see runs/closure.rst
 top-route-9,2026-12-23,e293a96+32baa15 global-route fixes,proj_top,final,6.1,0.0,4.6,0,,24938,1.9,make top-gds from the tree stage; ECO repairs with the tiles' view-to-flat gaps (14 ps setup / 6 ps hold); bus-stage windows about the registers' mean; column pads below the tap driver; one chain per column's register clusters; ECO rounds 691/647/645 s; Vt RVT 54.3->95.3%; top-signoff-10 SIGNOFF PASS (30 checks); flat func SS -21.6 ps (track inputs) and -8.3 ps (bus; the Vt step spent the ECO's margin); FF hold +2.1 ps; clock report fails (column 0 90 ps late from a misplaced pad); idle ratio 15.1% (8.676/57.581 mW); see runs/closure.rst
-top-route-10,2026-12-23,32baa15,proj_top,final,15.0,0.0,5.5,0,,24869,1.9,make top-gds from the first ECO round; Vt step with the tiles' margins (18 ps setup / 6 ps hold); input hold cells made BUFx2 chains (12/14/8 in three rounds); column pads at a root gate; ECO rounds 770/656/618 s; Vt RVT 54.2->93.6%; flat func SS -22.1 ps on 49 track inputs only (bus +17.8 ps; reset +37.0 ps); FF hold +4.0 ps; clock report SS 52.3 ps (u_tile_0 late) and FF 52.1 ps (lane registers early), TT passes; idle ratio 15.1% (8.678/57.593 mW); see runs/closure.rst
-top-route-11,2026-12-23,8286275,proj_top,final,5.3,0.0,5.0,0,,24910,1.8,make top-gds from synthesis; midway clock measure with the flat insertion gap; per-tile root-gate chains in the ECO; lane tap fell back to the root chain (22 BUFx4); ECO rounds 699/581/351 s; Vt RVT 92.6% SLVT 0.6%; flat timing PASS (func SS +5.3/+5.8 ps; FF hold +5.0 ps; shift pass); clock report PASS (45.1/42.7/45.0 ps); idle ratio 15.03% (8.657/57.613 mW) FAIL by 0.015 mW; top-signoff-12 SIGNOFF PASS (30 checks, 17 faults; setup +5.31 ps at SS, hold +5.02 ps at FF; 49 min at 8 cores, run alone; an earlier run beside the flat checks was killed); see runs/closure.rst
+top-route-10,2026-12-23,32baa15,proj_top,final,15.0,0.0,5.5,0,,24869,1.9,"make top-gds from the first ECO round; Vt step with the tiles' margins (18 ps setup / 6 ps hold); input hold cells made BUFx2 chains (12/14/8 in three rounds); column pads at a root gate; ECO rounds 770/656/618 s; Vt RVT 54.2->93.6%; flat func SS -22.1 ps on 49 track inputs only (bus +17.8 ps; reset +37.0 ps); FF hold +4.0 ps; clock report SS 52.3 ps (u_tile_0 late) and FF 52.1 ps (lane registers early), TT passes; idle ratio 15.1% (8.678/57.593 mW); see runs/closure.rst"
+top-route-11,2026-12-23,8286275,proj_top,final,5.3,0.0,5.0,0,,24910,1.8,"make top-gds from synthesis; midway clock measure with the flat insertion gap; per-tile root-gate chains in the ECO; lane tap fell back to the root chain (22 BUFx4); ECO rounds 699/581/351 s; Vt RVT 92.6% SLVT 0.6%; flat timing PASS (func SS +5.3/+5.8 ps; FF hold +5.0 ps; shift pass); clock report PASS (45.1/42.7/45.0 ps); idle ratio 15.03% (8.657/57.613 mW) FAIL by 0.015 mW; top-signoff-12 SIGNOFF PASS (30 checks, 17 faults; setup +5.31 ps at SS, hold +5.02 ps at FF; 49 min at 8 cores, run alone; an earlier run beside the flat checks was killed); see runs/closure.rst"
 tile-route-8,2026-12-23,199ca59,proj_tile,final,20.6,0.0,12.3,0,0,25566,54.9,make LEVEL=proj_tile gds views with FLOW_THREADS=4 (load above 6) from an empty build folder; chains stitched by clock branch: 17 branch changes (1361 before) and 7366 um of scan wire (5048); 411 hold cells (shift 61 inputs 307 other 43) against 1385; route 4 threads 2209 s; 3586 s synthesis to views; Vt step RVT 75.0->79.5% SLVT 2.3->1.6% (its first round taken back whole); view insertion 298.1/219.3/166.1 ps at SS/TT/FF (298.2/219.6/166.3); SS setup and FF hold from sign-off (tile-signoff-9: SIGNOFF FAIL on record only: cell area 3335.9 um2 against 3434.1 recorded); see runs/closure.rst
-top-route-12,2026-12-23,efa3319,proj_top,final,1.2,0.0,5.7,0,,24916,1.8,make top-gds from synthesis around tile-route-7 in its own build folder; delay chains' inner cells HB1xp67 (251; 333 BUFx2 on top-route-11); route 12 threads 433 s 7.5 GB; ECO rounds 662/669/728 s (run again from the ECO for the lane placement of efa3319: same choices and same database; Vt and final not rerun); Vt RVT 53.2->94.9% SLVT 0.7%; top-signoff-13 SIGNOFF PASS (29 checks, lock not applicable in that checkout; setup +1.24 ps SS hold +5.70 ps FF; 58 min 8 cores); idle ratio PASS 14.64% (8.396/57.336 mW); flat timing PASS (func SS +1.2/+7.1 ps; FF hold +5.7 ps); clock report FAIL at FF port registers 50.4 ps (lane input registers early; SS 26.8 TT 43.5); see runs/closure.rst
+top-route-12,2026-12-23,efa3319,proj_top,final,1.2,0.0,5.7,0,,24916,1.8,"make top-gds from synthesis around tile-route-7 in its own build folder; delay chains' inner cells HB1xp67 (251; 333 BUFx2 on top-route-11); route 12 threads 433 s 7.5 GB; ECO rounds 662/669/728 s (run again from the ECO for the lane placement of efa3319: same choices and same database; Vt and final not rerun); Vt RVT 53.2->94.9% SLVT 0.7%; top-signoff-13 SIGNOFF PASS (29 checks, lock not applicable in that checkout; setup +1.24 ps SS hold +5.70 ps FF; 58 min 8 cores); idle ratio PASS 14.64% (8.396/57.336 mW); flat timing PASS (func SS +1.2/+7.1 ps; FF hold +5.7 ps); clock report FAIL at FF port registers 50.4 ps (lane input registers early; SS 26.8 TT 43.5); see runs/closure.rst"
 tile-route-9,2026-12-23,a865473,proj_tile,final,20.6,0.0,12.3,0,0,25566,54.9,"release build: make results on a clean clone with an empty build folder, tile flow of 199ca59 at FLOW_THREADS=8; the same figures as tile-route-8 at 4 threads (25,566 cells; Vt step RVT 75.0->79.5% SLVT 2.3->1.6%, leakage 0.0129->0.0111 mW at TT and 0.1121->0.0993 mW at SS; view insertion 274.0/310.8 ps min/max at SS); synthesis to views 2,435 s (route 1,204 s, Vt 307 s); tile-signoff-10 SIGNOFF PASS (27 checks; lock not applicable in that checkout; setup +20.6 ps SS, hold +12.3 ps FF; recorded); see runs/release.rst"
 top-route-13,2026-12-23,a865473,proj_top,final,-84.4,-18144.8,6.0,0,,25115,1.9,"release build 1 (top flow of f75275f) around tile-route-9: ECO rounds diverged on extracted wires, setup at SS -16.6->-34.2 ps (round 1), -17.0->-15.1 (2), -41.2->-84.6 (3): one HB4xp67 hold cell on the stem of a B0 slot register (71 um of wires, 206 ps at SS); the Vt step bound the worst slack only and moved 11,723 cells (RVT 52.9->99.3%), TNS at SS -163.5->-18,144.8 ps; hold at SS -27.5 ps on track inputs; lane step chose -1 BUFx4 and one HB1xp67 in round 2 (46.9 ps estimated); not signed off (its sign-off was stopped); ECO rounds 986/704/740 s; see runs/release.rst"
 top-route-14,2026-12-23,0133fb2,proj_top,eco3,-10.8,,4.0,0,,,,"release build 2 (ECO hold guard, load-pin repair by the miss's corner, Vt step bound on TNS) from the first ECO round of top-route-13's routed database: setup at SS -16.6->-15.3 ps (round 1), -9.8->-6.3 (2, hold met at every corner: FF +4.0 SS +4.5 TT +9.2), -10.8 at the start of round 3, whose setup repair crashed OpenROAD (signal 11 in Resizer::stitchTrees under the buffer-removal move); figures are the rounds' own timing on extracted wires; ECO round 1 895 s; see runs/release.rst"

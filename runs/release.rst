@@ -74,6 +74,8 @@ Run in the clone of commit aac403c on tile-route-9 and top-route-16 (start 01:31
 7. Idle ratio (``make power-ratio HIER_SOURCE=flow``): PASS, 14.8% at TT (8.515 of 57.428 mW). Clock tree 15.770 mW at full load and 4.812 mW at idle; the top 8.700 / 3.365 mW (its clock tree 2.856 / 2.359 mW); the tiles 48.728 / 5.150 mW. Leakage with the default activity 1.6806 mW at SS (top 0.0758, tiles 1.6048).
 8. IR sum (``make ir-sum``, from both sign-off reports): PASS, VDD 1.638% (11.46 mV), VSS 1.283% (8.98 mV), against 3%.
 
+9. Hand-off views (``make handoff HANDOFF_POWER_REPORTS=build/hier/flow/reports``, 02:28 UTC): ``build/handoff/proj_tile`` (13 files) and ``build/handoff/proj_top`` (18 files) with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, Vt and power reports and a MANIFEST.txt of sha256 sums; the Vt-mix check inside it passes at both levels. The power reports are those of the flat checks with ``HIER_SOURCE=flow``, named on the command line since the target's default reads the sign-off-source reports, which this build did not make.
+
 Open after the release
 ----------------------
 

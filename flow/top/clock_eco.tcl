@@ -504,3 +504,130 @@ proc lift_late_lane_nodes { } {
   return $lifted
 }
 
+
+# Late registers behind a shared chain. The leaf trim (trim_registers)
+# moves a late leaf by cells taken out of the delay chain that feeds that
+# leaf alone, and a leaf that split_leaf made has none: its buffer hangs
+# on the cell that ended the old leaf's chain, beside the other parts of
+# the split. The split adds a stage, and in top-route-16 the first round
+# split a leaf of seven bus-stage control registers over 115 um into four
+# BUFx8 behind the chain's last cell; the second round read
+# u_bus_pipe.b0_cfg_q_reg 60.9 ps after the registers' mean at SS,
+# against a window of bus_late_ps, with no cell of its own to take out,
+# and the clock report read it 56.4 ps after the port registers' mean,
+# against 47 ps, with three more registers of the same split 51.1 to
+# 55.8 ps after it. Each register still late by more than trim_act_ps
+# after the leaf trim is traced up at most shared_chain_levels drivers,
+# through buffers alone, to the first delay chain above it; the chain's
+# cells are taken out, nearest the subtree first, by the count that
+# leaves every target below the chain least outside its window at every
+# corner, then nearest its aim, then the fewest cells, each cell counted
+# at its own measured delay. Returns the cells taken out.
+set shared_chain_levels 2
+proc shared_chain { net } {
+  global shared_chain_levels port_buffer lane_buffer kit_icg kit_buffer
+  for { set level 0 } { $level < $shared_chain_levels } { incr level } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" || $driver == $port_buffer || $driver == $lane_buffer
+         || [regexp {^(root_gate_tree_|column_clock_buffer_|lane_tree_)} [$driver getName]]
+         || [$driver findITerm [lindex $kit_icg 3]] != "NULL" } {
+      return {}
+    }
+    set input [$driver findITerm [lindex $kit_buffer 1]]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return {}
+    }
+    set net [$input getNet]
+    set chain [chain_above $net]
+    if { [llength $chain] > 0 } {
+      return [list $net $chain]
+    }
+  }
+  return {}
+}
+
+# How far targets lie outside their windows and from their aims (ps)
+# with their arrivals moved earlier by shift(corner)
+proc shifted_score { targets shift } {
+  global kit_corners
+  set outside 0.0
+  set off 0.0
+  foreach target $targets {
+    lassign $target iterm offsets early late aim
+    foreach corner $kit_corners {
+      set value [expr { [dict get $offsets $corner] + [dict get $shift $corner] }]
+      set outside [expr { max($outside, $value - $early, -$late - $value) }]
+      set off [expr { max($off, abs($value - $aim)) }]
+    }
+  }
+  return [list $outside $off]
+}
+
+proc trim_shared_chains { } {
+  global block kit_corners kit_buffer trim_act_ps
+  set targets [port_targets 1]
+  set skip [dict create]
+  foreach target $targets {
+    dict set skip [pin_name [lindex $target 0]] 1
+  }
+  lappend targets {*}[bus_targets $skip]
+  set by_inst [dict create]
+  foreach target $targets {
+    dict set by_inst [[[lindex $target 0] getInst] getName] $target
+  }
+  # The chains above the late targets, each once
+  set chains [dict create]
+  foreach target $targets {
+    lassign $target iterm offsets early late aim
+    set lateness [tcl::mathfunc::max {*}[lmap corner $kit_corners { expr { -$late - [dict get $offsets $corner] } }]]
+    if { $lateness <= $trim_act_ps } {
+      continue
+    }
+    set found [shared_chain [$iterm getNet]]
+    if { [llength $found] == 0 } {
+      puts [format "Register %s: %.1f ps outside its window, late, with no shared chain above its leaf" [pin_name $iterm] $lateness]
+      continue
+    }
+    dict set chains [[lindex $found 1 0] getName] $found
+  }
+  set removed 0
+  dict for { name found } $chains {
+    lassign $found net chain
+    # A chain that an earlier group shortened is read again next round
+    if { [$block findInst $name] == "NULL" } {
+      continue
+    }
+    set registers [flops_below $net]
+    set group [lmap inst $registers { expr { [dict exists $by_inst $inst] ? [dict get $by_inst $inst] : [continue] } }]
+    set shift [dict create]
+    foreach corner $kit_corners {
+      dict set shift $corner 0.0
+    }
+    set rows [list [list {*}[shifted_score $group $shift] 0]]
+    set count 0
+    foreach cell $chain {
+      incr count
+      set in [get_pins [$cell getName]/[lindex $kit_buffer 1]]
+      set out [get_pins [$cell getName]/[lindex $kit_buffer 2]]
+      foreach corner $kit_corners {
+        dict set shift $corner [expr { [dict get $shift $corner] + [clock_arrival $out $corner] - [clock_arrival $in $corner] }]
+      }
+      lappend rows [list {*}[shifted_score $group $shift] $count]
+    }
+    lassign [lindex $rows 0] outside_before
+    foreach index {2 1 0} {
+      set rows [lsort -real -index $index $rows]
+    }
+    lassign [lindex $rows 0] outside_after off_after best
+    puts [format "Clock chain of %d cells above %s: %d targets of %d registers, %.1f ps outside their windows; %d cells taken out (%.1f ps outside after)" \
+      [llength $chain] [$net getName] [llength $group] [llength $registers] $outside_before $best $outside_after]
+    if { $best == 0 || $outside_after >= $outside_before } {
+      continue
+    }
+    foreach cell [lrange $chain 0 [expr { $best - 1 }]] {
+      remove_chain_buffer $cell
+    }
+    incr removed $best
+  }
+  return $removed
+}

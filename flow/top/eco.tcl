@@ -242,11 +242,12 @@ if { $eco_clock } {
   set root_stages [align_root_routed]
   set lane_stages [align_lanes_routed]
   set trim_cells [trim_port_registers {} 1 1]
+  set chain_cells [trim_shared_chains]
 } else {
-  lassign {0 0 0 0 0 0} split_buffers lifted column_stages root_stages lane_stages trim_cells
+  lassign {0 0 0 0 0 0 0} split_buffers lifted column_stages root_stages lane_stages trim_cells chain_cells
   puts "Clock ECO: left as it stands in this round (ECO_CLOCK=0)"
 }
-puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $column_stages delay buffers on the columns' taps, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch, $trim_cells cells added or taken out on the port and bus-stage registers' leaves"
+puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $column_stages delay buffers on the columns' taps, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch, $trim_cells cells added or taken out on the port and bus-stage registers' leaves, $chain_cells taken out of chains shared by late leaves"
 
 # Hold cells with room to spare on the track inputs' setup paths. The
 # clock ECO moves the registers after the hold repair of global routing

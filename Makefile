@@ -77,11 +77,16 @@ signoff-top:
 	$(SIGNOFF) run signoff/proj_top.toml -j $(SIGNOFF_CORES) --record
 
 # Every result from committed files, in order; each stage is skipped when
-# the content of its inputs is unchanged
+# the content of its inputs is unchanged. The tile's sign-off reads only the
+# tile's build folder and runs beside the top's build, on
+# SIGNOFF_TILE_CORES cores, while the top's detailed routes, its sign-off
+# and the flat sessions each have the machine's memory to themselves.
+SIGNOFF_TILE_CORES ?= 4
+
 results:
 	$(MAKE) LEVEL=proj_tile gds views
-	$(MAKE) top-gds
-	$(MAKE) signoff
+	$(MAKE) -j 2 top-gds signoff-tile SIGNOFF_CORES=$(SIGNOFF_TILE_CORES)
+	$(MAKE) signoff-top
 	$(MAKE) scan-flush-tile scan-flush-top SCAN_STAGE=6_final
 	$(MAKE) xprop-tile-netlist xprop-top-netlist
 	$(MAKE) flat-timing clock-report power-ratio ir-sum

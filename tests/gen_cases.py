@@ -1325,9 +1325,29 @@ def top_reset():
         stim.frame(stim.earliest(length), random_rows(rng, maps, length, 0.5))
     stim.idle(TAIL_CYCLES)
 
+    # A map write that reaches a lane's projection in the first cycle of the synchronised reset is lost on
+    # every lane, since each lane gates its SRAMs' enables with the reset; above, only lane 3 had such a
+    # write. One reset a lane, since the configuration words share lane 0's pins: the lane's probe entry
+    # is written, rst_n falls, the write of offset 500 in the cycle after it is lost, and a frame reads the
+    # probes of the four lanes.
+    lost = {lane: 0xB0 + lane for lane in range(P.LANES)}
+    for lane, address in lost.items():
+        stim.packets([map_packet(P.OP_PHI_MAP, lane, address, pm.entry_word(0, 0, 200)),
+                      map_packet(P.OP_ETA_MAP, lane, 0x00, pm.entry_word(0, 0, pm.mask(P.HW_W)))])
+        low = len(stim) + 2
+        stim.reset_at(low, 3)
+        stim.packets([map_packet(P.OP_PHI_MAP, lane, address, pm.entry_word(500, 0, 200))], low + 1)
+    stim.packets(region_packets(regions))
+    rows = [[pm.track_word(lost[lane] << P.FRAC_W, 0, 5, 0, lane) for lane in range(P.LANES)]]
+    lost_end = stim.frame(stim.earliest(len(rows)), rows)
+    stim.idle(TAIL_CYCLES)
+
     summary, result, model, lists = finish_top(name, stim, legal=True, complete=False)
     seen = {(e.phi, e.lane) for link in range(P.TILES) for e in (list_of(lists, link, end) or []) if e}
     require({(100, 2), (0, 3), (0, 0)} <= seen, name, "map writes kept and lost around the reset")
+    seen = {(e.phi, e.lane) for link in range(P.TILES) for e in (list_of(lists, link, lost_end) or []) if e}
+    require({(0, lane) for lane in lost} <= seen and not any(phi == 500 for phi, _ in seen), name,
+            "the write in the first reset cycle lost on every lane")
     require(not lists.complete(), name, "lists cut by a reset")
     return summary
 

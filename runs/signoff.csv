@@ -13,16 +13,16 @@ proj_tile,timed_endpoints,11812
 proj_tile,wire_length_um,132737
 proj_top,bench_event_interval_cycles,32
 proj_top,bench_latency_cycles,11
-proj_top,cell_area_um2,3137.18
+proj_top,cell_area_um2,3136.06
 proj_top,core_area_um2,179748
 proj_top,die_area_um2,181862
 proj_top,excepted_endpoints,38
 proj_top,exceptions,6
-proj_top,hold_slack_ns,0.005509
+proj_top,hold_slack_ns,0.005469
 proj_top,max_delays_ns,0.47
 proj_top,period_ns,0.941
-proj_top,power_mw,212.319
-proj_top,setup_slack_ns,0.003653
+proj_top,power_mw,212.312
+proj_top,setup_slack_ns,0.003666
 proj_top,synth_cells,12353
 proj_top,timed_endpoints,20504
-proj_top,wire_length_um,433779
+proj_top,wire_length_um,433688

@@ -1,6 +1,7 @@
 # Track-to-calorimeter projector
 #
-#   make test        model unit tests, generated cases up to date, both benches
+#   make test        model unit tests, generated cases up to date, both benches,
+#                    the output buffer's mutant equivalence proofs
 #   make ci          what CI runs: test, signoff lock/design/bench/mutants, the tile
 #                    flow through placement, early sign-off of both levels
 #   make LEVEL=proj_tile place, make top-place
@@ -17,11 +18,11 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff_runs
 export TMPDIR ?= /tmp
 
-.PHONY: help test model-test cases cases-check ci place signoff-quick signoff-early signoff \
+.PHONY: help test model-test mutant-equiv cases cases-check ci place signoff-quick signoff-early signoff \
   signoff-tile signoff-top results
 
 help:
-	@sed -n '3,12p' Makefile
+	@sed -n '3,13p' Makefile
 
 include tb/bench.mk
 include flow/flow.mk
@@ -31,7 +32,12 @@ include scripts/scan.mk
 include scripts/hier.mk
 include scripts/handoff.mk
 
-test: model-test cases-check bench
+test: model-test cases-check bench mutant-equiv
+
+# Proof that the output buffer's surviving mutants are equivalent at its
+# ports, with a control mutation that must fail (scripts/mutant_equiv.py)
+mutant-equiv:
+	$(PYTHON) scripts/mutant_equiv.py build/formal/mutant_equiv
 
 model-test:
 	$(PYTHON) -m pytest -q model/

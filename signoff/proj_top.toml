@@ -220,10 +220,11 @@ needs = ["build/proj_top/4_place.odb"]
 # where both checks pass on top-route-11 and top-route-12; each run takes 5 to 20
 # minutes on the clean copy and again on the faulted one, so they run with
 # --release alone. The power ratio's fault (tests/faults/hier_idle_activity.tcl)
-# has no row: it replaces the idle run's activity, which make power-ratio
-# writes after sign-off in make results, so a clean copy would have none
-# to read; it was seen to fail by hand on top-route-12 (Top closure,
-# section Delay chains of HB1xp67).
+# replaces the idle run's activity with the workload's. That activity is
+# written by make power-ratio, which make results runs after sign-off, so
+# its row runs with --release alone, after make results, and names the
+# activity files among its needs; it was first seen to fail by hand on
+# top-route-12 (Top closure, section Delay chains of HB1xp67).
 [[fault]]
 name = "hier_ir_over"
 build = "tclsh tests/faults/hier_ir_over.tcl"
@@ -245,3 +246,11 @@ command = "make clock-report-SS HIER_SOURCE=flow"
 says = "FAIL  bus and tile registers"
 release = true
 needs = ["build/proj_top/6_final.v", "build/proj_top/6_final.spef", "build/proj_tile/6_final.v", "build/proj_tile/6_final.spef"]
+
+[[fault]]
+name = "hier_idle_activity"
+build = "tclsh tests/faults/hier_idle_activity.tcl"
+command = "make power-ratio-TT HIER_SOURCE=flow"
+says = "FAIL  idle"
+release = true
+needs = ["build/hier/flow/power/workload/*.saif", "build/hier/flow/power/idle/*.saif", "build/proj_top/6_final.v", "build/proj_top/6_final.spef", "build/proj_tile/6_final.v", "build/proj_tile/6_final.spef"]

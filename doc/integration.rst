@@ -3,7 +3,7 @@ Integration notes
 
 The projector is one hard block, ``proj_top``, that holds sixteen instances of the hardened region tile ``proj_tile``, eight map SRAMs and the spine logic. It has one clock, one reset and no analog pins. Its ports, formats and framing are given in the Interface, and its floorplan, clocking and power grid in the Specification. These notes give what you need to place the block in the correlator ASIC.
 
-Each figure names the run that produced it and its corner. The figures are measured on the release build of commit aac403c (Release 1.0, section Build 4): the tile is run tile-route-9, whose final stage reads the database of the Vt step, and its sign-off run tile-signoff-11 ends in SIGNOFF PASS; the top is run top-route-16, built through make around tile-route-9's views, LEF and GDS, after three ECO rounds on its extracted wires and the Vt step, and signed off in run top-signoff-14. A figure that names an older run comes from that run and is marked so. The map SRAMs have a typical view only, so every figure that rests on them is an estimate and says so.
+Each figure names the run that produced it and its corner. The figures are measured on the build of commit 3a426c5 (run record The bus stages' clock at SS). The tile is run tile-route-9, the tile of Release 1.0, whose final stage reads the database of the Vt step; its sign-off run tile-signoff-12 ends in SIGNOFF PASS. The top is run top-route-17, built through make around tile-route-9's views, LEF and GDS, after three ECO rounds on its extracted wires and the Vt step, and signed off in run top-signoff-15. Its floorplan, placement and routing before the ECO are those of top-route-16 (Release 1.0). A figure that names an older run comes from that run and is marked so. The map SRAMs have a typical view only, so every figure that rests on them is an estimate and says so.
 
 Views
 -----
@@ -28,10 +28,10 @@ Outline and floorplan
 Level          Outline                              Core                                        Run
 =============  ===================================  ==========================================  ============
 ``proj_tile``  80.244 x 80.730 um (6,478.1 um2)     78.084 x 78.570 um, 1.08 um inside           tile-route-9
-``proj_top``   732.132 x 248.400 um (181,862 um2)   (1.080, 1.080) to (731.052, 247.320) um      top-route-16
+``proj_top``   732.132 x 248.400 um (181,862 um2)   (1.080, 1.080) to (731.052, 247.320) um      top-route-17
 =============  ===================================  ==========================================  ============
 
-The die area is held to 182,000 um2 by the top's sign-off limits. Coordinates below are from the die's lower left corner (top-route-16, ``reports/floorplan.txt``). The Specification's floorplan estimated 85 x 85 um tiles and a die of 790 x 260 um; the built figures above replace them.
+The die area is held to 182,000 um2 by the top's sign-off limits. Coordinates below are from the die's lower left corner (top-route-17, ``reports/floorplan.txt``). The Specification's floorplan estimated 85 x 85 um tiles and a die of 790 x 260 um; the built figures above replace them.
 
 1. Tiles 0 to 7 form the north row, placed R0 at y = 155.250 to 235.980 um. Tiles 8 to 15 form the south row, placed MX at y = 12.420 to 93.150 um. Tiles T and T + 8 share column T, and the columns start at x = 12.528, 103.680, 194.832, 285.552, 376.704, 467.856, 559.008 and 649.728 um.
 2. The channels between tiles are 10.476 to 10.908 um wide, against 12 um (Requirements, item 5). Each tile row stands 1.08 um from the spine.
@@ -43,7 +43,7 @@ The tile routes on M1 to M5, and its LEF blocks M1 to M5 (tile-route-9). The top
 Pins
 ----
 
-Top pins lie on the layer whose direction crosses their edge: M4 on the west edge and M5 on the north and south edges. Each pin is 0.3 um long and as wide as its layer's wire, with a pitch of at least 0.192 um. The east edge has no pins. The figures are those of top-route-3's placed database and ``flow/top/pins.tcl``, which has not changed since; top-route-16's floorplan report gives the same die and rows.
+Top pins lie on the layer whose direction crosses their edge: M4 on the west edge and M5 on the north and south edges. Each pin is 0.3 um long and as wide as its layer's wire, with a pitch of at least 0.192 um. The east edge has no pins. The figures are those of top-route-3's placed database and ``flow/top/pins.tcl``, which has not changed since; top-route-17's floorplan report gives the same die and rows.
 
 .. list-table::
    :header-rows: 1
@@ -106,22 +106,22 @@ The insertion delay from a clock pin to the registers behind it is given below i
      - 153.7 / 159.9
      - tile-route-9
    * - top ``clk`` to the top's own registers
-     - 1,009.4 / 1,154.8 / 1,211.1
-     - 735.1 / 827.1 / 868.9
-     - 570.0 / 634.1 / 672.8
-     - top-route-16
+     - 1,009.4 / 1,154.4 / 1,206.8
+     - 735.1 / 826.8 / 868.9
+     - 570.0 / 633.9 / 672.7
+     - top-route-17
    * - top ``clk`` to the flops of the sixteen tiles
-     - 1,122.8 / 1,156.7 / 1,193.2
-     - 808.7 / 834.6 / 862.0
-     - 625.9 / 647.0 / 668.3
-     - top-route-16
+     - 1,122.8 / 1,156.7 / 1,192.9
+     - 808.7 / 834.6 / 861.8
+     - 625.9 / 647.0 / 668.2
+     - top-route-17
    * - farthest port register; farthest bus-stage or tile register, from the port registers' mean (limit 47 ps)
-     - 21.8; 56.4 (``u_bus_pipe.b0_cfg_q_reg``, fails)
-     - 32.8; 39.7
-     - 44.1; 34.3
-     - top-route-16
+     - 21.8; 38.2
+     - 32.8; 33.8
+     - 44.0; 34.2
+     - top-route-17
 
-Sign-off puts the mean clock arrival at the tile's 485 port registers at 334.4 ps at SS, 232.7 ps at TT and 174.6 ps at FF, with the SDC's ``BUFx2_ASAP7_75t_R`` driving ``clk``. The port registers lie within 17.0, 12.0 and 9.0 ps of that mean, against 47 ps, and the tile's clock slew is 38.5 ps at TT, against 60 ps (tile-signoff-11).
+Sign-off puts the mean clock arrival at the tile's 485 port registers at 334.4 ps at SS, 232.7 ps at TT and 174.6 ps at FF, with the SDC's ``BUFx2_ASAP7_75t_R`` driving ``clk``. The port registers lie within 17.0, 12.0 and 9.0 ps of that mean, against 47 ps, and the tile's clock slew is 38.5 ps at TT, against 60 ps (tile-signoff-12).
 
 ``rst_n`` is active low and asynchronous at the pin. The block synchronises it with two flops and resets itself synchronously, so ``clk`` must run while ``rst_n`` is low. Hold ``rst_n`` low for at least two cycles of ``clk``, since a shorter pulse can be missed by the synchroniser. The block takes words from the second cycle after ``rst_n`` rises (Interface, section Reset). A reset drops any list that a link is sending, and that list ends without ``lnk_eof``.
 
@@ -151,29 +151,29 @@ Ports                                      ``func``, max / min     ``shift``, ma
      - Hold slack, FF
      - Run
    * - track inputs into the lane input registers, and every top path
-     - +3.65 ps (top's worst, inside lane 1)
-     - +5.51 ps (top's worst)
-     - top-signoff-14
+     - +3.67 ps (top's worst, inside lane 1)
+     - +5.47 ps (top's worst)
+     - top-signoff-15
    * - tiles' links to the ``lnkT`` ports, flat
-     - +215.3 ps
-     - +58.9 ps
-     - top-route-16
+     - +216.1 ps
+     - +57.4 ps
+     - top-route-17
    * - ``stat_err`` and ``scan_out``
-     - +144.3 ps (``stat_err[3]``)
+     - +151.6 ps (``stat_err[3]``)
      - met
-     - top-signoff-14
+     - top-signoff-15
    * - bus and reset into the tiles, flat
-     - bus +8.2 ps, reset +24.7 ps
-     - bus +5.3 ps, reset +43.8 ps
-     - top-route-16
+     - bus +8.2 ps, reset +32.5 ps
+     - bus +5.3 ps, reset +32.1 ps
+     - top-route-17
    * - the tile alone, its outputs
      - +111.8 ps, to ``lnk_data[0]``
      - +55.0 ps, to ``lnk_data[38]``
-     - tile-signoff-11
+     - tile-signoff-12
    * - the tile alone, every path
      - +20.6 ps, ``u_presort`` to ``u_out_buf``
      - +12.3 ps, ``bus_data[223]`` into ``u_tile_in``; +18.1 ps at TT, +31.2 ps at SS
-     - tile-signoff-11
+     - tile-signoff-12
 
 Configuration sequence
 ----------------------
@@ -203,22 +203,22 @@ The block has one supply, with the pins ``VDD`` and ``VSS`` on the M9 straps of 
      - Tiles
      - Run
    * - ``func``, full load, TT
-     - 57.428 mW, clock tree 15.770 mW (27.5%)
-     - 8.700 mW
+     - 57.421 mW, clock tree 15.768 mW (27.5%)
+     - 8.693 mW
      - 48.728 mW
-     - top-route-16
+     - top-route-17
    * - ``func``, idle, TT
-     - 8.515 mW, 14.8% of full load
-     - 3.365 mW (its clock tree 2.359 mW)
+     - 8.512 mW, 14.8% of full load
+     - 3.362 mW (its clock tree 2.356 mW)
      - 5.150 mW
-     - top-route-16
+     - top-route-17
    * - leakage, SS, default activity
-     - 1.6806 mW
-     - 0.0758 mW
+     - 1.6800 mW
+     - 0.0752 mW
      - 1.6048 mW
-     - top-route-16
+     - top-route-17
 
-The figures are standard-cell power from ``make power-ratio HIER_SOURCE=flow`` on top-route-16 with tile-route-9, map SRAMs left out. No check measures the power in ``shift``. The tile alone draws 9.732 mW at TT in its own bench's workload run, of which 2.641 mW in the clock tree and 0.0127 mW of leakage (tile-signoff-11). Its Vt step took its leakage with the default activity from 0.0129 to 0.0111 mW at TT and from 0.1121 to 0.0993 mW at SS (tile-route-9, ``reports/vt_summary.txt``).
+The figures are standard-cell power from ``make power-ratio HIER_SOURCE=flow`` on top-route-17 with tile-route-9, map SRAMs left out. No check measures the power in ``shift``. The tile alone draws 9.732 mW at TT in its own bench's workload run, of which 2.641 mW in the clock tree and 0.0127 mW of leakage (tile-signoff-12). Its Vt step took its leakage with the default activity from 0.0129 to 0.0111 mW at TT and from 0.1121 to 0.0993 mW at SS (tile-route-9, ``reports/vt_summary.txt``).
 
 Each of the eight map SRAMs is taken as 3 mW (Requirements, item 5), 24 mW in all, since their view is typical only. At full load the block therefore draws its standard-cell power above plus 24 mW at TT (estimate).
 
@@ -242,17 +242,17 @@ The 3% per rail is shared out as 0.6% inside a tile and 2.4% in the top, and ``m
      - 0.108% (0.755 mV)
      - 0.106% (0.742 mV)
      - 0.6%
-     - tile-signoff-11
+     - tile-signoff-12
    * - top
      - 1.530% (10.7 mV)
      - 1.177% (8.24 mV)
      - 2.4%
-     - top-signoff-14
+     - top-signoff-15
    * - sum
      - 1.638% (11.46 mV)
      - 1.283% (8.98 mV)
      - 3%
-     - ``make ir-sum`` on tile-signoff-11 and top-signoff-14
+     - ``make ir-sum`` on tile-signoff-12 and top-signoff-15
 
 The 3 mW of each SRAM is the figure of the Requirements, not a measured one, since the SRAM's view is typical only. The top's drop near the SRAMs is therefore an estimate.
 
@@ -276,7 +276,7 @@ The block has 34 scan chains, with ``scan_en`` at the west edge. Every flop is a
    * - 32 and 33
      - top
      - ``scan_in`` and ``scan_out`` bits 32 and 33, on the west edge
-     - 1,237 flops each at scan insertion (top-route-16, ``reports/scan.txt``). 1,237 flops each on the final database, with 1,237 inverting stages (``make scan-flush-top SCAN_STAGE=6_final`` on top-route-16: PASS, 35 items, 304 s)
+     - 1,237 flops each at scan insertion (top-route-17, ``reports/scan.txt``). 1,237 flops each on the final database, with 1,237 inverting stages (``make scan-flush-top SCAN_STAGE=6_final`` on top-route-17: PASS, 35 items, 302 s)
 
 To shift the chains:
 
@@ -285,7 +285,7 @@ To shift the chains:
 3. Set ``scan_en`` to 0 and run the capture cycles in ``func``. Change ``scan_en`` only while the clock runs at the shift period.
 4. After scan test, reset the block and send the whole configuration again. The map SRAMs are on no chain, and shifting leaves their contents undefined.
 
-No lock-up latch is inserted where a chain changes clock branch. Hold buffers on the shift paths stand in for them (Specification, section Clock plan). The project's scan flush (``make scan-flush-tile`` and ``make scan-flush-top`` with ``SCAN_STAGE=6_final``) shifts a pattern through every chain of a level's final database. On top-route-16 it passes all 34 chains, each of which comes out inverted after as many cycles as it holds flops, and finds every one of the top's 2,474 scan flops on one chain (35 items, 304 s).
+No lock-up latch is inserted where a chain changes clock branch. Hold buffers on the shift paths stand in for them (Specification, section Clock plan). The project's scan flush (``make scan-flush-tile`` and ``make scan-flush-top`` with ``SCAN_STAGE=6_final``) shifts a pattern through every chain of a level's final database. On top-route-17 it passes all 34 chains, each of which comes out inverted after as many cycles as it holds flops, and finds every one of the top's 2,474 scan flops on one chain (35 items, 302 s).
 
 Checks across the hierarchy
 ---------------------------
@@ -307,8 +307,8 @@ The four-state reset check starts a level in Icarus from the all-unknown state, 
 =====  ==============================================  ===============  =============  ==========  ======
 Level  Netlist                                         Cells            Cycles judged  Simulation  Result
 =====  ==============================================  ===============  =============  ==========  ======
-tile   tile-route-9                                    25,566           199            2.4 s       PASS
-top    top-route-16, each tile as tile-route-9         433,779 flat     650            58.4 s      PASS
+tile   tile-route-9                                    25,566           199            3.6 s       PASS
+top    top-route-17, each tile as tile-route-9         433,756 flat     823            84.5 s      PASS
 =====  ==============================================  ===============  =============  ==========  ======
 
-The top's run took 36.7 s to build the bench and 58.4 s to simulate (top-route-16). On tile-route-5 the tile's netlist also passed the other seven tile cases (``XPROP_TESTS`` with every case of ``tests/cases/tile``), in 134 s of simulation together; they were not run on tile-route-9.
+The top's run took 41.1 s to build the bench and 84.5 s to simulate (top-route-17). Its reset case is that of commit e988f1e, which added four resets with a map write each, hence 823 cycles judged where top-route-16's run judged 650. On tile-route-5 the tile's netlist also passed the other seven tile cases (``XPROP_TESTS`` with every case of ``tests/cases/tile``), in 134 s of simulation together; they were not run on tile-route-9.

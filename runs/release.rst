@@ -70,7 +70,7 @@ Run in the clone of commit aac403c on tile-route-9 and top-route-16 (start 01:31
 3. Scan flush on the final databases (``make scan-flush-tile scan-flush-top SCAN_STAGE=6_final``): tile PASS, 3 items, 16 s; top PASS, 35 items, 304 s (34 chains, each inverted after as many cycles as it holds flops, 2,474 top flops on one chain each).
 4. Four-state reset check on the final netlists (``make xprop-tile-netlist xprop-top-netlist``): tile PASS (2.4 s); top PASS, 433,779 cells flat, 650 cycles judged, 58.4 s of simulation.
 5. Flat timing (``make flat-timing HIER_SOURCE=flow``, one session at a time): PASS in every mode and corner. func SS setup +3.7 ps, hold +8.3 ps (bus into tiles +8.2 / +30.6 ps, reset into tiles +24.7 / +59.3 ps, links +215.3 / +134.4 ps); func FF hold +5.3 ps (bus into tiles), setup +186.8 ps; shift SS and FF pass (hold +5.3 ps at FF).
-6. Clock report (``make clock-report HIER_SOURCE=flow``): FAIL at SS. Port registers 21.8 / 32.8 / 44.1 ps from their mean at SS / TT / FF (pass; the lanes' placement by one cell less in the second ECO round); bus and tile registers 56.4 / 39.7 / 34.3 ps: at SS ``u_bus_pipe.b0_cfg_q_reg`` stands 56.4 ps after the port registers' mean of 1,154.7 ps, with ``u_bus_pipe.window_s3_q[13]_reg`` (55.8 ps) and ``take_s3_q_reg`` and ``valid_b0_q[0]_reg`` (51.1 ps). The tiles' flops lie within 38.4 ps.
+6. Clock report (``make clock-report HIER_SOURCE=flow``): FAIL at SS. Port registers 21.8 / 32.8 / 44.1 ps from their mean at SS / TT / FF (pass; the lanes' placement by one cell less in the second ECO round); bus and tile registers 56.4 / 39.7 / 34.3 ps: at SS ``u_bus_pipe.b0_cfg_q_reg`` stands 56.4 ps after the port registers' mean of 1,154.7 ps. ``u_bus_pipe.window_s3_q[13]_reg`` (55.8 ps) and ``take_s3_q_reg`` and ``valid_b0_q[0]_reg`` (51.1 ps) share its branch but are outside the report's groups (runs/bus_stage_clock.rst). The tiles' flops lie within 38.4 ps.
 7. Idle ratio (``make power-ratio HIER_SOURCE=flow``): PASS, 14.8% at TT (8.515 of 57.428 mW). Clock tree 15.770 mW at full load and 4.812 mW at idle; the top 8.700 / 3.365 mW (its clock tree 2.856 / 2.359 mW); the tiles 48.728 / 5.150 mW. Leakage with the default activity 1.6806 mW at SS (top 0.0758, tiles 1.6048).
 8. IR sum (``make ir-sum``, from both sign-off reports): PASS, VDD 1.638% (11.46 mV), VSS 1.283% (8.98 mV), against 3%.
 
@@ -79,7 +79,7 @@ Run in the clone of commit aac403c on tile-route-9 and top-route-16 (start 01:31
 Open after the release
 ----------------------
 
-1. The clock report at SS: four bus-stage registers 4.1 to 9.4 ps beyond the 47 ps window. It is a target of the project's own clock plan; sign-off's port skew passes.
+1. The clock report at SS: four bus-stage registers 4.1 to 9.4 ps beyond the 47 ps window. It is a target of the project's own clock plan; sign-off's port skew passes. Correction (runs/bus_stage_clock.rst): of those four, only ``u_bus_pipe.b0_cfg_q_reg`` is in the clock report's bus group; the other three launch no path into a tile and are not judged. Commit 3a426c5 closed the miss in top-route-17.
 2. The ECO's hold repairs time the nets they make without parasitics (EST-0027). The guard of commit 0133fb2 catches delay cells on long nets; the second round of top-route-16 still put an HB4xp67 in a path's logic and an HB1xp67 at an SRAM address pin that together cost 60 ps of setup, which the third round's setup repair recovered.
 3. The top's ECO changes moved the clock balance of the bus stages at SS; the trim that held them within 47 ps on top-route-11 did not here.
 

@@ -455,7 +455,7 @@ The top's tree of commit 7a55434 (``flow/top/cts.tcl``, ``flow/top/clock_balance
 5. The port registers' branch: the registers on port paths (the lane input registers, the error flags, the reset synchroniser's first flop and the ends of the top's own chains) on a balanced binary tree of their own, built by bisection: BUFx12 nodes and BUFx8 leaves of at most 20 registers, under one BUFx12 at their middle. Its aim is 15 ps before the mean of all the top's registers. The branch hangs on the register tree at an ungated node above the leaves within 150 um of its buffer, if one reaches the aim with no less than 50 ps of the branch's own delay to spare at SS, counting a BUFx4 repeater every 50 um of the wire from the node; otherwise it hangs behind the register tree's root chain, as in top-route-11, where the nearest such nodes stand 117 to 145 um from the buffer at the west edge. A chain of BUFx4 at its buffer covers the rest: 22 cells in top-route-11 (27 and a BUFx8, 842 ps at SS, up to top-route-10). An unrepeated wire of 144 um from a node took as long at FF as at SS, and the track inputs missed hold at FF by 57 ps behind it (first attempt of top-route-11).
 6. Each map SRAM on a BUFx8 of its own beside the nearest leaf buffer of the register tree, never beside a column register's buffer or on the port registers' branch.
 
-The delays are chains. A chain that drives flops or several pins ends in a BUFx8; inside it, and in a chain that drives one pin of a tree cell, the siblings' chains are HB1xp67 (BUFx2 up to top-route-11; HB1xp67 takes the same delay at half the power) and the chains that align one structure to another (the lanes, the columns, the root) are BUFx4, which grow with the corner as the tiles' tree does (``flow/top/settings.tcl``). The tree stage balances on placement estimates, global routing again on global routes (the root, the lanes and the columns), and the ECO stage on extracted wires: it splits leaves whose flops spread or whose clock slew is over, lifts late nodes of the lanes' branch, balances a column's two tiles by a chain at the earlier root gate's clock pin, brings each column to the latest by a chain that stands at its tap's driver and ends in a BUFx8 that drives the tap's wire, and moves the register tree by whole cells and the lanes by whole BUFx4 and one HB1xp67 more or not, whose delay lies between two whole counts. The flow measures every arrival midway between its early and late figure, as sign-off's port-budget reference and the project's clock report do, and places a tile's flops at its clock pin's arrival plus the tile's own insertion delay from its view with the flat design's gap from it (11.4 ps at SS, -2.4 ps at TT, -2.1 ps at FF on top-route-10).
+The delays are chains. A chain that drives flops or several pins ends in a BUFx8; inside it, and in a chain that drives one pin of a tree cell, the siblings' chains are HB1xp67 (BUFx2 up to top-route-11; HB1xp67 takes the same delay at half the power) and the chains that align one structure to another (the lanes, the columns, the root) are BUFx4, which grow with the corner as the tiles' tree does (``flow/top/settings.tcl``). The tree stage balances on placement estimates, global routing again on global routes (the root, the lanes and the columns), and the ECO stage on extracted wires: it splits leaves whose flops spread or whose clock slew is over, lifts late nodes of the lanes' branch, balances a column's two tiles by a chain at the earlier root gate's clock pin, brings each column to the latest by a chain that stands at its tap's driver and ends in a BUFx8 that drives the tap's wire, and moves the register tree by whole cells and the lanes by whole BUFx4 and one HB1xp67 more or not, whose delay lies between two whole counts. A leaf whose port or bus-stage registers lie outside their window moves by a chain at its driver or by cells taken out of the chain that feeds it alone; a register still late after that, whose leaf has no chain of its own (a leaf that the split made), takes cells out of the first chain above it, at most two buffers up, by the count that leaves every register below that chain inside its window (commit 3a426c5; in top-route-17 it took two HB1xp67 above the split leaf of ``u_bus_pipe.b0_cfg_q_reg``). The flow measures every arrival midway between its early and late figure, as sign-off's port-budget reference and the project's clock report do, and places a tile's flops at its clock pin's arrival plus the tile's own insertion delay from its view with the flat design's gap from it (11.4 ps at SS, -2.4 ps at TT, -2.1 ps at FF on top-route-10).
 
 The figures of the built tree, on extracted wires, are those of the project's clock report in the run record of the top's closure.
 

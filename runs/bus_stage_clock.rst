@@ -113,13 +113,13 @@ Run in /work/main at commit 66f1b59, with the build folder of top-route-17, from
 6. Scan flush (``make scan-flush-tile scan-flush-top SCAN_STAGE=6_final``): tile PASS, 3 items, 19 s; top PASS, 35 items, 302 s.
 7. Four-state reset check on the final netlists (``make xprop-tile-netlist xprop-top-netlist``): tile PASS; top PASS, 433,756 cells flat, 823 cycles judged (the reset case of commit e988f1e), 84.5 s of simulation.
 8. IR sum (``make ir-sum`` on the reports of the release runs below, whose IR drop equals that of top-signoff-15 and tile-signoff-12): PASS. VDD 1.638% (11.46 mV), VSS 1.283% (8.98 mV), against 3%.
-9. Release runs (``signoff run CONFIG --release``, in /work/main at commit f32940b, 05:05 to 06:37 UTC, top on 8 cores, tile on 4 beside it):
+9. Release runs (``signoff run CONFIG --release``, in /work/main at commit f32940b, 05:05 to 06:28 UTC, top on 8 cores, tile on 4 beside it):
 
     a. proj_top: SIGNOFF PASS, 31 checks passed. Not applicable: frozen, antenna, rebuilt. The record check compared 17 of 17 figures with runs/signoff.csv. The faults check caught 19 of 19 faults, among them the two release faults of the checks across the hierarchy: ``hier_bus_resistance`` on the flat timing and ``hier_tile_clock_late`` on the clock report (1,220 s). Release 1.0 could not make this run, since its clean copy failed the clock report.
     b. proj_tile: SIGNOFF PASS, 29 checks passed; the record check compared 14 of 14 figures.
     c. The mutants checks of these runs read the benches of commit e988f1e. They listed the same six survivors as top-signoff-15 and tile-signoff-12 (section Surviving mutants).
 
-10. The power ratio's fault joined the top's configuration as a release row in commit 6edd93a. ``signoff run --release --only faults`` is refused ("a release runs every check: drop --only"). So a second whole release run of the top started at 06:41 on that commit. It had not ended when this record was written.
+10. The power ratio's fault joined the top's configuration as a release row in commit 6edd93a. ``signoff run --release --only faults`` is refused ("a release runs every check: drop --only"). So a second whole release run of the top started at 06:38 on that commit. It had not ended when this record was written.
 
 Surviving mutants
 -----------------

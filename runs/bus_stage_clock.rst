@@ -119,7 +119,9 @@ Run in /work/main at commit 66f1b59, with the build folder of top-route-17, from
     b. proj_tile: SIGNOFF PASS, 29 checks passed; the record check compared 14 of 14 figures.
     c. The mutants checks of these runs read the benches of commit e988f1e. They listed the same six survivors as top-signoff-15 and tile-signoff-12 (section Surviving mutants).
 
-10. The power ratio's fault joined the top's configuration as a release row in commit 6edd93a. ``signoff run --release --only faults`` is refused ("a release runs every check: drop --only"). So a second whole release run of the top started at 06:38 on that commit. It had not ended when this record was written.
+10. The power ratio's fault joined the top's configuration as a release row in commit 6edd93a. ``signoff run --release --only faults`` is refused ("a release runs every check: drop --only"). So a second whole release run of the top ran on that commit, 06:38 to 08:04 UTC, on 8 cores. It ended in SIGNOFF PASS with 31 checks passed (not applicable: frozen, antenna, rebuilt). The record check compared 17 of 17 figures. The faults check caught 20 of 20 faults in 1,778 s. ``hier_idle_activity`` printed "FAIL  idle" on the planted copy; its clean copy read 14.8% (8.512 of 57.421 mW at TT, 887 s).
+11. A power-ratio session by hand on a scratch copy with the same fault was killed by the system for memory (Out of memory, 10.9 GB), beside that run's fault sessions and DRC. It gave no figure. The release run's own result stands.
+12. CI dry runs (``.ci/run`` on a clean clone with an empty HOME) passed on commit 4644531 (936 s) and on commit e13d801 (972 s).
 
 Surviving mutants
 -----------------

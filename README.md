@@ -11,7 +11,7 @@ The figures below come from the build of commit 3a426c5 (the top's flow) on 2026
 - The tile is signed off: tile-signoff-12, SIGNOFF PASS (28 checks) on tile-route-9, the tile of Release 1.0.
 - The top is signed off: top-signoff-15, SIGNOFF PASS (30 checks) on top-route-17. Setup is +3.67 ps at SS and hold +5.47 ps at FF.
 - The project's own checks pass on the final databases: the clock report at SS, TT and FF, flat timing, the idle ratio (14.8%), the IR sum, the scan flush and the four-state check.
-- Both levels pass `signoff run --release`, the release bars with nothing open, on commit f32940b. The top passes 31 checks, with all 19 faults caught, among them the release faults of the flat timing and the clock report. The tile passes 29 checks. The power ratio's fault then joined as a release row (commit 6edd93a). A second release run of the top, the first to plant that fault, had not ended when this was written.
+- Both levels pass `signoff run --release`, the release bars with nothing open, on commit f32940b. The top passes 31 checks, with all 19 faults caught, among them the release faults of the flat timing and the clock report. The tile passes 29 checks. The power ratio's fault then joined as a release row (commit 6edd93a). A second release run of the top on that commit passed too: 31 checks, with all 20 faults caught, the power ratio's among them.
 
 ![Routed top level (top-route-17, signed off in top-signoff-15): sixteen tiles around the spine, with the SRAM pairs and lane logic at its west end](runs/pictures/proj_top_route.png)
 
@@ -47,7 +47,6 @@ Open (signoff/pending is empty, since both levels' sign-off runs pass):
 3. The tile's Vt step keeps RVT at 79.5% (95.0% on tile-route-7): swaps beside the worst path slow its edges through side inputs; two take-back rules were tried and are not in the flow (runs/release.rst, section The tile's Vt step).
 4. The scan flush does not judge latches off the chains; the floorplan check does.
 5. The flow's clock balance report (``reports/*_balance*.txt``) counts each tile once in its "mean at the port registers" line. The clock report counts each tile's 51 link registers. The flow's line therefore reads 51.4 ps at TT and 64.6 ps at FF on top-route-17, where the clock report reads 33.8 and 44.0 ps. The lanes' alignment uses the clock report's weighting (commit f75275f); the summary line was not changed.
-6. The power ratio's fault is a release row since commit 6edd93a, since ``make results`` makes the activity that it replaces after sign-off. It was seen to fail by hand on top-route-12; the first release run that plants it had not ended when this was written.
 
 ## Build and test
 
@@ -69,7 +68,7 @@ You need the tools of this machine's image: Yosys with read_slang, SymbiYosys wi
 
 Make `build/` a link to a folder outside the checkout before you build. A stage runs again only when the content of its inputs changes.
 
-The project's own checks (floorplan, Vt mix, scan flush, four-state reset, and the flat timing, clock report, idle power ratio and IR sum across the hierarchy) cover what `signoff` does not judge. The floorplan, Vt-mix, scan-flush and four-state checks and the IR sum are each shown to fail on a bad input by a `[[fault]]` entry in a level's sign-off configuration. The faults of the flat timing, the clock report and the power ratio are `release = true` rows, run only by `signoff run --release` after `make results`. The release run on commit f32940b caught the first two; the power ratio's row came after it.
+The project's own checks (floorplan, Vt mix, scan flush, four-state reset, and the flat timing, clock report, idle power ratio and IR sum across the hierarchy) cover what `signoff` does not judge. The floorplan, Vt-mix, scan-flush and four-state checks and the IR sum are each shown to fail on a bad input by a `[[fault]]` entry in a level's sign-off configuration. The faults of the flat timing, the clock report and the power ratio are `release = true` rows, run only by `signoff run --release` after `make results`. The release run on commit 6edd93a caught all three.
 
 ## Layout of the repository
 

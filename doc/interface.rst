@@ -100,7 +100,7 @@ The enable mask resets to all ones, so every tile is enabled after reset.
 Framing
 -------
 
-The lanes are cycle-aligned. Lane 0's ``sof`` and ``eof`` govern. The others must equal lane 0's in every cycle. A frame is a run of cycles from a cycle with ``sof`` to the next cycle with ``eof``, both included, and ``sof`` and ``eof`` may fall in one cycle. ``valid`` low on a lane in a frame cycle means that there is no track on that lane. A frame lasts at most 32 cycles (``FRAME_MAX``). The cycle index in the frame (0 to 31) is the arrival index of its tracks. ``eof`` is the cycle of the frame's last track, or its only cycle for an empty event (``sof`` = ``eof`` = 1 and no valid word).
+The lanes are cycle-aligned. Lane 0's ``sof`` and ``eof`` govern. The others must equal lane 0's in every cycle. A frame is a run of cycles from a cycle with ``sof`` to the next cycle with ``eof``, both included, and ``sof`` and ``eof`` may fall in one cycle. ``valid`` low on a lane in a frame cycle means that there is no track on that lane. A frame lasts at most 32 cycles (``FRAME_MAX``). The cycle index in the frame (0 to 31) is the arrival index of its tracks. ``eof`` is the cycle of the frame's last track, or its only cycle for an empty event (``sof`` = ``eof`` = 1 and no valid word). An ``eof`` on a cycle without a track, after earlier tracks or in a frame with none, ends the frame alike, and its lists are timed from that ``eof``. The latency bound from the last track then holds only if ``eof`` comes with it.
 
 The input contract, in terms of the pins:
 
@@ -140,6 +140,8 @@ Bit  Name          Set by
 2    LENGTH        a frame cut at 32 cycles
 3    WORD          a flagged word in a frame or on lanes 1 to 3, an unflagged word outside a frame, an invalid configuration packet
 ===  ============  ==============================================================
+
+These three set no flag until a ``sof`` has come since reset, including the cycle of that first ``sof``.
 
 Projection
 ----------
@@ -228,7 +230,7 @@ A packet at the pins in cycle *c* takes effect for every track and frame after i
 Reset
 -----
 
-There is one clock domain, and ``rst_n`` resets all of it. ``rst_n`` passes a two-flop synchroniser and then the spine's pipeline, so a low level is acted on two edges after it is sampled. If ``rst_n`` is high from cycle *d* on, words at the pins from cycle *d* + 2 on are taken, and those before are discarded. Lists, frames and packets in flight are lost. If ``rst_n`` is low from cycle *a*, ``stat_err`` reads zero from cycle *a* + 3, and the links of columns 0 to 3 read zero from cycle *a* + 4 and those of columns 4 to 7 from cycle *a* + 5, until new lists are sent. A list cut by reset ends without ``lnk_eof``. The region registers return to zero and the enable mask to all ones. The map SRAMs keep their contents.
+There is one clock domain, and ``rst_n`` resets all of it. ``rst_n`` passes a two-flop synchroniser and then the spine's pipeline, so a low level is acted on two edges after it is sampled. If ``rst_n`` is low in cycles *a* to *d* - 1, words at the pins up to cycle *a* and from cycle *d* + 2 on are taken, and those of cycles *a* + 1 to *d* + 1 are discarded. A map write taken in cycle *a* stays in its SRAM, and lists and frames in flight are lost. If ``rst_n`` is low from cycle *a*, ``stat_err`` reads zero from cycle *a* + 3, and the links of columns 0 to 3 read zero from cycle *a* + 4 and those of columns 4 to 7 from cycle *a* + 5, until new lists are sent. A list cut by reset ends without ``lnk_eof``. The region registers return to zero and the enable mask to all ones. The map SRAMs keep their contents.
 
 ``proj_tile`` takes ``rst_n`` as a synchronous input. The top keeps each tile's clock running throughout its reset.
 

@@ -28,7 +28,7 @@ The Requirements leave some behaviour open. The project reads them as follows, a
 3. The top masks each tile's ``bus_valid``, ``bus_sof`` and ``bus_eof`` with the tile's bit of the enable mask sampled at the frame's ``sof``. A disabled tile therefore never sees a frame, even while it finishes its last list or takes a configuration cycle, and a change of the mask takes effect at the next frame. Region writes reach every tile, enabled or not, so you can write a tile's bounds before you enable it. Run config.
 4. The enable mask resets to all ones and every region register to zero. After reset and the map and bound writes, every tile sends lists without an enable packet. Runs reset and config.
 5. Idle (Requirements, item 5, "no tracks and static configuration") covers two cases: empty events every 32 cycles, and no frames at all. The idle power target holds in both. Run idle.
-6. Latency is counted from the pin cycle of an event's last valid track, or of its ``eof`` for an empty event, to the cycle of the list's first word. Since ``eof`` marks the last track, a sparse event waits for no empty cycles. Every run checks the latency of every list on every link against 15 cycles.
+6. Latency is counted from the pin cycle of an event's last valid track, or of its ``eof`` for an empty event or one whose ``eof`` cycle carries no track, to the cycle of the list's first word. Since ``eof`` marks the last track, a sparse event waits for no empty cycles. Every run checks the latency of every list on every link against 15 cycles.
 
 Units
 -----

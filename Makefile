@@ -2,8 +2,9 @@
 #
 #   make test        model unit tests, generated cases up to date, both benches,
 #                    the output buffer's mutant equivalence proofs
-#   make ci          what CI runs: test, signoff lock/design/bench/mutants, the tile
-#                    flow through placement, early sign-off of both levels
+#   make ci          what CI runs: test, signoff lock/design/bench/mutants/coverage, the tile
+#                    flow through placement, its constraint check and that check's fault,
+#                    early sign-off of both levels
 #   make LEVEL=proj_tile place, make top-place
 #                    each level through placement
 #   make signoff     the whole sign-off run of each level, recorded in runs/signoff.csv
@@ -22,7 +23,7 @@ export TMPDIR ?= /tmp
   signoff-tile signoff-top results
 
 help:
-	@sed -n '3,13p' Makefile
+	@sed -n '3,14p' Makefile
 
 include tb/bench.mk
 include flow/flow.mk
@@ -56,8 +57,8 @@ cases-check: cases
 # Function checks of both levels, each in its own folder
 signoff-quick:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/proj_tile.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/tile_quick
-	$(SIGNOFF) run signoff/proj_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/top_quick
+	$(SIGNOFF) run signoff/proj_tile.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/tile_quick
+	$(SIGNOFF) run signoff/proj_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/top_quick
 
 # Constraints and taps before routing: the placed tile, the top's netlist
 signoff-early:
@@ -66,6 +67,7 @@ signoff-early:
 
 ci: test signoff-quick
 	$(MAKE) LEVEL=proj_tile place
+	$(MAKE) LEVEL=proj_tile constraints-check
 	$(MAKE) check-floorplan-tile vt-mix-tile
 	$(MAKE) top-synth
 	$(MAKE) signoff-early

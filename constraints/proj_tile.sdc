@@ -58,3 +58,15 @@ set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max $output_max $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs
 
+# scan_en takes the scan input's budget. In func and shift it is held by case analysis, but the flow leaves it free, and
+# without a delay its paths to the scan flops' and clock gates' SE pins would go untimed and unrepaired.
+set_input_delay {*}$outside -max $input_max [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# In the flow only: scan_en changes between shift cycles of 10 ns, never between two functional edges, so its paths get
+# the ten functional cycles that fit in one shift cycle for setup, and keep the hold check at the launching edge
+if {$::constraint_mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+

@@ -143,7 +143,7 @@ Port budgets count from the mean clock arrival at the registers (``at_mean_arriv
 
 The locked limits give ``trk*`` and ``lnk*`` in ``func`` and every port in ``shift``. The ``func`` entries of ``stat_err``, ``scan_in``, ``scan_out``, ``scan_en``, ``rst_n`` and ``clk`` are in ``signoff/proj_top.toml``.
 
-Case analysis holds ``scan_en`` in both sign-off modes, so its budget matters only in the flow. There the SDC leaves ``scan_en`` free, and without an input delay its paths to the SE pins of every scan flop and clock gate would be unconstrained endpoints, left out of timing repair. The flow gives ``scan_en`` the scan input's budget and a multicycle path of ten functional cycles (see Exceptions), because the tester changes ``scan_en`` only while the clock runs at the shift period (launch on capture). A single functional cycle would ask for a repeated net of 2,400 loads across the 730 um spine in 443 ps, which no test needs.
+Case analysis holds ``scan_en`` in both sign-off modes, so its budget matters only in the flow. There the SDC leaves ``scan_en`` free, and without an input delay its paths to the SE pins of every scan flop and clock gate would be unconstrained endpoints, left out of timing repair. The flow gives ``scan_en`` the scan input's budget and a multicycle path of ten functional cycles (see Exceptions), because the tester changes ``scan_en`` only while the clock runs at the shift period (launch on capture). A single functional cycle would ask for a repeated net of 2,400 loads across the 730 um spine in 443 ps, which no test needs. The tile's SDC gives its own ``scan_en`` pin the same treatment for its share (section Tile port budgets, Scan enable).
 
 The top's own budgets close with room to spare. For ``trk*``, 443 ps remain after the input delay and the uncertainty, and the port buffer, 20 um of wire, the setup time and a late capture register take about 120 ps. For ``stat_err``, a flag register in ``evt_ctrl`` up to 300 um from the west edge needs about 370 ps of the 493 ps left. For ``scan_out`` to meet its ``func`` budget, each top scan chain must end at a flop within about 500 um of the west edge.
 
@@ -235,7 +235,20 @@ The farthest tile pin is taken as 400 um along the spine from its bus stage (col
    * - needed before the mean edge
      - 274
 
-The tile's input delay is 525 ps. The top then has 525 ps against its 408 ps (117 ps of margin), and the tile has 941 - 525 - 28 = 388 ps against its 274 ps (114 ps of margin). A data bit of the bus needs only about 120 ps inside the tile (port buffer, setup and a late capture register). Three other inputs take the same budget: ``rst_n``, which the top re-times along the spine with the bus, ``tile_id``, which the top ties and the tile registers at its pin, and ``scan_in``.
+The tile's input delay is 525 ps. The top then has 525 ps against its 408 ps (117 ps of margin), and the tile has 941 - 525 - 28 = 388 ps against its 274 ps (114 ps of margin). A data bit of the bus needs only about 120 ps inside the tile (port buffer, setup and a late capture register). Four other inputs take the same budget: ``rst_n``, which the top re-times along the spine with the bus, ``tile_id``, which the top ties and the tile registers at its pin, ``scan_in``, and ``scan_en`` (see Scan enable below).
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches the SE pins of the tile's 2,918 scan flops and 17 clock gates. Both sign-off modes hold it by case analysis. The flow's SDC leaves it free, and gives it the scan input's budget, 525 ps maximum and 0 minimum in ``func`` (4000 / 0 in ``shift``), with a multicycle path of ten functional cycles for setup and the hold check at the launching edge, as at the top (see Exceptions). Without an input delay, the SE pins would be unconstrained endpoints, and the tile's flow would neither time them nor repair their hold. The constraint check of the floorplan and tree stages stops on such an endpoint.
+
+The split is an estimate, on the assumptions above:
+
+* Top side (SS, late). The top's ``scan_en`` port is at the west edge, and the farthest tile pin is about 800 um along the spine. The port's 470 ps, about 360 ps of repeated wire and about 100 ps of port and branch buffers, with the derate, bring the pin about 960 ps after the mean edge, against 525 + 9 x 941 = 8,994 ps.
+* Tile side (SS, late). A buffer tree of about four levels to 2,935 SE pins, the enable setup of a clock gate (69 ps) and a late register (47 ps) need about 320 ps, against 9,410 - 525 - 28 = 8,857 ps.
+* Hold (FF, early). The nearest tile pin changes no sooner than the top's port buffer and about 100 um of wire after the mean edge. The tile's own tree adds its delay to that, and the tile's hold repair adds what a late-clocked SE pin still needs from a change at 0 ps.
+
+Setup therefore has margin of several ns on both sides, and hold is what the flow repairs. The flat timing's ``scan_en`` mode times every path from the top's ``scan_en`` port to every SE pin of the top and the tiles at the shift period, with ``scan_en`` released from case analysis and without the multicycle path (Integration notes, section Checks across the hierarchy).
 
 Link outputs
 ~~~~~~~~~~~~
@@ -303,9 +316,9 @@ Exceptions
      - both
      - No hold check can be met by an asynchronous edge.
    * - ``set_multicycle_path -setup 10`` and ``-hold 9`` from ``scan_en``
-     - top
+     - both
      - flow only
-     - ``scan_en`` changes only while the clock runs at the shift period, so its paths have ten functional cycles for setup. The hold check stays at the launching edge. Neither sign-off mode reads these lines.
+     - ``scan_en`` changes only while the clock runs at the shift period (Integration notes, section Scan), so its paths have ten functional cycles for setup. The hold check stays at the launching edge. Neither sign-off mode reads these lines. The flat timing's ``scan_en`` mode times the same paths at the shift period without these lines.
    * - ``set_multicycle_path -setup 10`` and ``-hold 9`` from ``scan_in*``
      - top
      - flow only

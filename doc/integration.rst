@@ -292,7 +292,7 @@ Checks across the hierarchy
 
 Sign-off judges each level on its own, with the tile as a timing view in the top. Four of the project's own checks judge the top with its sixteen tiles flat. Each prints a table and ends with ``NAME: PASS`` or ``NAME: FAIL``, and make fails with it. A missing input, a line that the script does not understand, a net without parasitics or a cell pin without activity fails the check.
 
-- ``make flat-timing`` times the flat design at SS and FF in each mode with ``constraints/proj_top.func.sdc`` and ``proj_top.shift.sdc``, and reports the worst paths through the tile pins. It passes when every slack is at least 0.
+- ``make flat-timing`` times the flat design at SS and FF in each mode with ``constraints/proj_top.func.sdc`` and ``proj_top.shift.sdc``, and reports the worst paths through the tile pins. Its third mode, ``scan_en``, reads the ``shift`` file and releases ``scan_en`` from case analysis, so that ``scan_en`` changes while the clock runs at the shift period, and judges the setup and hold slack at the SE pin of every scan flop and clock gate of the top and the tiles; an SE pin without a timed path fails it. It passes when every slack is at least 0.
 - ``make clock-report`` takes the clock arrival of every register at SS, TT and FF, and prints the insertion delay and skew of the top's flops, each tile's flops and all of them. It passes when the port registers, the bus stages and every tile flop arrive within 47 ps of the port registers' mean (Specification, section Clock plan).
 - ``make power-ratio`` sums the standard-cell power of the workload and idle runs at TT, SRAMs left out, by clock tree, registers and logic and by level, with the leakage at TT and SS. It passes when idle power is at most 15% of full load (Requirements, item 5).
 - ``make ir-sum`` adds the tile's and the top's worst static drop on each rail from their sign-off reports. It passes when the sum is at most 3% on each rail.

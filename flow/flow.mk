@@ -72,7 +72,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: kit synth floorplan scan pdn place stitch cts grt route vt final gds views
+.PHONY: kit synth floorplan scan pdn place stitch cts grt route vt final gds views constraints-check
 
 # Unpack the Liberty files; the stamp is the hash of the packed originals
 kit:
@@ -115,6 +115,28 @@ grt: cts
 
 route: grt
 	$(call run_stage,route,$(FLOW_SCRIPTS)/route.tcl $(OPENROAD_COMMON) $(LEVEL_BUILD)/5_grt.odb,$(LEVEL_BUILD)/5_route.odb,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl,$(OPENROAD_VERSION))
+
+# The constraint check on the synthesised level, then on a copy of its SDC
+# without the lines that constrain scan_en, on which the check must stop
+# with unconstrained endpoints (a check seen to fail on a bad input)
+CONSTRAINTS_FAULT_SDC := $(LEVEL_BUILD)/faults/no_scan_en.sdc
+
+constraints-check: synth
+	@mkdir -p $(LEVEL_BUILD)/faults $(LEVEL_BUILD)/logs
+	@$(FLOW_ENV) CHECK_NAME=check $(OPENROAD) $(FLOW_SCRIPTS)/check_constraints.tcl > $(LEVEL_BUILD)/logs/constraints_check.log 2>&1 \
+	  || { tail -n 20 $(LEVEL_BUILD)/logs/constraints_check.log; echo "constraints-check $(LEVEL): FAIL on $(SDC_FILE)"; exit 1; }
+	@grep '^check_constraints' $(LEVEL_BUILD)/logs/constraints_check.log
+	@grep -v -F '[get_ports scan_en]' $(SDC_FILE) > $(CONSTRAINTS_FAULT_SDC); \
+	removed=$$(( $$(wc -l < $(SDC_FILE)) - $$(wc -l < $(CONSTRAINTS_FAULT_SDC)) )); \
+	test $$removed -gt 0 || { echo "constraints-check $(LEVEL): FAIL, no scan_en line to remove from $(SDC_FILE)"; exit 1; }; \
+	if $(FLOW_ENV) SDC_FILE=$(CONSTRAINTS_FAULT_SDC) CHECK_NAME=fault $(OPENROAD) $(FLOW_SCRIPTS)/check_constraints.tcl \
+	  > $(LEVEL_BUILD)/logs/constraints_fault.log 2>&1; then \
+	  echo "constraints-check $(LEVEL): FAIL, the check passed $(CONSTRAINTS_FAULT_SDC) ($$removed scan_en lines removed)"; exit 1; \
+	fi; \
+	grep -q 'unconstrained endpoints, listed in' $(LEVEL_BUILD)/logs/constraints_fault.log \
+	  || { tail -n 5 $(LEVEL_BUILD)/logs/constraints_fault.log; echo "constraints-check $(LEVEL): FAIL, the fault stopped for another reason"; exit 1; }; \
+	echo "constraints-check $(LEVEL): the fault ($$removed scan_en lines removed) stops the check: $$(grep -o 'check_constraints fault: [0-9]* unconstrained endpoints' $(LEVEL_BUILD)/logs/constraints_fault.log)"; \
+	echo "constraints-check $(LEVEL): PASS"
 
 # Leakage and Vt step on the routed database (flow/scripts/vt_recover.tcl):
 # writes 5_vt.odb and reports/vt_*.txt. The final stage reads 5_vt.odb, so

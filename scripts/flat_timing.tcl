@@ -2,20 +2,25 @@
 #
 # Reads both levels' final netlists and parasitics of one corner (HIER_CORNER,
 # SS or FF) from HIER_TILE_OUT and HIER_TOP_OUT, with the top's SDC of one
-# mode (HIER_MODE, func or shift). Times proj_top with its sixteen tiles flat:
-# the worst setup and hold slack, and the worst paths that cross a tile's
-# boundary (the bus and reset into the tiles, the links out to the ports,
-# the scan chains in and out). Prints the table and the verdict against zero
-# slack, and writes the worst paths to
+# mode (HIER_MODE, func, shift or scan_en). Times proj_top with its sixteen
+# tiles flat. In func and shift: the worst setup and hold slack, and the
+# worst paths that cross a tile's boundary (the bus and reset into the
+# tiles, the links out to the ports, the scan chains in and out). In
+# scan_en: the shift mode's SDC with scan_en released from its case
+# analysis, so that scan_en changes while the clock runs at the shift
+# period, as the integration notes allow; judges the paths from the
+# scan_en port to the SE pin of every scan flop and clock gate, top and
+# tiles, each of which must be timed. Prints the table and the verdict
+# against zero slack, and writes the worst paths to
 # HIER_REPORT/flat_timing_MODE_CORNER_paths.txt. Exits 1 on a negative slack,
-# a crossing without paths, or an input that can't be read.
+# a crossing or an SE pin without paths, or an input that can't be read.
 
 source [file join [file dirname [info script]] hier_common.tcl]
 hier_inputs {HIER_MODE HIER_CORNER}
 set mode $::env(HIER_MODE)
 set corner $::env(HIER_CORNER)
-if { $mode ni {func shift} || $corner ni {SS FF} } {
-  hier_stop inputs "HIER_MODE is func or shift and HIER_CORNER SS or FF, not $mode and $corner"
+if { $mode ni {func shift scan_en} || $corner ni {SS FF} } {
+  hier_stop inputs "HIER_MODE is func, shift or scan_en and HIER_CORNER SS or FF, not $mode and $corner"
 }
 puts "flat_timing $mode $corner: tile $::env(HIER_TILE_OUT), top $::env(HIER_TOP_OUT)"
 set source [hier_source]
@@ -25,7 +30,77 @@ set started [clock seconds]
 hier_read_liberty $corner $::env(HIER_REPORT)/liberty
 set tiles [hier_read_netlists]
 hier_read_parasitics $corner $tiles
-hier_read_sdc $mode $source
+hier_read_sdc [expr { $mode == "scan_en" ? "shift" : $mode }] $source
+
+# Mode scan_en: release scan_en and judge every SE pin, then exit
+proc judge_scan_enable { corner source started } {
+  set port [get_ports -quiet scan_en]
+  if { $port == "" } {
+    hier_stop constraints "proj_top has no port scan_en"
+  }
+  unset_case_analysis $port
+  # Every SE pin of a scan flop or clock gate, top and tiles
+  set pins {}
+  foreach pin [get_pins -hierarchical -quiet */SE] {
+    set cell [get_property [get_property $pin cell] ref_name]
+    if { [regexp {^(SDF|ICG)} $cell] } {
+      lappend pins $pin
+    }
+  }
+  if { [llength $pins] == 0 } {
+    hier_stop netlist "no SE pin of a scan flop or clock gate found"
+  }
+  set paths_file $::env(HIER_REPORT)/flat_timing_scan_en_${corner}_paths.txt
+  file delete $paths_file
+  set failures 0
+  puts [format "  %-8s %10s %8s %10s  %s" check worst_ps se_pins failing "worst SE pin"]
+  foreach {check side} {setup max hold min} {
+    set worst ""
+    set worst_pin ""
+    set failing 0
+    set untimed {}
+    foreach pin $pins {
+      set slack [get_property $pin slack_$side]
+      if { $slack == "INF" || $slack > 1e20 } {
+        lappend untimed [get_full_name $pin]
+        continue
+      }
+      if { $slack < 0 } {
+        incr failing
+      }
+      if { $worst == "" || $slack < $worst } {
+        set worst $slack
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    if { [llength $untimed] > 0 } {
+      puts "FAIL  scan_en $check: [llength $untimed] of [llength $pins] SE pins untimed, such as [join [lrange $untimed 0 2] {, }]"
+      incr failures
+      continue
+    }
+    puts [format "  %-8s %10.1f %8d %10d  %s" $check $worst [llength $pins] $failing $worst_pin]
+    report_checks -from $port -to [get_pins $worst_pin] -path_delay $side -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $paths_file
+    set verdict [expr { $worst >= 0 ? "PASS" : "FAIL" }]
+    puts [format "%s  scan_en %s slack %.1f ps at %s over %d SE pins, shift period, flat, at least 0" \
+      $verdict $check $worst $corner [llength $pins]]
+    if { $verdict == "FAIL" } {
+      incr failures
+    }
+  }
+  puts "flat_timing scan_en $corner: paths in $paths_file, [expr { [clock seconds] - $started }] s"
+  set label [dict get {final "" estimate " (estimate: unrouted databases, estimated parasitics)" ideal " (estimate: placed databases, estimated parasitics, ideal clocks)"} $source]
+  if { $failures > 0 } {
+    puts "flat_timing scan_en $corner: FAIL$label"
+    exit 1
+  }
+  puts "flat_timing scan_en $corner: PASS$label"
+  exit 0
+}
+
+if { $mode == "scan_en" } {
+  judge_scan_enable $corner $source $started
+}
 
 # Judge the whole design
 set paths_file $::env(HIER_REPORT)/flat_timing_${mode}_${corner}_paths.txt

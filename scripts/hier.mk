@@ -109,8 +109,9 @@ hier-placed-%:
 	  > $$out/estimate.log 2>&1 || { grep -E '^FAIL|Error' $$out/estimate.log; rm -f $$out/estimate.txt; exit 1; }; \
 	grep '^hier_estimate' $$out/estimate.log
 
-# Flat timing, one session for each mode and corner
-HIER_TIMING_RUNS := func-SS func-FF shift-SS shift-FF
+# Flat timing, one session for each mode and corner; scan_en is the shift
+# mode with scan_en released, timed at its SE pins
+HIER_TIMING_RUNS := func-SS func-FF shift-SS shift-FF scan_en-SS scan_en-FF
 
 flat-timing: $(HIER_PREPARE)
 	$(call hier_group,flat-timing,$(addprefix flat-timing-,$(HIER_TIMING_RUNS)),$(addprefix flat_timing_,$(subst -,_,$(HIER_TIMING_RUNS))))

@@ -240,6 +240,14 @@ release = true
 needs = ["build/proj_top/6_final.v", "build/proj_top/6_final.spef", "build/proj_tile/6_final.v", "build/proj_tile/6_final.spef"]
 
 [[fault]]
+name = "hier_scan_en_hold"
+patch = "tests/faults/hier_scan_en_hold.patch"
+command = "make flat-timing-scan_en-FF HIER_SOURCE=flow"
+says = "FAIL  scan_en hold"
+release = true
+needs = ["build/proj_top/6_final.v", "build/proj_top/6_final.spef", "build/proj_tile/6_final.v", "build/proj_tile/6_final.spef"]
+
+[[fault]]
 name = "hier_tile_clock_late"
 build = "tclsh tests/faults/hier_tile_clock_late.tcl"
 command = "make clock-report-SS HIER_SOURCE=flow"

@@ -77,6 +77,38 @@ proc load_checkpoint { name { parasitics "" } } {
   }
 }
 
+# Check the constraints against the netlist: print every finding of the
+# timer's constraint check, write them to reports/constraints_STAGE.txt,
+# and stop the stage on an unconstrained endpoint (Requirements,
+# Verification and sign-off: the flow fails on an unconstrained endpoint). The other findings, such as
+# an input without an input delay whose paths are bounded otherwise, only
+# print.
+proc check_constraints { stage } {
+  global out
+  # Arguments: no input delay, no output delay, multiple clocks, no clock,
+  # unconstrained endpoints, loops, generated clocks
+  set findings [sta::check_timing_cmd 1 1 1 1 1 1 1]
+  set report [open $out/reports/constraints_$stage.txt w]
+  set unconstrained 0
+  foreach finding $findings {
+    set message [lindex $finding 0]
+    set objects [lrange $finding 1 end]
+    foreach line [concat [list $message] [lmap object $objects { string cat "  " $object }]] {
+      puts $line
+      puts $report $line
+    }
+    if { [string match "*unconstrained endpoint*" $message] } {
+      incr unconstrained [llength $objects]
+    }
+  }
+  puts $report "check_constraints $stage: [llength $findings] findings, $unconstrained unconstrained endpoints"
+  close $report
+  if { $unconstrained > 0 } {
+    error "check_constraints $stage: $unconstrained unconstrained endpoints, listed in $out/reports/constraints_$stage.txt"
+  }
+  puts "check_constraints $stage: no unconstrained endpoint, [llength $findings] other findings"
+}
+
 # Read the SDC of a design whose clock tree is built, with its parasitics:
 # placement, global_routing or a SPEF file. The parasitics come first, since
 # the SDC's port budgets count from the registers' mean clock arrival, which

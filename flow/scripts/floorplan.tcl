@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set report [open $out/reports/floorplan.txt w]
 
-# Check the constraints against the netlist
-check_setup -verbose
+# Check the constraints against the netlist; an unconstrained endpoint stops the stage
+check_constraints floorplan
 
 # Cell area after scan, without the mapper's buffers, which placement
 # removes: each DFFHQN becomes the SDFH of its drive

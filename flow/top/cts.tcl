@@ -23,6 +23,9 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_checkpoint 4_place.odb
+
+# The scan flops' SE pins exist from here on: check the constraints again
+check_constraints cts
 set_repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -14,8 +14,8 @@ load_checkpoint 1_synth.v
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Check the constraints against the netlist
-check_setup -verbose
+# Check the constraints against the netlist; an unconstrained endpoint stops the stage
+check_constraints floorplan
 
 # Snap a length in um to a multiple of grid (um): floor, ceil or round
 proc snap { value grid mode } {

@@ -55,7 +55,7 @@ You need the tools of this machine's image: Yosys with read_slang, SymbiYosys wi
 | Command | What it does |
 |---|---|
 | `make test` | model unit tests, a check that tests/cases equals the generator's output, every run of both benches, and the proof that the output buffer's surviving mutants are equivalent at its ports (`make mutant-equiv`) |
-| `make ci` | `make test`, `signoff run --only lock,design,bench,mutants` at both levels, the tile through placement with its floorplan and Vt checks, the top's synthesis, and `signoff run --early` at both levels |
+| `make ci` | `make test`, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through placement with its floorplan and Vt checks, the constraint check on the tile's netlist and on a copy of its SDC without `scan_en`'s lines, which must fail (`make LEVEL=proj_tile constraints-check`), the top's synthesis, and `signoff run --early` at both levels |
 | `make LEVEL=proj_tile place` | the tile through synthesis, floorplan, scan, grid and placement; `stitch`, `cts`, `grt`, `route`, `final`, `gds`, `views` continue |
 | `make top-place` | the top through placement (it reads the tile's views); `top-cts`, `top-grt`, `top-route`, `top-vt`, `top-final`, `top-gds` continue; `top-rcx`, `top-eco`, `top-eco2` and `top-eco3` (the clock and repairs on extracted wires, routed again, in three rounds) run between routing and the Vt step; `TOP_ECO=0` leaves them out |
 | `make LEVEL=proj_tile vt`, `make top-vt` | the leakage and Vt step on a level's routed (or repaired) database, into 5_vt.odb, which the level's final stage reads |

@@ -32,6 +32,18 @@ set tiles [hier_read_netlists]
 hier_read_parasitics $corner $tiles
 hier_read_sdc [expr { $mode == "scan_en" ? "shift" : $mode }] $source
 
+# The last lines of a run, with the verdict; exits 1 on any failure
+proc finish_run { mode corner source started failures paths_file } {
+  puts "flat_timing $mode $corner: paths in $paths_file, [expr { [clock seconds] - $started }] s"
+  set label [dict get {final "" estimate " (estimate: unrouted databases, estimated parasitics)" ideal " (estimate: placed databases, estimated parasitics, ideal clocks)"} $source]
+  if { $failures > 0 } {
+    puts "flat_timing $mode $corner: FAIL$label"
+    exit 1
+  }
+  puts "flat_timing $mode $corner: PASS$label"
+  exit 0
+}
+
 # Mode scan_en: release scan_en and judge every SE pin, then exit
 proc judge_scan_enable { corner source started } {
   set port [get_ports -quiet scan_en]
@@ -88,14 +100,7 @@ proc judge_scan_enable { corner source started } {
       incr failures
     }
   }
-  puts "flat_timing scan_en $corner: paths in $paths_file, [expr { [clock seconds] - $started }] s"
-  set label [dict get {final "" estimate " (estimate: unrouted databases, estimated parasitics)" ideal " (estimate: placed databases, estimated parasitics, ideal clocks)"} $source]
-  if { $failures > 0 } {
-    puts "flat_timing scan_en $corner: FAIL$label"
-    exit 1
-  }
-  puts "flat_timing scan_en $corner: PASS$label"
-  exit 0
+  finish_run scan_en $corner $source $started $failures $paths_file
 }
 
 if { $mode == "scan_en" } {
@@ -199,10 +204,4 @@ foreach check {setup hold} {
     incr failures
   }
 }
-puts "flat_timing $mode $corner: paths in $paths_file, [expr { [clock seconds] - $started }] s"
-set label [dict get {final "" estimate " (estimate: unrouted databases, estimated parasitics)" ideal " (estimate: placed databases, estimated parasitics, ideal clocks)"} $source]
-if { $failures > 0 } {
-  puts "flat_timing $mode $corner: FAIL$label"
-  exit 1
-}
-puts "flat_timing $mode $corner: PASS$label"
+finish_run $mode $corner $source $started $failures $paths_file

@@ -80,9 +80,11 @@ proc load_checkpoint { name { parasitics "" } } {
 # Check the constraints against the netlist: print every finding of the
 # timer's constraint check, write them to reports/constraints_STAGE.txt,
 # and stop the stage on an unconstrained endpoint (Requirements,
-# Verification and sign-off: the flow fails on an unconstrained endpoint). The other findings, such as
-# an input without an input delay whose paths are bounded otherwise, only
-# print.
+# Verification and sign-off: the flow fails on an unconstrained endpoint).
+# The timer also lists an endpoint whose only path is bounded by a path
+# delay and cut for hold, such as the top's asynchronous rst_n at its
+# synchroniser; such an endpoint has a finite setup slack, and counts as
+# constrained. The other findings only print.
 proc check_constraints { stage } {
   global out
   # Arguments: no input delay, no output delay, multiple clocks, no clock,
@@ -90,23 +92,36 @@ proc check_constraints { stage } {
   set findings [sta::check_timing_cmd 1 1 1 1 1 1 1]
   set report [open $out/reports/constraints_$stage.txt w]
   set unconstrained 0
+  set bounded 0
   foreach finding $findings {
     set message [lindex $finding 0]
     set objects [lrange $finding 1 end]
-    foreach line [concat [list $message] [lmap object $objects { string cat "  " $object }]] {
+    set lines [list $message]
+    foreach object $objects {
+      set line "  $object"
+      if { [string match "*unconstrained endpoint*" $message] } {
+        set pin [sta::find_pin $object]
+        set slack [expr { $pin == "NULL" ? "INF" : [get_property $pin slack_max] }]
+        if { $slack != "INF" && $slack < 1e20 } {
+          append line " (bounded by a path delay: setup slack [format %.1f $slack] ps)"
+          incr bounded
+        } else {
+          incr unconstrained
+        }
+      }
+      lappend lines $line
+    }
+    foreach line $lines {
       puts $line
       puts $report $line
     }
-    if { [string match "*unconstrained endpoint*" $message] } {
-      incr unconstrained [llength $objects]
-    }
   }
-  puts $report "check_constraints $stage: [llength $findings] findings, $unconstrained unconstrained endpoints"
+  puts $report "check_constraints $stage: [llength $findings] findings, $unconstrained unconstrained endpoints, $bounded bounded by a path delay"
   close $report
   if { $unconstrained > 0 } {
     error "check_constraints $stage: $unconstrained unconstrained endpoints, listed in $out/reports/constraints_$stage.txt"
   }
-  puts "check_constraints $stage: no unconstrained endpoint, [llength $findings] other findings"
+  puts "check_constraints $stage: no unconstrained endpoint ($bounded bounded by a path delay), [llength $findings] findings"
 }
 
 # Read the SDC of a design whose clock tree is built, with its parasitics:

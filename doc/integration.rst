@@ -16,7 +16,7 @@ Views
 - ``LEVEL.v``: final netlist without fill and taps. The top's instantiates ``proj_tile`` and ``fakeram7_256x32``.
 - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``: parasitics of the final layout. The kit has one set of extraction rules, so the three files are the same.
 - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``: constraints of each mode as the timer holds them on the final layout, in ps and fF.
-- ``LEVEL.vt_mix.txt``, ``LEVEL.power_workload_TT.tsv``, ``proj_top.flat_power_*.txt``: cells by Vt flavour, sign-off power of each instance at TT, and the flat power of the top with its tiles at TT and SS.
+- ``LEVEL.vt_mix.txt``, ``LEVEL.power_full_load_TT.tsv``, ``proj_top.flat_power_*.txt``: cells by Vt flavour, sign-off power of each instance at TT over the full-load window of the workload run, and the flat power of the top with its tiles at SS and TT over each window.
 - ``MANIFEST.txt``: the sha256 of every file, so that ``sha256sum -c MANIFEST.txt`` checks a copy.
 
 Read each SDC with the level's netlist and SPEF. The port budgets name one register of the block as their reference pin (section Port budgets), so they do not apply to the Liberty view alone. The map SRAMs have a typical view only. Timing through them is derated by 10% instead of 5% at every corner, and every slack of a path into or out of an SRAM is an estimate. No port path passes through an SRAM, since every input meets a register at the pin and every link leaves a register through a port buffer only (Specification, section Pipeline and latency).
@@ -191,7 +191,30 @@ At one packet a cycle the sequence takes 2,145 cycles, about 2.0 us. A packet ta
 Power
 -----
 
-The block has one supply, with the pins ``VDD`` and ``VSS`` on the M9 straps of its mesh. The figures are standard-cell power from ``make power-ratio``, measured flat on both levels' final netlists and parasitics, on the activity of the top bench's workload and idle runs. The map SRAMs are left out. Idle means empty events every 32 cycles with a static configuration. With no frames at all every root gate stays closed.
+The block has one supply, with the pins ``VDD`` and ``VSS`` on the M9 straps of its mesh. Its power is standard-cell power from ``make power-ratio``, measured flat on both levels' final netlists and parasitics, with the map SRAMs left out. Each figure is taken over a power window of the top bench. A window covers whole cycles and holds no reset and no configuration packet, nor the edges at which one still acts in the tiles, so the configuration is static in it. The windows are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 18 52
+
+   * - Window
+     - Run
+     - Cycles
+     - Traffic
+   * - ``full_load``
+     - workload
+     - 2,246 to 2,885 (640)
+     - 20 events of 128 tracks every 32 cycles, from the fourth event on
+   * - ``empty_events``
+     - idle
+     - 166 to 581 (416)
+     - an empty event every 32 cycles, from the third event on
+   * - ``no_frames``
+     - idle
+     - 646 to 1,157 (512)
+     - no frame, from two periods after the last empty event, when its lists have left and every root gate stays closed
+
+The target of Requirements, item 5 applies to each idle window at SS. The tile bench's workload run has a ``full_load`` window too, cycles 198 to 837, which are the same events at the tile. The bench prints each window's bounds in ns as the figures ``power_NAME_from_ns`` and ``power_NAME_to_ns``. Sign-off takes the power of each level, and the top's static IR drop, over its own workload run's ``full_load`` window.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +317,7 @@ Sign-off judges each level on its own, with the tile as a timing view in the top
 
 - ``make flat-timing`` times the flat design at SS and FF in each mode with ``constraints/proj_top.func.sdc`` and ``proj_top.shift.sdc``, and reports the worst paths through the tile pins. Its third mode, ``scan_en``, reads the ``shift`` file and releases ``scan_en`` from case analysis, so that ``scan_en`` changes while the clock runs at the shift period, and judges the setup and hold slack at the SE pin of every scan flop and clock gate of the top and the tiles; an SE pin without a timed path fails it. It passes when every slack is at least 0.
 - ``make clock-report`` takes the clock arrival of every register at SS, TT and FF, and prints the insertion delay and skew of the top's flops, each tile's flops and all of them. It passes when the port registers, the bus stages and every tile flop arrive within 47 ps of the port registers' mean (Specification, section Clock plan).
-- ``make power-ratio`` sums the standard-cell power of the workload and idle runs at TT, SRAMs left out, by clock tree, registers and logic and by level, with the leakage at TT and SS. It passes when idle power is at most 15% of full load (Requirements, item 5).
+- ``make power-ratio`` sums the standard-cell power of the three power windows (section Power) at SS and at TT, SRAMs left out, by clock tree, registers and logic and by level, with the leakage. It passes when the power of each idle window is at most 15% of full load at SS (Requirements, item 5), and prints the ratios at TT beside them. It fails when a window is missing, has no length, or holds a reset or a configuration packet. ``POWER_WHOLE_RUN=1`` stretches every window over its whole run, which the bench refuses, so the check then fails.
 - ``make ir-sum`` adds the tile's and the top's worst static drop on each rail from their sign-off reports. It passes when the sum is at most 3% on each rail.
 
 ``HIER_SOURCE`` selects the views of both levels (``signoff``, the default, ``flow`` or ``placed``), and ``HIER_TILE_SOURCE`` or ``HIER_TOP_SOURCE`` those of one level. Figures from ``placed`` are estimates from the placement, and the checks say so in their last line. The checks run at most ``HIER_THREADS`` sessions at once (2 by default), with one thread each. A flat session needs about 10 GB, so keep it apart from a detailed route (First full pass, section The OOM kill).

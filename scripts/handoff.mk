@@ -38,11 +38,11 @@ HANDOFF_POWER_REPORTS ?= $(if $(HIER_REPORT),$(HIER_REPORT),$(BUILD_ROOT)/hier/s
 HANDOFF_CORNERS := ss tt ff
 
 # Power-ratio's reports, all of the flat block (top and 16 tiles): idle
-# over full load at TT by level, leakage at SS by level, and the timer's
-# power reports of the workload and idle runs at TT and of the default
-# activity at SS
-HANDOFF_FLAT_POWER := power_ratio_TT.txt power_ratio_SS.txt power_workload_TT.txt power_idle_TT.txt \
-  power_default_SS.txt
+# over full load at SS (judged) and TT by level, and the timer's power
+# reports of the full-load, empty-events and no-frames windows at SS and
+# TT and of the default activity at SS
+HANDOFF_FLAT_POWER := power_ratio_SS.txt power_ratio_TT.txt power_default_SS.txt \
+  $(foreach window,full_load empty_events no_frames,$(foreach corner,SS TT,power_$(window)_$(corner).txt))
 
 .PHONY: handoff handoff-tile handoff-top
 
@@ -107,7 +107,7 @@ define handoff_copy
 	@cp $(2)/6_final.gds $(HANDOFF_OUT)/$(1).partial/$(1).gds
 	@cp $(2)/6_final.v $(HANDOFF_OUT)/$(1).partial/$(1).v
 	@for corner in $(HANDOFF_CORNERS); do cp $(2)/6_final.spef $(HANDOFF_OUT)/$(1).partial/$(1)_$$corner.spef; done
-	@cp $(3)/power/instances.tsv $(HANDOFF_OUT)/$(1).partial/$(1).power_workload_TT.tsv
+	@cp $(3)/power/instances.tsv $(HANDOFF_OUT)/$(1).partial/$(1).power_full_load_TT.tsv
 	@echo "handoff $(1): copied GDS, netlist, SPEF and sign-off power"
 endef
 

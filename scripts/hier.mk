@@ -129,14 +129,19 @@ clock-report: $(HIER_PREPARE)
 clock-report-%: $(HIER_PREPARE)
 	$(call hier_run,$(HIER_ENV) HIER_CORNER=$* $(HIER_STA) scripts/clock_report.tcl,clock_report_$*)
 
-# Switching activity of the bench's workload and idle runs, in two steps,
-# since one build of the bench on both netlists took 73 minutes and 14 GB.
-# First the bench runs on the top's netlist with the tiles' RTL, and
-# power_probe.sv records every tile's ports in every cycle. Then the tile's
-# netlist alone replays each tile's recording (power_replay.sv), and its
-# outputs must equal the recorded ones. Both steps write SAIF files.
+# Switching activity of the bench's workload and idle runs over their power
+# windows, in two steps, since one build of the bench on both netlists took
+# 73 minutes and 14 GB. First the bench runs on the top's netlist with the
+# tiles' RTL. power_probe.sv records every tile's ports in every cycle, and
+# power_dump.sv writes the activity of each power window that the bench
+# prints. Then the tile's netlist alone replays each tile's recording
+# (power_replay.sv) and writes the activity of the same windows, and its
+# outputs must equal the recorded ones. power_window.svh says how a window's
+# activity is written. POWER_WHOLE_RUN=1 stretches every window over the
+# whole run, which the bench refuses.
 POWER_BUILD ?= $(HIER_BUILD)/$(HIER_RUN)/power
 BENCH_PERIOD_NS ?= 0.941
+POWER_WHOLE_RUN ?=
 POWER_RUNS := workload idle
 POWER_TILES := $(shell seq 0 15)
 POWER_TILE_NETLIST := $(HIER_TILE_OUT)/layout/final.v
@@ -148,7 +153,7 @@ POWER_TOP_SOURCES := scripts/power_trace.vlt $(POWER_RTL) $(POWER_BUILD)/cells.v
   tb/proj_top_tb.sv scripts/power_probe.sv scripts/power_dump.sv
 POWER_TILE_SOURCES := scripts/power_trace.vlt $(HIER_RTL)/common/proj_pkg.sv $(POWER_BUILD)/cells.v $(POWER_MODELS) \
   $(POWER_TILE_NETLIST) scripts/power_replay.sv
-POWER_INCLUDES := $(wildcard tb/*.svh) scripts/power_record.svh
+POWER_INCLUDES := $(wildcard tb/*.svh) scripts/power_record.svh scripts/power_window.svh
 # The bench's own flags, with activity tracing; --trace-underscore keeps the
 # nets that synthesis names _N_, which tracing leaves out by default
 POWER_VERILATOR = verilator --binary --timing -j $(HIER_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Itb -Iscripts \
@@ -182,53 +187,71 @@ $(POWER_BUILD)/tile/obj/Vpower_replay: $(POWER_TILE_SOURCES) $(POWER_INCLUDES)
 	$(call power_build,power_replay,$(POWER_BUILD)/tile,$(filter-out %.svh,$^))
 
 # A run of the bench passes on the top's netlist and leaves the top's
-# activity and each tile's recording. The activity is kept, since make
-# otherwise deletes it as an intermediate of tiles.done before the power
-# sessions read it (first power-ratio run on the final views).
-.PRECIOUS: $(POWER_BUILD)/%/top.saif
-$(POWER_BUILD)/%/top.saif: $(POWER_BUILD)/top/obj/Vpower_dump
+# activity of each power window, the windows (windows.txt: name, start and
+# end in ns) and each tile's recording. The marker is kept, since make
+# otherwise deletes it as an intermediate of tiles.done. With
+# POWER_WHOLE_RUN the bench runs again whatever the marker's age.
+.PRECIOUS: $(POWER_BUILD)/%/top.done
+.PHONY: power-again
+$(POWER_BUILD)/%/top.done: $(POWER_BUILD)/top/obj/Vpower_dump $(if $(POWER_WHOLE_RUN),power-again)
 	@echo "power: run $* on the top's netlist, log in $(POWER_BUILD)/$*/top.log"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@$< +test=$* +period_ns=$(BENCH_PERIOD_NS) +saif=$@.tmp +record=$(@D) > $(@D)/top.log 2>&1; \
+	@$< +test=$* +period_ns=$(BENCH_PERIOD_NS) +saif=$(@D)/top +record=$(@D) $(if $(POWER_WHOLE_RUN),+power_window_whole) \
+	  > $(@D)/top.log 2>&1; \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(@D)/top.log | tail -1); \
-	if [ "$$verdict" != "BENCH PASS" ] || [ ! -s $@.tmp ] || grep -q -E '^%(Error|Fatal)' $(@D)/top.log; then \
-	  grep -E '^(MISMATCH|WATCHDOG|%Error|%Fatal)' $(@D)/top.log | head -5; \
+	if [ "$$verdict" != "BENCH PASS" ] || grep -q -E '^%(Error|Fatal)|^power_dump: FAIL' $(@D)/top.log; then \
+	  grep -E '^(MISMATCH|WATCHDOG|WINDOW|CASE|power_dump|%Error|%Fatal)' $(@D)/top.log | head -5; \
 	  echo "FAIL  activity: run $* on the top's netlist gave $${verdict:-no verdict}, see $(@D)/top.log"; \
 	  exit 1; \
 	fi; \
+	sed -n -E 's/^WINDOW ([a-z_]+): cycles [0-9]+ to [0-9]+, [0-9]+ cycles, ([0-9.]+) to ([0-9.]+) ns, .*/\1 \2 \3/p' \
+	  $(@D)/top.log > $(@D)/windows.txt; \
+	test -s $(@D)/windows.txt || { echo "FAIL  activity: run $* printed no power window, see $(@D)/top.log"; exit 1; }; \
+	for name in $$(cut -d ' ' -f 1 $(@D)/windows.txt); do \
+	  for file in $(@D)/top.$$name.before.saif $(@D)/top.$$name.saif; do \
+	    test -s $$file || { echo "FAIL  activity: run $* left no $$file"; exit 1; }; \
+	  done; \
+	done; \
 	for tile in $(POWER_TILES); do \
 	  test -s $(@D)/tile_$$tile.trace || { echo "FAIL  activity: run $* left no recording of u_tile_$$tile"; exit 1; }; \
 	done; \
-	mv $@.tmp $@; \
-	grep -E '^(SUMMARY|power_probe)' $(@D)/top.log | head -3
+	grep -E '^(WINDOW|SUMMARY|power_window)' $(@D)/top.log; \
+	touch $@
 
-# Each tile's netlist replays its recording, two at a time
-$(POWER_BUILD)/%/tiles.done: $(POWER_BUILD)/%/top.saif $(POWER_BUILD)/tile/obj/Vpower_replay
+# Each tile's netlist replays its recording, HIER_THREADS at a time, and
+# writes the activity of the same windows
+$(POWER_BUILD)/%/tiles.done: $(POWER_BUILD)/%/top.done $(POWER_BUILD)/tile/obj/Vpower_replay
 	@echo "power: run $* on the tile's netlist, each of $(words $(POWER_TILES)) recordings, logs in $(@D)"
 	@rm -f $@
 	@printf '%s\n' $(POWER_TILES) | xargs -P $(HIER_THREADS) -I{} sh -c \
 	  '$(POWER_BUILD)/tile/obj/Vpower_replay +trace=$(@D)/tile_{}.trace +period_ns=$(BENCH_PERIOD_NS) \
-	    +saif=$(@D)/tile_{}.saif > $(@D)/tile_{}.log 2>&1'; \
+	    +windows=$(@D)/windows.txt +saif=$(@D)/tile_{} > $(@D)/tile_{}.log 2>&1'; \
 	status=0; \
 	for tile in $(POWER_TILES); do \
 	  verdict=$$(grep -E '^REPLAY (PASS|FAIL)' $(@D)/tile_$$tile.log | tail -1); \
-	  if [ "$$verdict" != "REPLAY PASS" ] || [ ! -s $(@D)/tile_$$tile.saif ] || grep -q -E '^%(Error|Fatal)' $(@D)/tile_$$tile.log; then \
-	    grep -E '^(MISMATCH|%Error|%Fatal)' $(@D)/tile_$$tile.log | head -3; \
-	    echo "FAIL  activity: replay of u_tile_$$tile in run $* gave $${verdict:-no verdict}, see $(@D)/tile_$$tile.log"; \
+	  missing=""; \
+	  for name in $$(cut -d ' ' -f 1 $(@D)/windows.txt); do \
+	    for file in $(@D)/tile_$$tile.$$name.before.saif $(@D)/tile_$$tile.$$name.saif; do \
+	      test -s $$file || missing="$$missing $$file"; \
+	    done; \
+	  done; \
+	  if [ "$$verdict" != "REPLAY PASS" ] || [ -n "$$missing" ] || grep -q -E '^%(Error|Fatal)' $(@D)/tile_$$tile.log; then \
+	    grep -E '^(MISMATCH|REPLAY tile|%Error|%Fatal)' $(@D)/tile_$$tile.log | head -3; \
+	    echo "FAIL  activity: replay of u_tile_$$tile in run $* gave $${verdict:-no verdict}$${missing:+, and left no$$missing}, see $(@D)/tile_$$tile.log"; \
 	    status=1; \
 	  fi; \
 	done; \
 	[ $$status -eq 0 ] || exit 1; \
-	grep -h '^REPLAY' $(@D)/tile_0.log; \
+	grep -h -E '^(REPLAY|power_window)' $(@D)/tile_0.log; \
 	touch $@
 
-# Activity of both runs, then the power at TT (the ratio) and SS (leakage),
-# one session each; power-ratio-CORNER reads the activity as it stands
+# Activity of both runs, then the power at SS (which judges the ratio) and
+# at TT, one session each; power-ratio-CORNER reads the activity as it stands
 power-ratio: $(HIER_PREPARE)
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory HIER_PREPARE= \
 	  $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/tiles.done)
-	$(call hier_group,power-ratio,power-ratio-TT power-ratio-SS,power_ratio_TT power_ratio_SS)
+	$(call hier_group,power-ratio,power-ratio-SS power-ratio-TT,power_ratio_SS power_ratio_TT)
 
 power-ratio-%: $(HIER_PREPARE)
 	$(call hier_run,$(HIER_ENV) HIER_CORNER=$* POWER_BUILD=$(POWER_BUILD) $(HIER_STA) scripts/power_ratio.tcl,power_ratio_$*)

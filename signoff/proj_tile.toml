@@ -71,8 +71,11 @@ reason = "A list starts empty after the previous list's eof (Interface, section 
 [sim]
 models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
 
+# Activity of the workload's full-load window alone, which holds no reset or configuration packet
 [power]
 workload = "test=workload"
+from_ns = "power_full_load_from_ns"
+to_ns = "power_full_load_to_ns"
 
 # The tile's share of the 3% static drop (Requirements, item 5); the top takes 2.4%
 [[goal]]

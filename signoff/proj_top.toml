@@ -91,8 +91,11 @@ model = ["tb/models/fakeram7_256x32.sv"]
 models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
 
 # Bumps as feed points (Specification, section Power grid and IR drop); signoff/bump_sources.tcl writes the list
+# Activity of the workload's full-load window alone, which holds no reset or configuration packet
 [power]
 workload = "test=workload"
+from_ns = "power_full_load_from_ns"
+to_ns = "power_full_load_to_ns"
 
 # The top's share of the 3% static drop (Requirements, item 5); the tile takes 0.6%
 [[goal]]
@@ -220,11 +223,12 @@ needs = ["build/proj_top/4_place.odb"]
 # where both checks pass on top-route-11 and top-route-12; each run takes 5 to 20
 # minutes on the clean copy and again on the faulted one, so they run with
 # --release alone. The power ratio's fault (tests/faults/hier_idle_activity.tcl)
-# replaces the idle run's activity with the workload's. That activity is
-# written by make power-ratio, which make results runs after sign-off, so
-# its row runs with --release alone, after make results, and names the
-# activity files among its needs; it was first seen to fail by hand on
-# top-route-12 (Top closure, section Delay chains of HB1xp67).
+# replaces the activity of both idle windows with that of the full-load
+# window, and the ratio is judged at SS. That activity is written by make
+# power-ratio, which make results runs after sign-off, so its row runs with
+# --release alone, after make results, and names the activity files among
+# its needs; it was first seen to fail by hand on top-route-12 (Top
+# closure, section Delay chains of HB1xp67).
 [[fault]]
 name = "hier_ir_over"
 build = "tclsh tests/faults/hier_ir_over.tcl"
@@ -258,7 +262,7 @@ needs = ["build/proj_top/6_final.v", "build/proj_top/6_final.spef", "build/proj_
 [[fault]]
 name = "hier_idle_activity"
 build = "tclsh tests/faults/hier_idle_activity.tcl"
-command = "make power-ratio-TT HIER_SOURCE=flow"
+command = "make power-ratio-SS HIER_SOURCE=flow"
 says = "FAIL  idle"
 release = true
-needs = ["build/hier/flow/power/workload/*.saif", "build/hier/flow/power/idle/*.saif", "build/proj_top/6_final.v", "build/proj_top/6_final.spef", "build/proj_tile/6_final.v", "build/proj_tile/6_final.spef"]
+needs = ["build/hier/flow/power/workload/*.full_load.saif", "build/hier/flow/power/idle/*.empty_events.saif", "build/hier/flow/power/idle/*.no_frames.saif", "build/proj_top/6_final.v", "build/proj_top/6_final.spef", "build/proj_tile/6_final.v", "build/proj_tile/6_final.spef"]

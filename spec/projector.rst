@@ -244,7 +244,7 @@ Yosys cannot connect the ``SE`` pin of the gates it inserts to ``scan_en``, and 
 Idle power
 ~~~~~~~~~~
 
-At idle with empty events, each enabled tile's root gate opens for its zero words while its stage gates stay closed. The top's tree to the root gates, ``evt_ctrl`` and the framing flops keep toggling. With no frames, every root gate stays closed. The ratio of standard-cell power at idle to that at full load (SRAMs excluded) is measured flat, top and sixteen tiles, at TT on the final netlists with extracted parasitics, by the project's power script on the activity of the idle and workload runs. The target is at most 15% (Requirements, item 5). With root gates alone the ratio was estimated at 20% (Design review, DR8). The stage gates remove most of each tile's clocked load at idle, and the remaining share depends on the top's tree as built, so no closer estimate is given.
+At idle with empty events, each enabled tile's root gate opens for its zero words while its stage gates stay closed. The top's tree to the root gates, ``evt_ctrl`` and the framing flops keep toggling. With no frames, every root gate stays closed. The ratio of standard-cell power at idle to that at full load (SRAMs excluded) is measured flat, top and sixteen tiles, at SS on the final netlists with extracted parasitics, by the project's power script. Each power is taken over a window of the bench that holds no reset or configuration packet, nor the edges at which one still acts in the tiles. Full load is a window of sustained events of 128 tracks every 32 cycles in the workload run, after the first three events. Idle has two windows in the idle run, one of empty events every 32 cycles and one with no frames, both after the region writes. The target of at most 15% applies to both (Requirements, item 5). With root gates alone the ratio was estimated at 20% (Design review, DR8). The stage gates remove most of each tile's clocked load at idle, and the remaining share depends on the top's tree as built, so no closer estimate is given.
 
 Reset
 -----

@@ -1,10 +1,10 @@
 // Case reader and link checks of the tile and top benches
 //
 // The bench includes its level's stimulus format before this file, and
-// declares LINKS, RESET_REACH and the link arrays link_valid, link_sof,
-// link_eof and link_data. It defines apply, check_cycle, check_end and
-// lists_text, which the code below calls, and runs the case with load_case,
-// then run_cycles.
+// declares LINKS, RESET_REACH, CONFIG_REACH and the link arrays link_valid,
+// link_sof, link_eof and link_data. It defines apply, check_cycle,
+// check_end, lists_text and holds_packet, which the code below calls, and
+// runs the case with load_case, then run_cycles.
 
   // expected words: data, sof, eof, link, cycle and, on a list's first word, the event's reference cycle
   localparam int STIM_HEADER_W = COUNT_W + HEADER_ID_W;
@@ -27,9 +27,17 @@
   localparam int WATCHDOG_MARGIN = 256;
   localparam int PROGRESS_STEPS = 4;
 
+  // power windows: kind, first cycle and cycle count
+  localparam int WIN_FIRST_LSB = HEX_W;
+  localparam int WIN_CYCLES_LSB = WIN_FIRST_LSB + COUNT_W;
+  localparam int WIN_W = WIN_CYCLES_LSB + COUNT_W;
+  localparam int MAX_WINDOWS = 4;
+  localparam int WINDOW_KINDS = 3;
+
   // case memories, entry 0 is the header
   logic [STIM_W-1:0] stim_mem [MAX_CYCLES + 2];
   logic [EXP_W-1:0] exp_mem [MAX_WORDS + 2];
+  logic [WIN_W-1:0] win_mem [MAX_WINDOWS + 2];
 
   // run settings
   string test_name = "";
@@ -47,6 +55,14 @@
   int unsigned stim_cycles = 0;
   int unsigned exp_words = 0;
   int unsigned first_compared = 0;
+
+  // power windows of the run, in time order
+  int unsigned windows = 0;
+  string window_name [MAX_WINDOWS];
+  int unsigned window_first [MAX_WINDOWS];
+  int unsigned window_cycles [MAX_WINDOWS];
+  longint window_from_ps [MAX_WINDOWS];
+  longint window_to_ps [MAX_WINDOWS];
 
   // expected lists, reference cycle of each list in order
   int unsigned list_ref [LINKS][MAX_LISTS];
@@ -131,10 +147,99 @@
     drive_ns = (period_ps / 8) / 1000.0;
   endfunction
 
-  // read the plusargs, then the case's stimulus and expected words
+  // read the plusargs, then the case's stimulus, expected words and power windows
   function automatic bit load_case();
     read_plusargs();
-    return !stopped && load_stim({CASE_FOLDER, case_name, ".stim"}) && load_exp({CASE_FOLDER, case_name, ".exp"});
+    return !stopped && load_stim({CASE_FOLDER, case_name, ".stim"}) && load_exp({CASE_FOLDER, case_name, ".exp"})
+           && load_windows({CASE_FOLDER, case_name, ".win"});
+  endfunction
+
+  function automatic string window_kind(int unsigned kind);
+    case (kind)
+      0: return "full_load";
+      1: return "empty_events";
+      default: return "no_frames";
+    endcase
+  endfunction
+
+  // Refuse a window that holds an edge at which a reset or a configuration packet still acts. Row r of the stimulus
+  // is sampled at edge r + 1 and acts up to edge r + reach, and the window holds edges first to last.
+  function automatic bit window_clear(int unsigned w);
+    int unsigned first;
+    int unsigned last;
+    int unsigned reach;
+    string what;
+    first = window_first[w];
+    last = window_first[w] + window_cycles[w] - 1;
+    for (int unsigned r = 0; r < stim_cycles && r + 1 <= last; r++) begin
+      if (!stim_mem[r + 1][STIM_RST_BIT]) begin
+        reach = RESET_REACH;
+        what = "reset";
+      end else if (holds_packet(stim_mem[r + 1])) begin
+        reach = CONFIG_REACH;
+        what = "configuration packet";
+      end else begin
+        continue;
+      end
+      if (r + reach >= first) begin
+        abort($sformatf("WINDOW %s cycles %0d to %0d holds the %s of cycle %0d, which acts until edge %0d",
+                        window_name[w], first, last, what, r, r + reach));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Load the power windows, if the case has any, and print their bounds in ns. A window starts a quarter period
+  // before its first rising edge, where no input or clock changes, and covers whole periods. +power_window_whole
+  // stretches every window over the whole run, which the clearance check refuses.
+  function automatic bit load_windows(string path);
+    int unsigned kind;
+    int unsigned end_cycle;
+    longint period;
+    longint low_ps;
+    for (int i = 0; i < MAX_WINDOWS + 2; i++)
+      win_mem[i] = '1;
+    if (!readable(path))
+      return 1'b1;
+    $readmemh(path, win_mem);
+    windows = win_mem[0][COUNT_W-1:0];
+    if (win_mem[0] == '1 || windows == 0 || windows > MAX_WINDOWS || win_mem[0][WIN_W-1:COUNT_W] != '0
+        || win_mem[windows] == '1 || win_mem[windows + 1] != '1) begin
+      abort($sformatf("CASE %s does not hold 1 to %0d windows as its header states", path, MAX_WINDOWS));
+      return 1'b0;
+    end
+    end_cycle = 0;
+    period = longint'(period_ps);
+    low_ps = period - period / 2;
+    for (int unsigned w = 0; w < windows; w++) begin
+      kind = 32'(win_mem[w + 1][WIN_FIRST_LSB-1:0]);
+      window_name[w] = window_kind(kind);
+      window_first[w] = win_mem[w + 1][WIN_FIRST_LSB +: COUNT_W];
+      window_cycles[w] = win_mem[w + 1][WIN_CYCLES_LSB +: COUNT_W];
+      if ($test$plusargs("power_window_whole")) begin
+        window_first[w] = 0;
+        window_cycles[w] = stim_cycles;
+      end
+      if (kind >= WINDOW_KINDS || window_cycles[w] == 0 || window_first[w] + window_cycles[w] > stim_cycles
+          || (w > 0 && window_first[w] <= end_cycle)) begin
+        abort($sformatf({"WINDOW entry %0d of %s (kind %0d, %0d cycles from cycle %0d) is empty, of no known kind, ",
+                         "outside the run of %0d cycles or not after the previous window"},
+                        w + 1, path, kind, window_cycles[w], window_first[w], stim_cycles));
+        return 1'b0;
+      end
+      if (!window_clear(w))
+        return 1'b0;
+      end_cycle = window_first[w] + window_cycles[w];
+      window_from_ps[w] = low_ps + longint'(window_first[w]) * period - period / 4;
+      window_to_ps[w] = window_from_ps[w] + longint'(window_cycles[w]) * period;
+      $display("WINDOW %s: cycles %0d to %0d, %0d cycles, %0.3f to %0.3f ns, clear of reset and configuration packets",
+               window_name[w], window_first[w], window_first[w] + window_cycles[w] - 1, window_cycles[w],
+               window_from_ps[w] / 1000.0, window_to_ps[w] / 1000.0);
+      $display("FIGURE power_%s_from_ns %0.3f", window_name[w], window_from_ps[w] / 1000.0);
+      $display("FIGURE power_%s_to_ns %0.3f", window_name[w], window_to_ps[w] / 1000.0);
+    end
+    return 1'b1;
   endfunction
 
   // load and check the stimulus

@@ -15,6 +15,9 @@ module proj_tile_tb;
   // A list may end early only when rst_n was low in the cycle before, since the reset is synchronous.
   localparam int RESET_REACH = 1;
 
+  // A region packet on the bus in cycle c is written to the region registers at edge c + 2.
+  localparam int CONFIG_REACH = 2;
+
   // the tile's one link as the arrays that the link checks read
   wire [LINKS-1:0] link_valid = lnk_valid;
   wire [LINKS-1:0] link_sof = lnk_sof;

@@ -17,6 +17,10 @@ module proj_top_tb;
   // zero from cycle a + 4 (columns 0-3) and a + 5 (columns 4-7) for a reset from cycle a.
   localparam int RESET_REACH = 5;
 
+  // A configuration packet in pin cycle c reaches a far tile's pins after edge c + 6 and its region registers at
+  // edge c + 8.
+  localparam int CONFIG_REACH = 8;
+
 `include "bench_case.svh"
 
   // expected status flags: the flags, then the cycle from which they hold

@@ -24,3 +24,8 @@
     bus_cfg = entry[STIM_CFG_BIT];
     rst_n = entry[STIM_RST_BIT];
   endfunction
+
+  // a configuration cycle of the bus
+  function automatic bit holds_packet(logic [STIM_W-1:0] entry);
+    return entry[STIM_CFG_BIT];
+  endfunction

@@ -24,3 +24,8 @@
     end
     rst_n = entry[STIM_RST_BIT];
   endfunction
+
+  // a configuration packet: a flagged word on lane 0
+  function automatic bit holds_packet(logic [STIM_W-1:0] entry);
+    return entry[STIM_VALID_LSB] && entry[CFG_FLAG_BIT];
+  endfunction

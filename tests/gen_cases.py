@@ -45,9 +45,26 @@ EXP_DIGITS = 34
 ERR_CYCLE_LSB = 4
 ERR_DIGITS = 10
 TILE_ID_LSB = 32
+WIN_FIRST_LSB = 4
+WIN_CYCLES_LSB = 36
+WIN_DIGITS = 17
 
 CYCLE_W = 32
 PHI_SECTOR = pm.PHI_MOD // P.COLUMNS
+
+# Power windows (Requirements, item 5): the kinds in the order of the benches' names
+WINDOW_KINDS = ("full_load", "empty_events", "no_frames")
+WINDOW_PERIODS_FULL = 20
+WINDOW_PERIODS_EMPTY = 13
+WINDOW_PERIODS_NONE = 16
+
+# Edges after a pin row at which a reset or a configuration packet in that row still acts: at the top, the reset
+# synchroniser and its re-timing reach the far tiles at the fifth edge, and a region packet reaches a far tile's
+# pins after six edges and its region registers two edges later; in the tile, one and two edges.
+TOP_RESET_REACH = 5
+TOP_CONFIG_REACH = 8
+TILE_RESET_REACH = 1
+TILE_CONFIG_REACH = 2
 
 
 def link_latency(link):
@@ -458,6 +475,43 @@ def check_lists(name, lists, complete=True):
     return worst
 
 
+def check_window(name, kind, first, cycles, length, busy, reach):
+    """A window of whole cycles inside the run, clear of every row in busy (reset or configuration) by reach edges.
+
+    A row r acts at edges r + 1 to r + reach, and the window holds edges first to first + cycles - 1."""
+    if kind not in WINDOW_KINDS or cycles <= 0 or first + cycles > length:
+        raise pm.ModelError(f"{name}: window {kind} of cycles {first} to {first + cycles - 1} is not in the run")
+    for row, what in busy:
+        if row + 1 <= first + cycles - 1 and row + reach[what] >= first:
+            raise pm.ModelError(f"{name}: window {kind} holds the {what} of cycle {row}")
+
+
+def write_windows(level, name, windows, length, busy, reach):
+    """Write RUN.win: the power windows of a run as kind, first cycle and cycle count, in time order."""
+    lines = [hex_line(len(windows), WIN_DIGITS)]
+    end = 0
+    for kind, first, cycles in windows:
+        check_window(name, kind, first, cycles, length, busy, reach)
+        if first <= end and end > 0:
+            raise pm.ModelError(f"{name}: window {kind} does not start after the previous one ends")
+        end = first + cycles
+        lines.append(hex_line(WINDOW_KINDS.index(kind) | (first << WIN_FIRST_LSB) | (cycles << WIN_CYCLES_LSB),
+                              WIN_DIGITS))
+    write_lines(CASES / level / f"{name}.win", lines)
+    return [f"{kind} {first}-{first + cycles - 1}" for kind, first, cycles in windows]
+
+
+def top_busy(stim):
+    """Rows of a top stimulus with rst_n low or a configuration packet on lane 0."""
+    busy = []
+    for row in range(len(stim)):
+        if not stim.rst_n[row]:
+            busy.append((row, "reset"))
+        elif stim.valid[row][0] and pm.is_flagged(stim.data[row][0]):
+            busy.append((row, "configuration packet"))
+    return busy
+
+
 def finish_top(name, stim, legal, complete=True, expect_flags=None, model=None):
     """Run the model on a top stimulus, check it, and write RUN.stim, RUN.exp and RUN.err."""
     pins = stim.pins()
@@ -722,26 +776,44 @@ def check_bound_bits(name, regions, label=""):
 WORKLOAD_EVENTS = 24
 WORKLOAD_PHI_OVERLAP = 255
 TILE_WORKLOAD_ID = 5
+# events before the full-load window, by which every stage from the lanes to the links runs as it does later
+WORKLOAD_STEADY_EVENTS = 3
+IDLE_EVENTS = 16
+IDLE_QUIET_CYCLES = 640
+# empty events before the window of empty events, and periods after the last one before the window of no frames
+IDLE_STEADY_EVENTS = 2
+IDLE_DRAIN_PERIODS = 2
+TOP_REACH = {"reset": TOP_RESET_REACH, "configuration packet": TOP_CONFIG_REACH}
+TILE_REACH = {"reset": TILE_RESET_REACH, "configuration packet": TILE_CONFIG_REACH}
 
 
 def top_workload():
     """Full load for throughput and power. All tiles are enabled, tile T covers phi sector T mod 8
     (512 counts) and eta half T / 8 with a phi overlap of 255 counts and an eta overlap of 32, and all 2048 map entries are written.
     Then 24 events of 128 tracks (four lanes for 32 cycles) follow each other every 32 cycles. Tracks
-    are partly spread and partly grouped in jets, and windows are wide, so most lists are full."""
+    are partly spread and partly grouped in jets, and windows are wide, so most lists are full. The
+    full-load power window covers the 20 periods of 32 cycles from the fourth event on."""
     rng = random.Random(101)
     stim = start_top()
     maps = physics_maps(rng)
     stim.packets(maps.packets())
     stim.packets(region_packets(sector_regions(phi_ovl=WORKLOAD_PHI_OVERLAP)))
+    starts = []
     for _ in range(WORKLOAD_EVENTS):
         jets = [(rng.randrange(pm.PHI_MOD), int(rng.gauss(0, 300))) for _ in range(rng.randrange(1, 4))]
         rows = [[physics_track(rng, rng.choice(jets) if rng.random() < 0.35 else None) for _ in range(P.LANES)]
                 for _ in range(P.FRAME_MAX)]
-        stim.frame(stim.earliest(P.FRAME_MAX), rows)
+        starts.append(stim.earliest(P.FRAME_MAX))
+        stim.frame(starts[-1], rows)
     stim.idle(TAIL_CYCLES)
     model = pm.Top(trace_tiles=(TILE_WORKLOAD_ID,))
     summary, result, model, lists = finish_top("workload", stim, legal=True, model=model)
+    first = starts[WORKLOAD_STEADY_EVENTS]
+    require(starts[-1] - first >= WINDOW_PERIODS_FULL * P.MIN_START_GAP
+            and all(b - a == P.MIN_START_GAP for a, b in zip(starts, starts[1:])),
+            "workload", "events every 32 cycles over the full-load window")
+    summary["windows"] = write_windows("top", "workload", [("full_load", first, WINDOW_PERIODS_FULL * P.MIN_START_GAP)],
+                                       len(stim), top_busy(stim), TOP_REACH)
     require(lists.full() * 4 >= len(lists.items) * 3, "workload", "at least three quarters of the lists full")
     interval = 0
     for link in range(P.TILES):
@@ -754,13 +826,28 @@ def top_workload():
 def top_idle():
     """Idle traffic for the power ratio. After the region configuration, 16 empty events
     (sof and eof in one cycle, no track) arrive every 32 cycles, and every enabled tile sends its
-    LIST_DEPTH zero words for each. Then 640 cycles pass with no frame at all."""
+    LIST_DEPTH zero words for each. Then 640 cycles pass with no frame at all. The power window of
+    empty events covers the 13 periods of 32 cycles from the third event on. The power window of no
+    frames starts two periods after the last event, once its lists have left, and lasts 512 cycles."""
     stim = start_top()
     stim.packets(region_packets(sector_regions()))
-    for _ in range(16):
-        stim.frame(stim.earliest(1), [[None] * P.LANES])
-    stim.idle(640)
-    summary, *_ = finish_top("idle", stim, legal=True)
+    starts = []
+    for _ in range(IDLE_EVENTS):
+        starts.append(stim.earliest(1))
+        stim.frame(starts[-1], [[None] * P.LANES])
+    stim.idle(IDLE_QUIET_CYCLES)
+    summary, result, _, _ = finish_top("idle", stim, legal=True)
+    require(all(b - a == P.MIN_START_GAP for a, b in zip(starts, starts[1:])), "idle", "empty events every 32 cycles")
+    empty_first = starts[IDLE_STEADY_EVENTS]
+    empty_cycles = WINDOW_PERIODS_EMPTY * P.MIN_START_GAP
+    require(empty_first + empty_cycles <= starts[-1], "idle", "the window of empty events ends before the last event")
+    quiet_first = starts[-1] + IDLE_DRAIN_PERIODS * P.MIN_START_GAP
+    quiet_cycles = WINDOW_PERIODS_NONE * P.MIN_START_GAP
+    last_word = max(cycle for cycle, links in enumerate(result.links) if any(out.valid for out in links))
+    require(last_word + 1 < quiet_first, "idle", "the last list has left before the window of no frames")
+    summary["windows"] = write_windows("top", "idle", [("empty_events", empty_first, empty_cycles),
+                                                        ("no_frames", quiet_first, quiet_cycles)],
+                                       len(stim), top_busy(stim), TOP_REACH)
     return summary
 
 
@@ -1554,7 +1641,8 @@ EVERYWHERE = pm.Region(0, pm.PHI_MOD - 1, pm.ETA_MIN, pm.ETA_MAX, 0, 0)
 def tile_workload(top_model, top_result):
     """The bus stream of tile 5 (a column 4-7 tile, behind stage B1) in the top workload run, from
     its region configuration on, after a reset of its own. The expected words equal the top
-    model's link 5 words."""
+    model's link 5 words. The full-load power window covers the 20 periods of 32 cycles from the
+    fourth event on."""
     trace = top_model.tile_trace[TILE_WORKLOAD_ID]
     active = [cycle for cycle, (bus, rst_n, _) in enumerate(trace) if rst_n and (bus.cfg or bus.sof or bus.valid)]
     first = active[0] - 2
@@ -1564,6 +1652,13 @@ def tile_workload(top_model, top_result):
     summary, result, model, lists = finish_tile("workload", stim)
     expected = [links[TILE_WORKLOAD_ID] for links in top_result.links[first:]]
     require(result.links[RESET_CYCLES:] == expected, "tile workload", "tile words equal the top's link words")
+    starts = [cycle for cycle, (bus, rst_n) in enumerate(stim.rows) if rst_n and bus.sof]
+    require(len(starts) == WORKLOAD_EVENTS, "tile workload", "every event of the top's workload at the tile")
+    busy = [(cycle, "reset" if not rst_n else "configuration packet") for cycle, (bus, rst_n) in enumerate(stim.rows)
+            if not rst_n or bus.cfg]
+    summary["windows"] = write_windows("tile", "workload", [("full_load", starts[WORKLOAD_STEADY_EVENTS],
+                                                             WINDOW_PERIODS_FULL * P.MIN_START_GAP)],
+                                       len(stim), busy, TILE_REACH)
     return summary
 
 
@@ -2003,6 +2098,11 @@ def readme(summaries, docs):
         "Every run starts with ``rst_n`` low for four cycles. Outputs are compared from cycle 5 at the top and from",
         "cycle 1 at the tile. The latency of every list is at most 15 cycles in every run.",
         "",
+        "The runs that give activity for power also have a ``.win`` file, with one entry for each power window: its",
+        "kind (0 full load, 1 empty events, 2 no frames) in bits 3:0, its first cycle in bits 35:4 and its length",
+        "in cycles in bits 67:36. A window covers whole cycles and holds no reset or configuration packet, nor the",
+        "edges at which one still acts in the tiles.",
+        "",
     ]
     for level, title in (("top", "Top runs"), ("tile", "Tile runs")):
         lines += [title, "-" * len(title), ""]
@@ -2030,7 +2130,7 @@ def main():
     for folder in (CASES / "top", CASES / "tile"):
         folder.mkdir(parents=True, exist_ok=True)
         for path in sorted(folder.iterdir()):
-            if path.suffix in (".stim", ".exp", ".err"):
+            if path.suffix in (".stim", ".exp", ".err", ".win"):
                 path.unlink()
     summaries = []
     docs = {}
@@ -2040,6 +2140,8 @@ def main():
         docs[(summary["level"], summary["name"])] = doc
         sizes = ", ".join(f"{kind} {size} B" for kind, size in summary["sizes"].items())
         extra = f", event interval {summary['event_interval']}" if "event_interval" in summary else ""
+        if "windows" in summary:
+            extra += ", power windows " + " ".join(summary["windows"])
         if "review_latency" in summary:
             figures = summary["review_latency"]
             extra += ", review case latency by link " + " ".join(str(figures[link]) for link in range(P.TILES))

@@ -54,7 +54,7 @@ proc judge_scan_enable { corner source started } {
   # Every SE pin of a scan flop or clock gate, top and tiles
   set pins {}
   foreach pin [get_pins -hierarchical -quiet */SE] {
-    set cell [get_property [get_property $pin cell] ref_name]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
     if { [regexp {^(SDF|ICG)} $cell] } {
       lappend pins $pin
     }

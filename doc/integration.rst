@@ -3,7 +3,7 @@ Integration notes
 
 The projector is one hard block, ``proj_top``, that holds sixteen instances of the hardened region tile ``proj_tile``, eight map SRAMs and the spine logic. It has one clock, one reset and no analog pins. Its ports, formats and framing are given in the Interface, and its floorplan, clocking and power grid in the Specification. These notes give what you need to place the block in the correlator ASIC.
 
-Each figure names the run that produced it and its corner. The figures are measured on the build of commit 3a426c5 (run record The bus stages' clock at SS). The tile is run tile-route-9, the tile of Release 1.0, whose final stage reads the database of the Vt step; its sign-off run tile-signoff-12 ends in SIGNOFF PASS. The top is run top-route-17, built through make around tile-route-9's views, LEF and GDS, after three ECO rounds on its extracted wires and the Vt step, and signed off in run top-signoff-15. Its floorplan, placement and routing before the ECO are those of top-route-16 (Release 1.0). A figure that names an older run comes from that run and is marked so. The map SRAMs have a typical view only, so every figure that rests on them is an estimate and says so.
+Each figure names the run that produced it and its corner. The current build is that of commit 5f5a8f0 (run record Power windows and the tile's scan enable): tile-route-10, signed off in tile-signoff-13, and top-route-18, built through make around tile-route-10's views, LEF and GDS, after three ECO rounds on its extracted wires and the Vt step, and signed off in top-signoff-16. The sections Power and IR drop and the bump map, and the ``scan_en`` mode of the checks across the hierarchy, give figures of that build. The other sections still give the figures of the build of commit 3a426c5 (tile-route-9, signed off in tile-signoff-12, and top-route-17, in top-signoff-15; run record The bus stages' clock at SS), and name those runs; they were not taken again from the current build, whose sign-off and check figures are in the README. A figure that names an older run comes from that run and is marked so. The map SRAMs have a typical view only, so every figure that rests on them is an estimate and says so.
 
 Views
 -----
@@ -214,34 +214,54 @@ The block has one supply, with the pins ``VDD`` and ``VSS`` on the M9 straps of 
      - 646 to 1,157 (512)
      - no frame, from two periods after the last empty event, when its lists have left and every root gate stays closed
 
-The target of Requirements, item 5 applies to each idle window at SS. The tile bench's workload run has a ``full_load`` window too, cycles 198 to 837, which are the same events at the tile. The bench prints each window's bounds in ns as the figures ``power_NAME_from_ns`` and ``power_NAME_to_ns``. Sign-off takes the power of each level, and the top's static IR drop, over its own workload run's ``full_load`` window.
+The target of Requirements, item 5 applies to each idle window at SS. The tile bench's workload run has a ``full_load`` window too, cycles 198 to 837, which are the same events at the tile. The bench prints each window's bounds in ns as the figures ``power_NAME_from_ns`` and ``power_NAME_to_ns``. Sign-off takes the power and the static IR drop of each level over its own workload run's ``full_load`` window.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 22 22 22 10
 
-   * - Mode, corner
+   * - Window, corner
      - Block
      - Top
      - Tiles
      - Run
-   * - ``func``, full load, TT
-     - 57.421 mW, clock tree 15.768 mW (27.5%)
-     - 8.693 mW
-     - 48.728 mW
-     - top-route-17
-   * - ``func``, idle, TT
-     - 8.512 mW, 14.8% of full load
-     - 3.362 mW (its clock tree 2.356 mW)
-     - 5.150 mW
-     - top-route-17
+   * - ``full_load``, SS
+     - 161.119 mW, clock tree 41.386 mW (25.7%)
+     - 18.829 mW
+     - 142.291 mW
+     - top-route-18
+   * - ``empty_events``, SS
+     - 10.075 mW, 6.3% of full load
+     - 2.844 mW (its clock tree 1.946 mW)
+     - 7.231 mW
+     - top-route-18
+   * - ``no_frames``, SS
+     - 3.859 mW, 2.4% of full load
+     - 2.505 mW (its clock tree 1.840 mW)
+     - 1.354 mW
+     - top-route-18
+   * - ``full_load``, TT
+     - 203.343 mW, clock tree 52.780 mW (26.0%)
+     - 23.539 mW
+     - 179.805 mW
+     - top-route-18
+   * - ``empty_events``, TT
+     - 11.035 mW, 5.4% of full load
+     - 3.421 mW (its clock tree 2.461 mW)
+     - 7.614 mW
+     - top-route-18
+   * - ``no_frames``, TT
+     - 3.143 mW, 1.5% of full load
+     - 2.989 mW (its clock tree 2.326 mW)
+     - 0.155 mW
+     - top-route-18
    * - leakage, SS, default activity
-     - 1.6800 mW
-     - 0.0752 mW
-     - 1.6048 mW
-     - top-route-17
+     - 1.0215 mW
+     - 0.1002 mW
+     - 0.9213 mW
+     - top-route-18
 
-The figures are standard-cell power from ``make power-ratio HIER_SOURCE=flow`` on top-route-17 with tile-route-9, map SRAMs left out. No check measures the power in ``shift``. The tile alone draws 9.732 mW at TT in its own bench's workload run, of which 2.641 mW in the clock tree and 0.0127 mW of leakage (tile-signoff-12). Its Vt step took its leakage with the default activity from 0.0129 to 0.0111 mW at TT and from 0.1121 to 0.0993 mW at SS (tile-route-9, ``reports/vt_summary.txt``).
+The figures are standard-cell power from ``make power-ratio HIER_SOURCE=flow`` on top-route-18 with tile-route-10, map SRAMs left out. Leakage is part of each row: at SS it is 1.069 mW under the full-load window's activity and 1.477 and 1.486 mW under the idle windows', since the cells' states differ. No check measures the power in ``shift``. The tile alone draws 11.258 mW at TT over its own bench's full-load window, of which 3.032 mW in the clock tree and 0.0059 mW of leakage (tile-signoff-13). Its Vt step took its leakage with the default activity from 0.0109 to 0.0055 mW at TT and from 0.0998 to 0.0567 mW at SS (tile-route-10, ``reports/vt_summary.txt``). The top's sign-off reads 251.7 mW at TT over the top's full-load window, with each tile counted at its own 11.26 mW and each SRAM at 3 mW (top-signoff-16).
 
 Each of the eight map SRAMs is taken as 3 mW (Requirements, item 5), 24 mW in all, since their view is typical only. At full load the block therefore draws its standard-cell power above plus 24 mW at TT (estimate).
 
@@ -262,22 +282,22 @@ The 3% per rail is shared out as 0.6% inside a tile and 2.4% in the top, and ``m
      - Limit
      - Run
    * - tile
-     - 0.108% (0.755 mV)
-     - 0.106% (0.742 mV)
+     - 0.147% (1.03 mV)
+     - 0.135% (0.942 mV)
      - 0.6%
-     - tile-signoff-12
+     - tile-signoff-13
    * - top
-     - 1.530% (10.7 mV)
-     - 1.177% (8.24 mV)
+     - 1.624% (11.4 mV)
+     - 1.613% (11.3 mV)
      - 2.4%
-     - top-signoff-15
+     - top-signoff-16
    * - sum
-     - 1.638% (11.46 mV)
-     - 1.283% (8.98 mV)
+     - 1.772% (12.43 mV)
+     - 1.747% (12.24 mV)
      - 3%
-     - ``make ir-sum`` on tile-signoff-12 and top-signoff-15
+     - ``make ir-sum`` on tile-signoff-13 and top-signoff-16
 
-The 3 mW of each SRAM is the figure of the Requirements, not a measured one, since the SRAM's view is typical only. The top's drop near the SRAMs is therefore an estimate.
+Each level's drop is taken at its power over its workload run's ``full_load`` window. The 3 mW of each SRAM is the figure of the Requirements, not a measured one, since the SRAM's view is typical only. The top's drop near the SRAMs is therefore an estimate.
 
 Scan
 ----

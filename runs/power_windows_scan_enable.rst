@@ -50,13 +50,15 @@ All on both levels' final views from the flow (``HIER_SOURCE=flow``).
 1. Flat timing, PASS in every mode and corner. ``func``: setup +5.2 ps at SS, hold +10.5 ps at SS and +4.0 ps at FF; bus into the tiles +9.8 ps setup at SS and +9.1 ps hold at FF. ``shift``: hold +4.0 ps at FF.
 2. ``scan_en`` at the shift period, flat, to the SE pins of 49,485 scan flops and clock gates (46,960 in the tiles): setup +3,755.0 ps at SS and +5,229.0 ps at FF; hold +79.2 ps at SS and +56.0 ps at FF, worst at ``g_lane[0].u_lane_proj.eta_s2_q[*]_reg/SE``. Every SE pin is timed. Each run took about 7 minutes.
 3. The ``scan_en`` fault (``tests/faults/hier_scan_en_hold.patch``, a minimum input delay of -2000 ps), run by hand in a patched worktree on the same views: hold -1,944.0 ps at FF on all 49,485 SE pins, "FAIL  scan_en hold slack", and the run fails.
-4. Clock report: FAIL at SS, PASS at TT and FF. Port registers 31.4 / 38.7 / 46.4 ps at SS / TT / FF. Bus and tile registers 74.9 / 44.8 / 42.1 ps. At SS the latest are lane 1's slot registers, 1,188 to 1,194 ps against the port registers' mean of 1,119.2 ps, on the gated branch of clock net ``_10412_`` (a BUFx12 and eight BUFx8 leaves), and 52 flops of ``u_tile_0``, up to 50.2 ps. In the second ECO round the trim reported 61 targets outside their windows, each "late, with no shared chain above its leaf". The flow's balance report read 89.0 ps at SS after round 3. No fix was tried.
+4. Clock report: FAIL at SS, PASS at TT and FF. Port registers 31.4 / 38.7 / 46.4 ps at SS / TT / FF. Bus and tile registers 74.9 / 44.8 / 42.1 ps. At SS the latest are lane 1's slot registers, 1,188 to 1,194 ps against the port registers' mean of 1,119.2 ps, on the gated branch of clock net ``_10412_`` (a BUFx12 and eight BUFx8 leaves), and 52 flops of ``u_tile_0``, up to 50.2 ps. A scratch session on the final database at SS traced the clock path of ``g_lane[1].u_lane_proj.slot_q[20]_reg``: the register tree's root chain and column buffers, then the HB1xp67 ``clock_delay25390`` (44.6 ps), the clock gate ``g_lane[1].u_lane_proj.slot_q_icg`` (ICGx1, 92.5 ps), the subtree's root BUFx12 ``clkbuf_0__10412_`` (91.1 ps) and the BUFx8 leaf ``clkbuf_3_0_0__10412_`` (49.3 ps), to 2,052.2 ps at the register in that path's second cycle. In the second ECO round the trim reported 61 targets outside their windows, each "late, with no shared chain above its leaf": the trim's trace stops at a clock gate, so the delay cell above the gate is out of its reach, and no step resizes a clock gate that drives a subtree. The flow's balance report read 89.0 ps at SS after round 3. No fix was tried.
 5. Power ratio, PASS at SS (table in the integration notes, section Power). Full load 161.119 mW; idle with empty events 10.075 mW, 6.3%; idle with no frames 3.859 mW, 2.4%. At TT 203.343, 11.035 and 3.143 mW (5.4% and 1.5%). Leakage with the default activity 1.0215 mW at SS. Each flat session took about 32 minutes.
-6. IR sum, PASS: 1.772% on VDD and 1.747% on VSS.
-7. Scan flush, PASS: tile 3 items, top 35 items. Four-state check on both final netlists, PASS (top 823 cycles).
+6. The power ratio's fault (``tests/faults/hier_idle_activity.tcl`` on a copy of the activity: both idle windows given the full-load window's files), run by hand on the same views at SS: "FAIL  idle with empty events 243.064 mW over full load 161.119 mW is 150.9%" and 124.0% with no frames; the check fails.
+7. IR sum, PASS: 1.772% on VDD and 1.747% on VSS.
+8. Scan flush, PASS: tile 3 items, top 35 items. Four-state check on both final netlists, PASS (top 823 cycles).
 
 What stays open
 ---------------
 
 1. The clock report at SS, above. It stands in signoff/pending.
 2. ``signoff run --release`` was not run on this build.
+3. CI dry run (``.ci/run`` on a clean clone of commit 5ec18a7 with an empty HOME): exit 0 in 1,054 s.

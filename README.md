@@ -39,7 +39,7 @@ The figures below come from the build of commit 5f5a8f0 on 2026-12-24 from an em
 
 Open (signoff/pending holds the clock report's miss; both levels' sign-off runs pass):
 
-1. The clock report fails at SS (Specification, section Clock plan: every tile flop, bus-stage register and port register within 47 ps of the port registers' mean). On top-route-18 the bus and tile registers lie up to 74.9 ps from the mean of 1,119.2 ps at SS. The latest are lane 1's slot registers (``g_lane[1].u_lane_proj.slot_q[*]``, 1,188 to 1,194 ps), which hang on the gated branch of clock net ``_10412_`` (a BUFx12 and eight BUFx8 leaves below lane 1's slot clock gate), and 52 flops of ``u_tile_0`` (up to 50.2 ps). The ECO rounds' trim reported 61 targets outside their windows, each "late, with no shared chain above its leaf", and left them; the flow's balance report read 89.0 ps at SS after round 3. TT (44.8 ps) and FF (42.1 ps) pass. Sign-off's port skew passes at every corner. No fix was tried in this session: it needs a clock ECO that can make a gated branch earlier, and the ECO rounds, sign-off and the checks again (about 2.5 hours).
+1. The clock report fails at SS (Specification, section Clock plan: every tile flop, bus-stage register and port register within 47 ps of the port registers' mean). On top-route-18 the bus and tile registers lie up to 74.9 ps from the mean of 1,119.2 ps at SS. The latest are lane 1's slot registers (``g_lane[1].u_lane_proj.slot_q[*]``, 1,188 to 1,194 ps), which hang on the gated branch of clock net ``_10412_`` (a BUFx12 and eight BUFx8 leaves below lane 1's slot clock gate), and 52 flops of ``u_tile_0`` (up to 50.2 ps). Their clock path at SS (scratch session on top-route-18's final database) runs through the HB1xp67 ``clock_delay25390`` (44.6 ps) into the clock gate ``g_lane[1].u_lane_proj.slot_q_icg`` (ICGx1, 92.5 ps), its subtree's root BUFx12 ``clkbuf_0__10412_`` (91.1 ps) and a BUFx8 leaf (49.3 ps). The ECO rounds' trim reported 61 targets outside their windows, each "late, with no shared chain above its leaf", and left them: its trace stops at a clock gate, so the delay cell above the gate is out of its reach, and no step resizes a gate that drives a subtree; the flow's balance report read 89.0 ps at SS after round 3. TT (44.8 ps) and FF (42.1 ps) pass. Sign-off's port skew passes at every corner. No fix was tried in this session: it needs a clock ECO that can make a gated branch earlier, and the ECO rounds, sign-off and the checks again (about 2.5 hours).
 2. Surviving mutants. The sign-off runs' mutants checks pass their bars but leave survivors. Each is listed here with what was run or reasoned.
    - Top survivor 11 (described by the check as ``u_rst_sync.rst_n_sync`` stuck at 0 in the logic of ``g_lane[0].u_lane_proj.rst``). In the check's mutated netlist it forces the reset term on in the sixteen root gates' enable registers and in the four lanes' ``occupied_q`` flags. Every root gate then stays open, and each slot register loads zeros in every idle cycle, as it does once after each track. Reasoning, not a proof: this changes only power. The bench passes with it, and the check's own proof did not decide it. Commit e988f1e added to the reset case a map write in the first reset cycle on every lane. That catches a different fault, lane 0's reset stuck inactive (scratch copy of the RTL: mismatches from cycle 801), and not this survivor. Its commit message names survivor 11 in error: the release run of that bench still lists the survivor.
    - Top survivors 1 and 95 and tile survivors 95 and 97 all force the output buffer's load or shift enables on (``rtl/tile/out_buf.sv``, lines 75, 95 and 109). No bench can catch them, since no port differs: `make mutant-equiv` proves each equivalent to the RTL at the buffer's ports by k-induction (SymbiYosys, 33 s), and a control mutation fails the same proof (commit 4644531). The proof assumes that the list's ``merged_any`` equals the OR of its ``merged_valid``; ``list_ins`` forms it from two registers, and no check compares the two.

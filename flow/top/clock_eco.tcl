@@ -7,9 +7,11 @@
 # wires put it: they split the leaves whose flops lie far apart or whose
 # clock slew is over the limit, pad the early columns of the root gates'
 # tree, move the register tree to the tiles' flops less the bus-stage
-# lead, and move the lanes to the registers' mean less their lead, by
-# taking cells out of the chains or adding them. Each change is a cell added or removed beside the routed
-# wires; the ECO stage routes the nets that changed.
+# lead, move the lanes to the registers' mean less their lead, and move
+# the clock gates above late registers earlier, by taking cells out of the
+# chains or adding them and by larger gate cells. Each change is a cell
+# added, removed or resized beside the routed wires; the ECO stage routes
+# the nets that changed.
 
 # Leaf nets of the clock: nets that a buffer drives whose loads are all
 # flops or the tree builder's dummy loads (cells whose output drives
@@ -176,11 +178,19 @@ proc split_clock_leaves { } {
 # top-route-11's routed wires the west half's branch stages took 80 to 86
 # ps at SS against the east's 58 to 64 ps, and the columns' clock pins
 # spread over 74 ps. The window keeps the chains few, since each cell runs
-# at idle: the tiles' own flops spread over 33 ps, so that tile pins within
-# 30 ps of each other keep every tile's flops within 32 ps of the tiles'
-# middle, under the 47 ps that the clock report allows about the port
-# registers' mean. Returns the cells added or taken out.
-set tile_window_ps 30
+# at idle, and must keep every tile's flops within the 47 ps that the
+# clock report allows about the port registers' mean. On top-route-18's
+# final database the tiles' own flops spread over 39.4 ps at SS, and the
+# port registers' mean, which the lane input registers pull early, lay
+# 10.3 ps before the middle of all the tiles' flops (clock report). With
+# a window of 30 ps the six east tiles stood 37 to 40 ps before the
+# latest, just inside the window and its tolerance, the tiles' middles
+# spread over 40.2 ps, and u_tile_0's flops reached 50.1 ps after the
+# mean. A window of 20 ps pads those tiles by a cell, which leaves the
+# tiles' middles within about 25 ps of each other: the tiles' flops then
+# span about 64 ps, which fits the 94 ps about the mean with room for the
+# mean's lean. Returns the cells added or taken out.
+set tile_window_ps 20
 set tile_tolerance_ps 10
 proc align_tile_columns { } {
   global tiles kit_corners clock_port kit_icg kit_buffer cts_track_cell buffer_delay
@@ -439,36 +449,68 @@ proc align_lanes_routed { } {
 # lanes' median by more than lane_late_ps at SS: each such node, the
 # highest of its subtree, takes its clock from a net higher up, skipping
 # the buffers above it, up to the output of lane_clock_buffer, as long as
-# each skip brings their delays at SS nearer its lateness. The west half of the
-# branch runs its wires from x = 6 to 131 um under two nodes, and on the
-# extracted wires of top-eco-3 the 28 flops below lane_tree_27 arrived
-# 43 to 54 ps after the registers' mean at SS, where the others arrived
-# within -1 to +15 ps, against the 47 ps that sign-off allows. The wire
+# each skip brings their delays at SS nearer its lateness. A node is any
+# buffer of the branch below lane_clock_buffer but the delay chains: the
+# tree stage's lane_tree_* and the buffers of the leaves that
+# split_clock_leaves split.
+# The west half of the branch runs its wires from x = 6 to 131 um under
+# two nodes, and on the extracted wires of top-eco-3 the 28 flops below
+# lane_tree_27 arrived 43 to 54 ps after the registers' mean at SS, where
+# the others arrived within -1 to +15 ps, against the 47 ps that sign-off
+# allows. Up to top-route-18 only the lane_tree_* nodes were lifted: in
+# the first ECO round of the run after it, the split buffers
+# clock_split_31 and clock_split_32 below lane_tree_27, whose wires run
+# 30 to 60 um east to the status and window registers, arrived 27 and 36
+# ps after the lanes' median at SS, and the lanes spread over 45 ps
+# (1,129.3 to 1,174.5 ps), more than the distance between the two
+# references that they must both lie within 47 ps of allows. The wire
 # from the new driver is about the length of the path it replaces.
 # Returns the nodes lifted.
 set lane_late_ps 25
+proc lane_branch_nodes { } {
+  global lane_buffer kit_buffer_pattern
+  set nodes [dict create]
+  set nets [list [output_net $lane_buffer]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if { ![regexp $kit_buffer_pattern [[$inst getMaster] getName]] || [dict exists $nodes [$inst getName]] } {
+        continue
+      }
+      # Delay chains are the trims' own; the climb stops at them
+      if { ![string match clock_delay* [$inst getName]] } {
+        dict set nodes [$inst getName] $inst
+      }
+      set output [output_net $inst]
+      if { $output != "NULL" } {
+        lappend nets $output
+      }
+    }
+  }
+  return $nodes
+}
 proc lift_late_lane_nodes { } {
   global block lane_buffer lane_late_ps kit_buffer
   set median [median [lane_arrivals SS]]
+  set nodes [lane_branch_nodes]
   set late [dict create]
-  foreach inst [$block getInsts] {
-    if { ![string match lane_tree_* [$inst getName]] } {
-      continue
-    }
+  dict for { name inst } $nodes {
     set flops [flops_below [output_net $inst]]
     if { [llength $flops] == 0 } {
       continue
     }
-    set least [tcl::mathfunc::min {*}[lmap name $flops { clock_arrival [get_pins $name/CLK] SS }]]
+    set least [tcl::mathfunc::min {*}[lmap flop $flops { clock_arrival [get_pins $flop/CLK] SS }]]
     if { $least - $median > $lane_late_ps } {
-      dict set late [$inst getName] [expr { $least - $median }]
+      dict set late $name [expr { $least - $median }]
     }
   }
   set lifted 0
   dict for { name lateness } $late {
     set inst [$block findInst $name]
     set parent [driver_of [[$inst findITerm [lindex $kit_buffer 1]] getNet]]
-    if { [dict exists $late [$parent getName]] } {
+    if { $parent != "NULL" && [dict exists $late [$parent getName]] } {
       continue
     }
     # Climb while the buffers skipped stay within the lateness
@@ -477,7 +519,7 @@ proc lift_late_lane_nodes { } {
     set path {}
     while { 1 } {
       set driver [driver_of $net]
-      if { $driver == "NULL" || $driver == $lane_buffer || ![string match lane_tree_* [$driver getName]] } {
+      if { $driver == "NULL" || $driver == $lane_buffer || ![dict exists $nodes [$driver getName]] } {
         break
       }
       set in [get_pins [$driver getName]/[lindex $kit_buffer 1]]
@@ -504,6 +546,57 @@ proc lift_late_lane_nodes { } {
   return $lifted
 }
 
+
+# Port registers' mean clock arrival at a corner (ps), the reference of the
+# project's clock report: the lane input registers, and
+# tile_port_register_count link registers a tile, taken at the tiles' flops
+proc port_register_mean { corner } {
+  global tile_port_register_count
+  set lanes [lane_arrivals $corner]
+  set tile_values [tile_arrivals $corner]
+  return [expr { ([tcl::mathop::+ {*}$lanes] + $tile_port_register_count * [tcl::mathop::+ {*}$tile_values])
+                 / double([llength $lanes] + $tile_port_register_count * [llength $tile_values]) }]
+}
+
+# Targets of the trims on extracted wires: the port registers, lanes
+# included, about the registers' mean, sign-off's reference for the port
+# budgets (port_targets), and the bus-stage registers about the port
+# registers' mean, the clock report's reference for them. bus_targets
+# holds them about the registers' mean, which lies apart from the port
+# registers' mean: on top-route-18's final database by 25.5 ps at SS
+# (1,093.7 against 1,119.2 ps in the flow's balance report and the clock
+# report). Once the tiles of the east columns were padded in the first
+# ECO round of the run after it, the gap grew to 23.9 ps in the flow's
+# own figures, and the earliest bus-stage registers stood 54 ps before the
+# port registers' mean at SS but only 30 ps before the registers' mean,
+# inside their window, so that no trim moved them. The window and the aim
+# are those of bus_targets (bus_early_ps, bus_late_ps, the bus stages'
+# lead at SS kept inside the window).
+proc routed_targets { } {
+  global block kit_corners bus_registers bus_early_ps bus_late_ps
+  set targets [port_targets 1]
+  set skip [dict create]
+  foreach target $targets {
+    dict set skip [pin_name [lindex $target 0]] 1
+  }
+  set means [dict create]
+  foreach corner $kit_corners {
+    dict set means $corner [port_register_mean $corner]
+  }
+  set aim [expr { min($bus_early_ps, max(-$bus_late_ps, [dict get $means SS] - [mean [bus_arrivals SS]])) }]
+  foreach name $bus_registers {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if { [dict exists $skip [pin_name $iterm]] } {
+      continue
+    }
+    set offsets [dict create]
+    foreach corner $kit_corners {
+      dict set offsets $corner [expr { [dict get $means $corner] - [clock_arrival [get_pins $name/CLK] $corner] }]
+    }
+    lappend targets [list $iterm $offsets $bus_early_ps $bus_late_ps $aim]
+  }
+  return $targets
+}
 
 # Late registers behind a shared chain. The leaf trim (trim_registers)
 # moves a late leaf by cells taken out of the delay chain that feeds that
@@ -565,12 +658,7 @@ proc shifted_score { targets shift } {
 
 proc trim_shared_chains { } {
   global block kit_corners kit_buffer trim_act_ps
-  set targets [port_targets 1]
-  set skip [dict create]
-  foreach target $targets {
-    dict set skip [pin_name [lindex $target 0]] 1
-  }
-  lappend targets {*}[bus_targets $skip]
+  set targets [routed_targets]
   set by_inst [dict create]
   foreach target $targets {
     dict set by_inst [[[lindex $target 0] getInst] getName] $target
@@ -630,4 +718,117 @@ proc trim_shared_chains { } {
     incr removed $best
   }
   return $removed
+}
+
+# Late gated branches. The leaf trim (trim_registers) moves a leaf by the
+# chain that feeds that leaf alone, and its gate step counts the chain
+# above a clock gate in tracking cells and moves the gate only when that
+# brings every target within trim_act_ps of its window; the shared-chain
+# trim stops at a clock gate. On top-route-18's extracted wires the slot
+# gate of lane 1, g_lane[1].u_lane_proj.slot_q_icg, an ICGx1 of 92.5 ps
+# at SS that drives its subtree's BUFx12 root, clocked lane 1's slot
+# registers up to 74.9 ps after the port registers' mean at SS (clock
+# report), against 47 ps; the HB1xp67 of 44.6 ps above the gate stayed,
+# and no step resized the gate. Each clock gate of the register tree with
+# late targets below it now moves as a whole, by cells of the chain above
+# its clock pin, each counted at its own measured delay, and by a larger
+# gate cell of gate_sizes, each size timed in place; the choice leaves the
+# targets below the gate least outside their windows at every corner, then
+# nearest their aims, then changes the fewest cells, and it stands only
+# where it leaves them less outside than before. The gates of the lanes'
+# slot registers and of the bus stages are such gates; the root gates,
+# which clock the tiles, move with their columns (align_tile_columns).
+# Returns the cells taken out or resized.
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+
+# Mean clock arrival (ps) over a group's targets at each corner
+proc group_arrivals { group } {
+  global kit_corners
+  set arrivals [dict create]
+  foreach corner $kit_corners {
+    dict set arrivals $corner [mean [lmap target $group { clock_arrival [get_pins [pin_name [lindex $target 0]]] $corner }]]
+  }
+  return $arrivals
+}
+
+proc trim_late_gates { } {
+  global block kit_corners kit_icg kit_buffer trim_act_ps gate_sizes
+  set targets [routed_targets]
+  set groups [dict create]
+  foreach target $targets {
+    set gate [leaf_gate [[lindex $target 0] getNet]]
+    if { $gate != "" } {
+      dict lappend groups [$gate getName] $target
+    }
+  }
+  set zero [dict create]
+  foreach corner $kit_corners {
+    dict set zero $corner 0.0
+  }
+  set changed 0
+  dict for { name group } $groups {
+    set gate [$block findInst $name]
+    lassign [shifted_score $group $zero] outside_before
+    set lateness [tcl::mathfunc::max {*}[lmap target $group {
+      lassign $target iterm offsets early late
+      tcl::mathfunc::max {*}[lmap corner $kit_corners { expr { -$late - [dict get $offsets $corner] } }]
+    }]]
+    if { $lateness <= $trim_act_ps } {
+      continue
+    }
+    # The chain above the gate's clock pin, each cell at its measured delay
+    set clock_pin [$gate findITerm [lindex $kit_icg 2]]
+    set chain [chain_above [$clock_pin getNet]]
+    set chain_shifts [list $zero]
+    set shift $zero
+    foreach cell $chain {
+      set in [get_pins [$cell getName]/[lindex $kit_buffer 1]]
+      set out [get_pins [$cell getName]/[lindex $kit_buffer 2]]
+      foreach corner $kit_corners {
+        dict set shift $corner [expr { [dict get $shift $corner] + [clock_arrival $out $corner] - [clock_arrival $in $corner] }]
+      }
+      lappend chain_shifts $shift
+    }
+    # Each gate size from the present one up, timed in place
+    set original [[$gate getMaster] getName]
+    set base [group_arrivals $group]
+    set size_shifts [dict create $original $zero]
+    foreach size [lrange $gate_sizes [expr { [lsearch $gate_sizes $original] + 1 }] end] {
+      if { [lsearch $gate_sizes $original] < 0 } {
+        break
+      }
+      $gate swapMaster [[ord::get_db] findMaster $size]
+      set now [group_arrivals $group]
+      dict set size_shifts $size [dict map { corner value } $base { expr { $value - [dict get $now $corner] } }]
+    }
+    $gate swapMaster [[ord::get_db] findMaster $original]
+    # Every pairing of cells taken out and size
+    set rows {}
+    set index 0
+    foreach chain_shift $chain_shifts {
+      dict for { size size_shift } $size_shifts {
+        set total [dict map { corner value } $chain_shift { expr { $value + [dict get $size_shift $corner] } }]
+        set cells [expr { $index + ($size == $original ? 0 : 1) }]
+        lappend rows [list {*}[shifted_score $group $total] $cells $index $size]
+      }
+      incr index
+    }
+    foreach key {2 1 0} {
+      set rows [lsort -real -index $key $rows]
+    }
+    lassign [lindex $rows 0] outside_after off_after cells count size
+    puts [format "Clock gate %s (%s): %d targets, %.1f ps late at worst, %.1f ps outside their windows; chain of %d cells above it; chosen %d cells taken out and %s (%.1f ps outside after)" \
+      $name $original [llength $group] $lateness $outside_before [llength $chain] $count $size $outside_after]
+    if { $cells == 0 || $outside_after >= $outside_before - 0.05 } {
+      continue
+    }
+    foreach cell [lrange $chain 0 [expr { $count - 1 }]] {
+      remove_chain_buffer $cell
+    }
+    if { $size != $original } {
+      $gate swapMaster [[ord::get_db] findMaster $size]
+    }
+    incr changed $cells
+  }
+  return $changed
 }

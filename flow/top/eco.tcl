@@ -10,10 +10,14 @@
 # far apart or whose clock slew is over the limit, lifts the lane
 # branch's late nodes, brings each column of tiles to the latest column,
 # the bus-stage registers to the tiles' flops less their lead and the lane
-# input registers back to the registers' mean less their lead, and moves
-# each clock leaf whose port or bus-stage registers stand outside their
-# window about their mean, by a chain at the leaf or by cells taken out of
-# the chain that feeds it. Then repairs on those parasitics what
+# input registers back to the registers' mean less their lead, moves each
+# clock gate with late registers below it earlier by the chain above it
+# and a larger gate cell, and moves each clock leaf whose port registers
+# stand outside their window about the registers' mean, or whose
+# bus-stage registers stand outside theirs about the port registers'
+# mean, by a chain at the leaf or by cells taken out of the chain that
+# feeds it.
+# Then repairs on those parasitics what
 # the estimates of global routing missed: slew and capacitance (the first
 # routed top had 6 signal pins up to 364 ps against 320 ps at SS after
 # extraction), setup at SS, shrinks the hold cells on the track inputs'
@@ -241,13 +245,14 @@ if { $eco_clock } {
   set column_stages [align_tile_columns]
   set root_stages [align_root_routed]
   set lane_stages [align_lanes_routed]
-  set trim_cells [trim_port_registers {} 1 1]
+  set gate_cells [trim_late_gates]
+  set trim_cells [trim_registers [routed_targets]]
   set chain_cells [trim_shared_chains]
 } else {
-  lassign {0 0 0 0 0 0 0} split_buffers lifted column_stages root_stages lane_stages trim_cells chain_cells
+  lassign {0 0 0 0 0 0 0 0} split_buffers lifted column_stages root_stages lane_stages gate_cells trim_cells chain_cells
   puts "Clock ECO: left as it stands in this round (ECO_CLOCK=0)"
 }
-puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $column_stages delay buffers on the columns' taps, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch, $trim_cells cells added or taken out on the port and bus-stage registers' leaves, $chain_cells taken out of chains shared by late leaves"
+puts "Clock ECO: $split_buffers leaf buffers after the splits, $lifted lane nodes lifted, $column_stages delay buffers on the columns' taps, $root_stages cells at the register tree's root, $lane_stages delay buffers on the lane branch, $gate_cells cells taken out above late clock gates or gates resized, $trim_cells cells added or taken out on the port and bus-stage registers' leaves, $chain_cells taken out of chains shared by late leaves"
 
 # Hold cells with room to spare on the track inputs' setup paths. The
 # clock ECO moves the registers after the hold repair of global routing

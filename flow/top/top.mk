@@ -80,7 +80,7 @@ define top_stage
 endef
 
 .PHONY: top-kit top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route \
-  top-rcx top-eco top-eco2 top-eco3 top-vt top-final top-gds
+  top-rcx top-eco top-eco2 top-eco3 top-hold top-vt top-final top-gds
 
 # Take the stamp of the unpacked Liberty from the kit target
 top-kit: kit
@@ -136,18 +136,23 @@ top-eco2: top-eco
 top-eco3: top-eco2
 	$(call top_stage,eco3,$(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_DIR)/clock_eco.tcl $(TOP_DIR)/view_gaps.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco2.odb $(TOP_BUILD)/5_eco2.spef,$(TOP_BUILD)/5_eco3.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) ECO_INPUT=5_eco2.odb ECO_PARASITICS=5_eco2.spef ECO_OUTPUT=5_eco3.odb ECO_NAME=eco3 ECO_CLOCK=0 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
 
-# With TOP_ECO=1, the default, the three ECO rounds repair the routed
-# database and the Vt step reads the third round's result; TOP_ECO=0
-# reads the routed database as top-route-3 did
+# The last hold misses, by delay cells at their load pins where setup has
+# room (flow/top/hold_eco.tcl), on the third round's result
+top-hold: top-eco3
+	$(call top_stage,hold,$(TOP_DIR)/hold_eco.tcl $(TOP_DIR)/view_gaps.tcl $(TOP_COMMON) $(TOP_BUILD)/5_eco3.odb $(TOP_BUILD)/5_eco3.spef,$(TOP_BUILD)/5_hold.odb,env FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_DIR)/hold_eco.tcl,$(TOP_OPENROAD_VERSION) $(TOP_ROUTE_THREADS))
+
+# With TOP_ECO=1, the default, the three ECO rounds and the hold stage
+# repair the routed database and the Vt step reads the hold stage's
+# result; TOP_ECO=0 reads the routed database as top-route-3 did
 TOP_ECO ?= 1
-TOP_VT_INPUT := $(if $(filter 1,$(TOP_ECO)),5_eco3.odb,5_route.odb)
+TOP_VT_INPUT := $(if $(filter 1,$(TOP_ECO)),5_hold.odb,5_route.odb)
 
 # Leakage and Vt step (flow/scripts/vt_recover.tcl): writes 5_vt.odb and
 # reports/vt_*.txt. It reads the top's SDC with the margins at the tiles'
 # clock pins (flow/top/vt_timing.sdc). The final stage reads 5_vt.odb, so that the signed-off
 # database is the recovered one (Requirements, item 7: close first, then
 # the Vt mix with no loss of setup or hold).
-top-vt: $(if $(filter 1,$(TOP_ECO)),top-eco3,top-route)
+top-vt: $(if $(filter 1,$(TOP_ECO)),top-hold,top-route)
 	$(call top_stage,vt,$(TOP_SCRIPTS)/vt_recover.tcl $(TOP_COMMON) $(TOP_DIR)/vt_timing.sdc $(TOP_DIR)/view_gaps.tcl $(TOP_DIR)/clock_balance.tcl $(TOP_BUILD)/$(TOP_VT_INPUT),$(TOP_BUILD)/5_vt.odb,env VT_INPUT=$(TOP_VT_INPUT) VT_OUTPUT=5_vt.odb SDC_FILE=$(TOP_DIR)/vt_timing.sdc $(TOP_OPENROAD) $(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_OPENROAD_VERSION))
 
 top-final: top-vt

@@ -53,3 +53,4 @@ top-route-16,2026-12-24,aac403c,proj_top,final,3.7,0.0,5.5,0,,24715,1.8,"Release
 top-route-17,2026-12-24,3a426c5,proj_top,final,3.7,0.0,5.5,0,,24692,1.8,"top of commit 3a426c5 (shared-chain trim in the clock ECO) from the first ECO round of top-route-16's build folder around tile-route-9: round 2 took two HB1xp67 above the split leaf of u_bus_pipe.b0_cfg_q_reg and one above clock_delay_net25952; setup at SS -16.6/-9.8, -9.8/-60.2, -60.2/+3.5 ps (start/end of each round); Vt RVT 53.2->93.3% SLVT 0.6%, leakage 1.0563->1.0391 mW TT; top-signoff-15 SIGNOFF PASS (30 checks; setup +3.67 ps SS, hold +5.47 ps FF, +8.06 SS; port skew 39.0/31.6/39.9 ps; 3,656 s on 8 cores; recorded); clock report PASS at SS/TT/FF (bus and tile registers 38.2/33.8/34.2 ps, port registers 21.8/32.8/44.0 ps; 56.4 ps at SS on top-route-16); flat timing PASS (func SS +3.7/+8.4 ps, FF hold +5.3 ps); idle ratio PASS 14.8% (8.512/57.421 mW); scan flush and four-state PASS; ECO rounds 854/806/916 s; see runs/bus_stage_clock.rst"
 tile-route-10,2026-12-24,42fe363,proj_tile,final,7.6,0.0,10.4,0,0,25619,54.9,"make LEVEL=proj_tile gds views at FLOW_THREADS=8 from an empty build folder on a new machine, with scan_en constrained in the tile's SDC (525/0 ps, flow-only multicycle path of 10); CTS inserted 156 hold buffers; Vt step RVT 75.8->95.9% SLVT 1.2->0.4%, leakage 0.0109->0.0055 mW TT, 0.0998->0.0567 mW SS; repeated at 5f5a8f0 in a second worktree with the same netlist, DEF, LEF and Liberty views byte for byte (SPEF and GDS differ only in their date stamps); tile-signoff-13 SIGNOFF PASS (28 checks; setup +7.6 ps SS, hold +10.4 ps FF; power 11.258 mW TT over the full-load window; IR 0.147%); see runs/power_windows_scan_enable.rst"
 top-route-18,2026-12-24,5f5a8f0,proj_top,final,5.2,0.0,4.0,0,,24848,1.9,"make top-gds from an empty build folder around tile-route-10: setup at SS -17.7/-41.1, -41.1/+2.0, +2.0/+5.2 ps (start/end of each ECO round), hold at FF -6.5 ps after round 3; Vt RVT 52.7->91.2% SLVT 6.4->1.3%, leakage 1.0633->1.0428 mW TT, hold FF -6.55->+4.00 ps; top-signoff-16 SIGNOFF PASS (30 checks; setup +5.18 ps SS, hold +4.0 ps FF, +10.5 SS, +7.2 TT; port skew 27.5/31.8/35.7 ps; IR 1.624%/1.613%); flat timing PASS (func SS +5.2/+10.5, FF hold +4.0; scan_en hold +79.2 SS, +56.0 FF over 49,485 SE pins); clock report FAIL at SS (bus and tile registers 74.9 ps: lane 1's slot registers on gated net _10412_), PASS at TT 44.8 and FF 42.1; idle ratio PASS at SS 6.3% and 2.4% of 161.119 mW; IR sum 1.772%/1.747%; scan flush and four-state PASS; ECO rounds 886/812/743 s; see runs/power_windows_scan_enable.rst"
+top-route-19,2026-12-25,6dbc1e8,proj_top,final,5.4,0.0,5.3,0,,24975,1.9,"make top-gds on top-route-18's stages up to extraction (unchanged) with the ECO clock steps of commit 2261fd8 and the hold stage of commit 6dbc1e8: setup at SS -17.7/-40.9, -40.9/-12.4, -12.4/+5.3 ps (start/end of each ECO round); hold stage 11 HB1xp67 at track-input load pins, 2 left; Vt RVT 52.7->91.0% SLVT 6.6->1.2%, leakage 1.0640->1.0426 mW TT; final hold +5.3 FF, +4.4 SS, +6.8 TT; clock report PASS at SS/TT/FF (port registers 24.8/27.8/38.0 ps, bus and tile registers 33.2/33.1/33.5 ps); ECO rounds 778/833/814 s, hold stage 321 s; see runs/clock_gated_branches.rst"

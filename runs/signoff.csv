@@ -21,16 +21,16 @@ proj_top,bench_power_full_load_from_ns,2113.72
 proj_top,bench_power_full_load_to_ns,2715.96
 proj_top,bench_power_no_frames_from_ns,608.122
 proj_top,bench_power_no_frames_to_ns,1089.91
-proj_top,cell_area_um2,3164.46
+proj_top,cell_area_um2,3174.85
 proj_top,core_area_um2,179748
 proj_top,die_area_um2,181862
 proj_top,excepted_endpoints,38
 proj_top,exceptions,6
-proj_top,hold_slack_ns,0.004
+proj_top,hold_slack_ns,0.004703
 proj_top,max_delays_ns,0.47
 proj_top,period_ns,0.941
-proj_top,power_mw,251.71
-proj_top,setup_slack_ns,0.005183
+proj_top,power_mw,251.756
+proj_top,setup_slack_ns,0.005384
 proj_top,synth_cells,12353
 proj_top,timed_endpoints,20504
-proj_top,wire_length_um,435656
+proj_top,wire_length_um,435867

@@ -3,7 +3,7 @@ Integration notes
 
 The projector is one hard block, ``proj_top``, that holds sixteen instances of the hardened region tile ``proj_tile``, eight map SRAMs and the spine logic. It has one clock, one reset and no analog pins. Its ports, formats and framing are given in the Interface, and its floorplan, clocking and power grid in the Specification. These notes give what you need to place the block in the correlator ASIC.
 
-Each figure names the run that produced it and its corner. The current build is that of commit 5f5a8f0 (run record Power windows and the tile's scan enable): tile-route-10, signed off in tile-signoff-13, and top-route-18, built through make around tile-route-10's views, LEF and GDS, after three ECO rounds on its extracted wires and the Vt step, and signed off in top-signoff-16. The sections Power and IR drop and the bump map, and the ``scan_en`` mode of the checks across the hierarchy, give figures of that build. The other sections still give the figures of the build of commit 3a426c5 (tile-route-9, signed off in tile-signoff-12, and top-route-17, in top-signoff-15; run record The bus stages' clock at SS), and name those runs; they were not taken again from the current build, whose sign-off and check figures are in the README. A figure that names an older run comes from that run and is marked so. The map SRAMs have a typical view only, so every figure that rests on them is an estimate and says so.
+Each figure names the run that produced it and its corner. The notes describe the build of commit 6dbc1e8 (run record The clock at SS on every gated branch): tile-route-10, signed off in tile-signoff-14, and top-route-19, built through make around tile-route-10's views, LEF and GDS, after three ECO rounds on its extracted wires, a hold stage and the Vt step, and signed off in top-signoff-17. Every figure comes from that build. The map SRAMs have a typical view only, so every figure that rests on them is an estimate and says so.
 
 Views
 -----
@@ -24,26 +24,26 @@ Read each SDC with the level's netlist and SPEF. The port budgets name one regis
 Outline and floorplan
 ---------------------
 
-=============  ===================================  ==========================================  ============
+=============  ===================================  ==========================================  =============
 Level          Outline                              Core                                        Run
-=============  ===================================  ==========================================  ============
-``proj_tile``  80.244 x 80.730 um (6,478.1 um2)     78.084 x 78.570 um, 1.08 um inside           tile-route-9
-``proj_top``   732.132 x 248.400 um (181,862 um2)   (1.080, 1.080) to (731.052, 247.320) um      top-route-17
-=============  ===================================  ==========================================  ============
+=============  ===================================  ==========================================  =============
+``proj_tile``  80.244 x 80.730 um (6,478.1 um2)     78.084 x 78.570 um, 1.08 um inside          tile-route-10
+``proj_top``   732.132 x 248.400 um (181,862 um2)   (1.080, 1.080) to (731.052, 247.320) um     top-route-19
+=============  ===================================  ==========================================  =============
 
-The die area is held to 182,000 um2 by the top's sign-off limits. Coordinates below are from the die's lower left corner (top-route-17, ``reports/floorplan.txt``). The Specification's floorplan estimated 85 x 85 um tiles and a die of 790 x 260 um; the built figures above replace them.
+The die area is held to 182,000 um2 by the top's sign-off limits. Coordinates below are from the die's lower left corner (top-route-19, ``reports/floorplan.txt``).
 
 1. Tiles 0 to 7 form the north row, placed R0 at y = 155.250 to 235.980 um. Tiles 8 to 15 form the south row, placed MX at y = 12.420 to 93.150 um. Tiles T and T + 8 share column T, and the columns start at x = 12.528, 103.680, 194.832, 285.552, 376.704, 467.856, 559.008 and 649.728 um.
 2. The channels between tiles are 10.476 to 10.908 um wide, against 12 um (Requirements, item 5). Each tile row stands 1.08 um from the spine.
 3. The spine's rows run from y = 94.230 to 154.170 um. Its west end holds four lane groups of 58.260 um (x = 11.340 to 244.380 um), each with its phi and eta SRAM (8.360 x 42.000 um) back to back at y = 103.680 to 145.680 um.
 4. Powered port-buffer bands 10.26 um deep run along the north, south and west edges.
 
-The tile routes on M1 to M5, and its LEF blocks M1 to M5 (tile-route-9). The top routes signals on M2 to M7 and its clock on M5 to M7. M8 and M9 carry only the power mesh. The top uses every layer from M1 to M9, so its LEF blocks them all and you route over the block on no layer.
+The tile routes on M1 to M5, and its LEF blocks M1 to M5 (tile-route-10). The top routes signals on M2 to M7 and its clock on M5 to M7. M8 and M9 carry only the power mesh. The top uses every layer from M1 to M9, so its LEF blocks them all and you route over the block on no layer.
 
 Pins
 ----
 
-Top pins lie on the layer whose direction crosses their edge: M4 on the west edge and M5 on the north and south edges. Each pin is 0.3 um long and as wide as its layer's wire, with a pitch of at least 0.192 um. The east edge has no pins. The figures are those of top-route-3's placed database and ``flow/top/pins.tcl``, which has not changed since; top-route-17's floorplan report gives the same die and rows.
+Top pins lie on the layer whose direction crosses their edge: M4 on the west edge and M5 on the north and south edges. Each pin is 0.3 um long and as wide as its layer's wire, with a pitch of at least 0.192 um. The east edge has no pins. The figures are those of top-route-19's final database and ``flow/top/pins.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ Top pins lie on the layer whose direction crosses their edge: M4 on the west edg
      - 568
      - The same for tiles 8 to 15, at the same x as for tile T - 8.
 
-The supply pins are M9 straps 1.6 um wide over the core's height. ``VDD`` has three straps 5.6 um apart under each bump column x = 25 + 50k um (k = 0 to 14, 45 straps), and ``VSS`` under each column x = 50 + 50k um (k = 0 to 13, 42 straps). Every tile pin is on M5, 0.024 x 0.3 um (tile-route-9 LEF, ``flow/tile/pins.tcl``), and the tile's south edge faces the spine in both rows.
+The supply pins are M9 straps 1.6 um wide over the core's height. ``VDD`` has three straps 5.6 um apart under each bump column x = 25 + 50k um (k = 0 to 14, 45 straps), and ``VSS`` under each column x = 50 + 50k um (k = 0 to 13, 42 straps). Every tile pin is on M5, 0.024 x 0.3 um (tile-route-10 LEF, ``flow/tile/pins.tcl``), and the tile's south edge faces the spine in both rows.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ The supply pins are M9 straps 1.6 um wide over the core's height. ``VDD`` has th
      - ``bus_data[0]`` to ``[127]`` from x = 1.212 um, ``bus_valid[0]`` to ``[3]``, ``bus_sof``, ``bus_eof``, ``clk`` at the middle (x = 40.140 um), ``bus_cfg``, ``tile_id[0]`` to ``[3]``, ``rst_n``, ``scan_en``, ``bus_data[128]`` to ``[255]`` up to x = 79.068 um
    * - north (outer)
      - 71
-     - ``scan_in[0]`` (x = 6.156 um), ``scan_in[1]``, ``lnk_valid``, ``lnk_sof``, ``lnk_eof``, ``lnk_data[0]`` to ``[63]`` (x = 21.036 to 58.908 um), ``scan_out[0]``, ``scan_out[1]`` (x = 74.556 um)
+     - ``scan_in[0]`` (x = 6.156 um), ``scan_in[1]``, ``lnk_valid`` (x = 21.036 um), ``lnk_sof``, ``lnk_eof``, ``lnk_data[0]`` to ``[63]`` (x = 22.476 to 58.908 um), ``scan_out[0]``, ``scan_out[1]`` (x = 74.556 um)
 
 The tile's supply pins are 26 pairs of ``VDD`` and ``VSS`` straps on M5, 0.12 um wide, one pair every 2.976 um. The top joins them with M6 straps over each tile (Specification, section Power grid and IR drop).
 
@@ -101,34 +101,39 @@ The insertion delay from a clock pin to the registers behind it is given below i
      - FF
      - Run
    * - tile ``clk`` to the tile's flops
-     - 274.0 / 310.8
-     - 202.5 / 217.9
-     - 153.7 / 159.9
-     - tile-route-9
+     - 270.4 / 325.3
+     - 199.7 / 239.1
+     - 150.5 / 181.4
+     - tile-route-10
    * - top ``clk`` to the top's own registers
-     - 1,009.4 / 1,154.4 / 1,206.8
-     - 735.1 / 826.8 / 868.9
-     - 570.0 / 633.9 / 672.7
-     - top-route-17
+     - 972.0 / 1,120.1 / 1,188.1
+     - 698.3 / 797.4 / 848.7
+     - 536.5 / 608.5 / 659.7
+     - top-route-19
+   * - top ``clk`` to the port registers (lane input registers and the tiles' link registers)
+     - 1,121.9 / 1,135.8 / 1,160.7
+     - 784.5 / 812.3 / 831.0
+     - 586.9 / 624.9 / 645.6
+     - top-route-19
    * - top ``clk`` to the flops of the sixteen tiles
-     - 1,122.8 / 1,156.7 / 1,192.9
-     - 808.7 / 834.6 / 861.8
-     - 625.9 / 647.0 / 668.2
-     - top-route-17
+     - 1,105.4 / 1,137.2 / 1,169.0
+     - 792.6 / 817.2 / 842.3
+     - 611.5 / 631.6 / 652.6
+     - top-route-19
    * - farthest port register; farthest bus-stage or tile register, from the port registers' mean (limit 47 ps)
-     - 21.8; 38.2
-     - 32.8; 33.8
-     - 44.0; 34.2
-     - top-route-17
+     - 24.8; 33.2
+     - 27.8; 33.1
+     - 38.0; 33.5
+     - top-route-19
 
-Sign-off puts the mean clock arrival at the tile's 485 port registers at 334.4 ps at SS, 232.7 ps at TT and 174.6 ps at FF, with the SDC's ``BUFx2_ASAP7_75t_R`` driving ``clk``. The port registers lie within 17.0, 12.0 and 9.0 ps of that mean, against 47 ps, and the tile's clock slew is 38.5 ps at TT, against 60 ps (tile-signoff-12).
+Sign-off puts the mean clock arrival at the tile's 485 port registers at 334.2 ps at SS, 232.3 ps at TT and 174.2 ps at FF, with the SDC's ``BUFx2_ASAP7_75t_R`` driving ``clk``. The port registers lie within 18.5, 14.3 and 11.6 ps of that mean, against 47 ps, and the tile's clock slew is 44.1 ps at TT, against 60 ps (tile-signoff-14).
 
 ``rst_n`` is active low and asynchronous at the pin. The block synchronises it with two flops and resets itself synchronously, so ``clk`` must run while ``rst_n`` is low. Hold ``rst_n`` low for at least two cycles of ``clk``, since a shorter pulse can be missed by the synchroniser. The block takes words from the second cycle after ``rst_n`` rises (Interface, section Reset). A reset drops any list that a link is sending, and that list ends without ``lnk_eof``.
 
 Port budgets
 ------------
 
-Every budget counts from the clock edge as it reaches the block's own registers, not from the edge at the ``clk`` pin. The SDC names the register nearest the mean arrival as the reference pin of every input and output delay. Your clock tree must therefore bring the edge to ``clk`` earlier by the block's insertion delay (section Clock and reset), so that the registers that drive and receive the block's ports see the edge with the block's registers.
+Every budget counts from the clock edge as it reaches the block's own registers, not from the edge at the ``clk`` pin. The SDC names the register nearest the mean arrival as the reference pin of every input and output delay. Your clock tree must therefore bring the edge to ``clk`` earlier by the mean insertion delay of the top's own registers (section Clock and reset), so that the registers that drive and receive the block's ports see the edge with the block's registers.
 
 =========================================  ======================  ======================  ==============================
 Ports                                      ``func``, max / min     ``shift``, max / min    Driver or load
@@ -151,29 +156,29 @@ Ports                                      ``func``, max / min     ``shift``, ma
      - Hold slack, FF
      - Run
    * - track inputs into the lane input registers, and every top path
-     - +3.67 ps (top's worst, inside lane 1)
-     - +5.47 ps (top's worst)
-     - top-signoff-15
+     - +5.38 ps (top's worst, inside lane 0)
+     - +5.28 ps (top's worst)
+     - top-signoff-17
    * - tiles' links to the ``lnkT`` ports, flat
-     - +216.1 ps
-     - +57.4 ps
-     - top-route-17
+     - +181.4 ps
+     - +65.3 ps
+     - top-route-19
    * - ``stat_err`` and ``scan_out``
-     - +151.6 ps (``stat_err[3]``)
+     - +155.2 ps (``stat_err[0]``)
      - met
-     - top-signoff-15
+     - top-signoff-17
    * - bus and reset into the tiles, flat
-     - bus +8.2 ps, reset +32.5 ps
-     - bus +5.3 ps, reset +32.1 ps
-     - top-route-17
+     - bus +10.1 ps, reset +26.1 ps
+     - bus +9.2 ps, reset +17.0 ps
+     - top-route-19
    * - the tile alone, its outputs
-     - +111.8 ps, to ``lnk_data[0]``
-     - +55.0 ps, to ``lnk_data[38]``
-     - tile-signoff-12
+     - +69.5 ps, to ``lnk_data[0]``
+     - +58.8 ps, to ``lnk_data[28]``
+     - tile-signoff-14
    * - the tile alone, every path
-     - +20.6 ps, ``u_presort`` to ``u_out_buf``
-     - +12.3 ps, ``bus_data[223]`` into ``u_tile_in``; +18.1 ps at TT, +31.2 ps at SS
-     - tile-signoff-12
+     - +7.6 ps, ``u_presort`` to ``u_out_buf``
+     - +10.4 ps, ``bus_data[25]`` into ``u_tile_in``; +16.1 ps at TT, +29.4 ps at SS
+     - tile-signoff-14
 
 Configuration sequence
 ----------------------
@@ -226,49 +231,49 @@ The target of Requirements, item 5 applies to each idle window at SS. The tile b
      - Tiles
      - Run
    * - ``full_load``, SS
-     - 161.119 mW, clock tree 41.386 mW (25.7%)
-     - 18.829 mW
+     - 161.154 mW, clock tree 41.411 mW (25.7%)
+     - 18.863 mW
      - 142.291 mW
-     - top-route-18
+     - top-route-19
    * - ``empty_events``, SS
-     - 10.075 mW, 6.3% of full load
-     - 2.844 mW (its clock tree 1.946 mW)
+     - 10.099 mW, 6.3% of full load
+     - 2.868 mW (its clock tree 1.972 mW)
      - 7.231 mW
-     - top-route-18
+     - top-route-19
    * - ``no_frames``, SS
-     - 3.859 mW, 2.4% of full load
-     - 2.505 mW (its clock tree 1.840 mW)
+     - 3.884 mW, 2.4% of full load
+     - 2.530 mW (its clock tree 1.866 mW)
      - 1.354 mW
-     - top-route-18
+     - top-route-19
    * - ``full_load``, TT
-     - 203.343 mW, clock tree 52.780 mW (26.0%)
-     - 23.539 mW
+     - 203.390 mW, clock tree 52.812 mW (26.0%)
+     - 23.585 mW
      - 179.805 mW
-     - top-route-18
+     - top-route-19
    * - ``empty_events``, TT
-     - 11.035 mW, 5.4% of full load
-     - 3.421 mW (its clock tree 2.461 mW)
+     - 11.069 mW, 5.4% of full load
+     - 3.455 mW (its clock tree 2.494 mW)
      - 7.614 mW
-     - top-route-18
+     - top-route-19
    * - ``no_frames``, TT
-     - 3.143 mW, 1.5% of full load
-     - 2.989 mW (its clock tree 2.326 mW)
+     - 3.178 mW, 1.6% of full load
+     - 3.023 mW (its clock tree 2.359 mW)
      - 0.155 mW
-     - top-route-18
+     - top-route-19
    * - leakage, SS, default activity
-     - 1.0215 mW
-     - 0.1002 mW
+     - 1.0198 mW
+     - 0.0985 mW
      - 0.9213 mW
-     - top-route-18
+     - top-route-19
 
-The figures are standard-cell power from ``make power-ratio HIER_SOURCE=flow`` on top-route-18 with tile-route-10, map SRAMs left out. Leakage is part of each row: at SS it is 1.069 mW under the full-load window's activity and 1.477 and 1.486 mW under the idle windows', since the cells' states differ. No check measures the power in ``shift``. The tile alone draws 11.258 mW at TT over its own bench's full-load window, of which 3.032 mW in the clock tree and 0.0059 mW of leakage (tile-signoff-13). Its Vt step took its leakage with the default activity from 0.0109 to 0.0055 mW at TT and from 0.0998 to 0.0567 mW at SS (tile-route-10, ``reports/vt_summary.txt``). The top's sign-off reads 251.7 mW at TT over the top's full-load window, with each tile counted at its own 11.26 mW and each SRAM at 3 mW (top-signoff-16).
+The figures are standard-cell power from ``make power-ratio HIER_SOURCE=flow`` on top-route-19 with tile-route-10, map SRAMs left out. Leakage is part of each row: at SS it is 1.068 mW under the full-load window's activity and 1.474 and 1.483 mW under the idle windows', since the cells' states differ. No check measures the power in ``shift``. The tile alone draws 11.258 mW at TT over its own bench's full-load window, of which 3.032 mW in the clock tree and 0.0059 mW of leakage (tile-signoff-14). Its Vt step took its leakage with the default activity from 0.0109 to 0.0055 mW at TT and from 0.0998 to 0.0567 mW at SS (tile-route-10, ``reports/vt_summary.txt``). The top's sign-off reads 251.8 mW at TT over the top's full-load window, with each tile counted at its own 11.26 mW and each SRAM at 3 mW (top-signoff-17).
 
 Each of the eight map SRAMs is taken as 3 mW (Requirements, item 5), 24 mW in all, since their view is typical only. At full load the block therefore draws its standard-cell power above plus 24 mW at TT (estimate).
 
 IR drop and the bump map
 ------------------------
 
-The static IR drop is judged with the block fed from a flip-chip bump array over it. Each rail has a bump on a 50 um pitch, ``VDD`` from (25, 25) um and ``VSS`` from (50, 50) um, so that the two rails form a checkerboard. Each bump is a 16 um pad on the three M9 straps of its rail under it, with a feed point every 2 um along each strap inside the pad. This feed is an assumption of the project, since the ASIC's bump map is not given. On the 732.132 x 248.400 um die, ``signoff/proj_top.sources.toml`` holds 70 ``VDD`` bumps with 1,680 feed points and 56 ``VSS`` bumps with 1,344, on the M9 straps of the top's grid (unchanged since top-route-3). Each SRAM draws its 3 mW in the analysis. If your bump map or the SRAMs' current differs, judge the drop again with your feed points and loads.
+The static IR drop is judged with the block fed from a flip-chip bump array over it. Each rail has a bump on a 50 um pitch, ``VDD`` from (25, 25) um and ``VSS`` from (50, 50) um, so that the two rails form a checkerboard. Each bump is a 16 um pad on the three M9 straps of its rail under it, with a feed point every 2 um along each strap inside the pad. This feed is an assumption of the project, since the ASIC's bump map is not given. On the 732.132 x 248.400 um die, ``signoff/proj_top.sources.toml`` holds 70 ``VDD`` bumps with 1,680 feed points and 56 ``VSS`` bumps with 1,344, on the M9 straps of the top's grid, as ``signoff/bump_sources.tcl`` writes them from the grid stage's database. Each SRAM draws its 3 mW in the analysis. If your bump map or the SRAMs' current differs, judge the drop again with your feed points and loads.
 
 The 3% per rail is shared out as 0.6% inside a tile and 2.4% in the top, and ``make ir-sum`` adds the two levels' worst figures (Specification, section Power grid and IR drop).
 
@@ -285,17 +290,17 @@ The 3% per rail is shared out as 0.6% inside a tile and 2.4% in the top, and ``m
      - 0.147% (1.03 mV)
      - 0.135% (0.942 mV)
      - 0.6%
-     - tile-signoff-13
+     - tile-signoff-14
    * - top
      - 1.624% (11.4 mV)
-     - 1.613% (11.3 mV)
+     - 1.619% (11.3 mV)
      - 2.4%
-     - top-signoff-16
+     - top-signoff-17
    * - sum
      - 1.772% (12.43 mV)
-     - 1.747% (12.24 mV)
+     - 1.753% (12.24 mV)
      - 3%
-     - ``make ir-sum`` on tile-signoff-13 and top-signoff-16
+     - ``make ir-sum`` on tile-signoff-14 and top-signoff-17
 
 Each level's drop is taken at its power over its workload run's ``full_load`` window. The 3 mW of each SRAM is the figure of the Requirements, not a measured one, since the SRAM's view is typical only. The top's drop near the SRAMs is therefore an estimate.
 
@@ -315,11 +320,11 @@ The block has 34 scan chains, with ``scan_en`` at the west edge. Every flop is a
    * - 2T and 2T + 1 (T = 0 to 15)
      - tile T
      - ``scan_in`` and ``scan_out`` bits 2T and 2T + 1, on the north edge in the columns of tiles 0 to 7 and on the south edge in those of tiles 8 to 15
-     - 1,459 flops each (tile-route-9, ``reports/scan.txt``; ``make scan-flush-tile SCAN_STAGE=6_final``: PASS, 3 items, 16 s)
+     - 1,459 flops each (tile-route-10, ``reports/scan.txt``; ``make scan-flush-tile SCAN_STAGE=6_final`` on tile-route-10: PASS, 3 items, 20 s)
    * - 32 and 33
      - top
      - ``scan_in`` and ``scan_out`` bits 32 and 33, on the west edge
-     - 1,237 flops each at scan insertion (top-route-17, ``reports/scan.txt``). 1,237 flops each on the final database, with 1,237 inverting stages (``make scan-flush-top SCAN_STAGE=6_final`` on top-route-17: PASS, 35 items, 302 s)
+     - 1,237 flops each at scan insertion (top-route-19, ``reports/scan.txt``). 1,237 flops each on the final database, with 1,237 inverting stages (``make scan-flush-top SCAN_STAGE=6_final`` on top-route-19: PASS, 35 items, 297 s)
 
 To shift the chains:
 
@@ -328,7 +333,7 @@ To shift the chains:
 3. Set ``scan_en`` to 0 and run the capture cycles in ``func``. Change ``scan_en`` only while the clock runs at the shift period.
 4. After scan test, reset the block and send the whole configuration again. The map SRAMs are on no chain, and shifting leaves their contents undefined.
 
-No lock-up latch is inserted where a chain changes clock branch. Hold buffers on the shift paths stand in for them (Specification, section Clock plan). The project's scan flush (``make scan-flush-tile`` and ``make scan-flush-top`` with ``SCAN_STAGE=6_final``) shifts a pattern through every chain of a level's final database. On top-route-17 it passes all 34 chains, each of which comes out inverted after as many cycles as it holds flops, and finds every one of the top's 2,474 scan flops on one chain (35 items, 302 s).
+No lock-up latch is inserted where a chain changes clock branch. Hold buffers on the shift paths stand in for them (Specification, section Clock plan). The project's scan flush (``make scan-flush-tile`` and ``make scan-flush-top`` with ``SCAN_STAGE=6_final``) shifts a pattern through every chain of a level's final database. On top-route-19 it passes all 34 chains, each of which comes out inverted after as many cycles as it holds flops, and finds every one of the top's 2,474 scan flops on one chain (35 items, 297 s).
 
 Checks across the hierarchy
 ---------------------------
@@ -340,7 +345,7 @@ Sign-off judges each level on its own, with the tile as a timing view in the top
 - ``make power-ratio`` sums the standard-cell power of the three power windows (section Power) at SS and at TT, SRAMs left out, by clock tree, registers and logic and by level, with the leakage. It passes when the power of each idle window is at most 15% of full load at SS (Requirements, item 5), and prints the ratios at TT beside them. It fails when a window is missing, has no length, or holds a reset or a configuration packet. ``POWER_WHOLE_RUN=1`` stretches every window over its whole run, which the bench refuses, so the check then fails.
 - ``make ir-sum`` adds the tile's and the top's worst static drop on each rail from their sign-off reports. It passes when the sum is at most 3% on each rail.
 
-``HIER_SOURCE`` selects the views of both levels (``signoff``, the default, ``flow`` or ``placed``), and ``HIER_TILE_SOURCE`` or ``HIER_TOP_SOURCE`` those of one level. Figures from ``placed`` are estimates from the placement, and the checks say so in their last line. The checks run at most ``HIER_THREADS`` sessions at once (2 by default), with one thread each. A flat session needs about 10 GB, so keep it apart from a detailed route (First full pass, section The OOM kill).
+``HIER_SOURCE`` selects the views of both levels (``signoff``, the default, ``flow`` or ``placed``), and ``HIER_TILE_SOURCE`` or ``HIER_TOP_SOURCE`` those of one level. Figures from ``placed`` are estimates from the placement, and the checks say so in their last line. The checks run at most ``HIER_THREADS`` sessions at once (2 by default), with one thread each. The figures of these notes come from ``HIER_SOURCE=flow``, the final views of both levels' flows.
 
 Four-state check on the netlists
 --------------------------------
@@ -350,8 +355,8 @@ The four-state reset check starts a level in Icarus from the all-unknown state, 
 =====  ==============================================  ===============  =============  ==========  ======
 Level  Netlist                                         Cells            Cycles judged  Simulation  Result
 =====  ==============================================  ===============  =============  ==========  ======
-tile   tile-route-9                                    25,566           199            3.6 s       PASS
-top    top-route-17, each tile as tile-route-9         433,756 flat     823            84.5 s      PASS
+tile   tile-route-10                                   25,619           199            3.3 s       PASS
+top    top-route-19, each tile as tile-route-10        434,887 flat     823            83.9 s      PASS
 =====  ==============================================  ===============  =============  ==========  ======
 
-The top's run took 41.1 s to build the bench and 84.5 s to simulate (top-route-17). Its reset case is that of commit e988f1e, which added four resets with a map write each, hence 823 cycles judged where top-route-16's run judged 650. On tile-route-5 the tile's netlist also passed the other seven tile cases (``XPROP_TESTS`` with every case of ``tests/cases/tile``), in 134 s of simulation together; they were not run on tile-route-9.
+The top's run took 43.8 s to build the bench and 83.9 s to simulate (top-route-19). Only the ``reset`` case was run on these netlists. The other seven tile cases (``XPROP_TESTS`` with every case of ``tests/cases/tile``) were not run on tile-route-10.

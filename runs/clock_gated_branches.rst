@@ -42,7 +42,7 @@ The top: top-route-19
 2. Clock ECO. Round 1: 37 leaf buffers from the splits, 9 cells on the columns (one BUFx4 at each of the six east tiles' root gates and three column register pads), one cell at the register tree's root, lane 1's slot gate ICGx1 to ICGx4 (the HB1xp67 above it stayed), and 10 delay buffers from the trim: 4 and 3 at the slot gates of bus lanes 2 and 3, and 3 at one split leaf. Round 2: the two split buffers lifted (``clock_split_31`` and ``clock_split_32``, now on ``lane_tree_net_23``), no cell on the lane branch, and 3 delay buffers on three bus-stage slot gates. Round 3 left the clock as it stood.
 3. Setup at SS: -17.7 / -40.9, -40.9 / -12.4 and -12.4 / +5.3 ps at the start and end of each round. The second round ends on ``g_lane[0].u_lane_in.valid_q_reg`` to ``u_map_phi_1.u_sram/addr_in[4]``. Rounds rerouted 1,232, 506 and 275 nets.
 4. Hold after round 3: +5.3 ps at FF and +6.8 ps at TT. At SS it was -10.2 ps in the flow's own view (TNS -42.4 ps), on track inputs into ``g_lane[*].u_lane_in.data_q``. The repair at the load pins left 16 such inputs within its 5 ps margin, the worst at -10.2 ps, since their setup slack of 38 to 47 ps at SS held no HB1xp67 (42.5 ps asked). The flow times those inputs against the tiles' flops, 19.5 ps after the top registers' mean, with 8 ps of hold uncertainty (``flow/top/view_gaps.tcl``).
-5. The first build of top-route-19 went from round 3 to the Vt step (flow hold at SS -2.03 ps after it) and the final stage, 23:51 to 00:05. Its first sign-off run (top-signoff-17, 00:10) failed ``slack`` with hold at SS -1.685 ps, from ``trk0_data[48]`` to ``g_lane[0].u_lane_in.data_q[48]_reg/D``, 1 of 9,414 endpoints (the same in ``shift``). Every other check that had finished passed: lock, design, size, bench, coverage, structure, equiv, rtl, gatesim, placement, mutants, crossings, parasitics, electrical, corners and power. Flat timing at SS on the same build read hold +9.8 ps, on an internal path, so it read that input above +9.8 ps; the gap between the two readings was not traced. The run was stopped at 00:36, and the flat timing and power runs on that build with it.
+5. The first build of top-route-19 went from round 3 to the Vt step (flow hold at SS -2.03 ps after it) and the final stage, 23:51 to 00:05. The first run of top-signoff-17, on that build at 00:10, failed ``slack`` with hold at SS -1.685 ps, from ``trk0_data[48]`` to ``g_lane[0].u_lane_in.data_q[48]_reg/D``, 1 of 9,414 endpoints (the same in ``shift``). Every other check that had finished passed: lock, design, size, bench, coverage, structure, equiv, rtl, gatesim, placement, mutants, crossings, parasitics, electrical, corners and power. Flat timing at SS on the same build read hold +9.8 ps, on an internal path, so it read that input above +9.8 ps; the gap between the two readings was not traced. The run was stopped at 00:36, and the flat timing and power runs on that build with it.
 6. Hold stage (commit 6dbc1e8, ``flow/top/hold_eco.tcl``, ``make top-hold``), 00:37 to 00:42 at 12 threads. It reads round 3's database and extracted wires and puts a delay cell at the load pin of each endpoint within 5 ps at some corner. It asks setup room of 1.35 times the cell's table delay at SS plus 5 ps, where round 3's repair asks 1.5 times; the routed cost measured once was 1.32 times (release build of commit b190e67). It found 13 endpoints and added 11 HB1xp67. It left two: ``data_q[61]`` at -4.9 ps with 42.3 ps of setup, and ``data_q[47]`` at -3.8 ps with 40.6 ps. It rerouted 22 nets with no violation and no antenna violation. Setup at SS stayed at +5.3 ps.
 7. Vt step on the hold stage's result: RVT 52.7% to 91.0%, LVT 40.7% to 7.8%, SLVT 6.6% to 1.2%. Leakage went from 1.0640 to 1.0426 mW at TT and from 1.2929 to 1.1303 mW at SS. Setup at SS went from +5.34 to +5.38 ps, the flow's hold at SS from -4.94 to +4.36 ps, and hold at FF and TT stayed at +5.28 and +6.76 ps.
 8. Final stage, 00:45 to 00:52: setup +5.4 ps at SS on ``g_lane[0].u_lane_proj.eta_entry_s3_q[16]_reg`` to ``eta_prod_low_s4_q[14]_reg`` (45 cells). Hold is +5.3 ps at FF, +4.4 ps at SS and +6.8 ps at TT. The top has 24,975 cells and 5,935 taps.
@@ -87,7 +87,7 @@ Sign-off
 
 1. tile-signoff-14, commit 2261fd8, on tile-route-10 (23:27 to 23:42, 3 cores): SIGNOFF PASS, 28 checks. Every figure equals tile-signoff-13's: setup +7.6 ps at SS, hold +10.4 ps at FF, port skew 18.5 / 14.3 / 11.6 ps, clock slew 44.1 ps, power 11.258 mW at TT over the full-load window, drop 0.147% / 0.135%, mutants 30 of 30 and 18 of 20 control.
 2. ``signoff run signoff/proj_tile.toml --release`` on the same build (00:25 to 00:52, 3 cores, its own output folder): SIGNOFF PASS, 29 checks.
-3. top-signoff-17, commit 6dbc1e8, on top-route-19 after the hold stage (``make signoff-top SIGNOFF_CORES=8``, 00:52 to 01:56): SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, rebuilt, record.
+3. top-signoff-17, second and complete run, commit 6dbc1e8, on top-route-19 after the hold stage (``make signoff-top SIGNOFF_CORES=8``, 00:52 to 01:56): SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, rebuilt, record.
 
    a. Setup +5.38 ps at SS (``g_lane[0].u_lane_proj.eta_entry_s3_q[16]_reg`` to ``eta_prod_low_s4_q[14]_reg``).
    b. Hold +4.70 ps at SS (``trk0_data[47]`` into ``g_lane[0].u_lane_in.data_q[47]_reg``, one of the two inputs that the hold stage left), +6.76 ps at TT and +5.28 ps at FF.
@@ -105,8 +105,9 @@ All on both levels' final views from the flow (``HIER_SOURCE=flow``), top-route-
 3. Power ratio, PASS at SS (01:35 to 02:02): full load 161.154 mW; idle with empty events 10.099 mW, 6.3%; idle with no frames 3.884 mW, 2.4%. At TT 203.390, 11.069 and 3.178 mW (5.4% and 1.6%). Leakage with the default activity 1.0198 mW at SS.
 4. IR sum, PASS: 1.772% on VDD and 1.753% on VSS, against 3%.
 5. Vt mix on the final databases, PASS: top SLVT 1.2% and RVT 91.0% of 24,975 cells; tile 0.4% and 95.9% of 25,619.
-6. Scan flush, PASS: tile 3 items (20 s), top 35 items, 34 chains of 1,237 flops each, all 2,474 of the top's scan flops on a chain (297 s). Four-state check on both final netlists, PASS: tile 199 cycles judged, top 823 cycles judged on 434,887 cells flat (bench built in 43.8 s, simulated in 83.9 s).
-7. The release faults of the checks across the hierarchy were not run on this build, and ``signoff run --release`` of the top was not run.
+6. Floorplan check on the placed databases (``make check-floorplan-tile check-floorplan-top``), PASS: tile 9 items, top 16 items. Run by mistake on the final databases first, its tile utilisation item read 54.91% against the placement's 51.0 to 53.0%; the check judges the placed database, and routing added the tree and repair cells.
+7. Scan flush, PASS: tile 3 items (20 s), top 35 items, 34 chains of 1,237 flops each, all 2,474 of the top's scan flops on a chain (297 s). Four-state check on both final netlists, PASS: tile 199 cycles judged, top 823 cycles judged on 434,887 cells flat (bench built in 43.8 s, simulated in 83.9 s).
+8. The release faults of the checks across the hierarchy were not run on this build, and ``signoff run --release`` of the top was not run.
 
 What stays open
 ---------------

@@ -6,7 +6,7 @@ The specification is [spec/projector.rst](spec/projector.rst). Ports, words and 
 
 ## Status
 
-The figures below come from the build of commit 6dbc1e8 on 2026-12-25: tile-route-10, unchanged since the build of commit 5f5a8f0, and top-route-19, whose stages up to extraction are those of top-route-18 and whose ECO rounds, hold stage, Vt step and final stage ran at commits 2261fd8 and 6dbc1e8. Both levels were signed off at commit 6dbc1e8 (tile-signoff-14, top-signoff-17). The project's checks across the hierarchy read both levels' final views from the flow (`HIER_SOURCE=flow`). The run record is [runs/clock_gated_branches.rst](runs/clock_gated_branches.rst). Release 1.0 stays tagged `v1.0` on commit aac403c (record [runs/release.rst](runs/release.rst)). `signoff run --release` passed for the tile on this build (29 checks) and was not run for the top.
+The figures below come from the build of commit 6dbc1e8 on 2026-12-25: tile-route-10, unchanged since the build of commit 5f5a8f0, and top-route-19, whose stages up to extraction are those of top-route-18 and whose ECO rounds, hold stage, Vt step and final stage ran at commits 2261fd8 and 6dbc1e8. The tile was signed off at commit 2261fd8 (tile-signoff-14) and the top at commit 6dbc1e8 (top-signoff-17). The project's checks across the hierarchy read both levels' final views from the flow (`HIER_SOURCE=flow`). The run record is [runs/clock_gated_branches.rst](runs/clock_gated_branches.rst). Release 1.0 stays tagged `v1.0` on commit aac403c (record [runs/release.rst](runs/release.rst)). `signoff run --release` passed for the tile on this build (29 checks) and was not run for the top.
 
 - The tile is signed off: tile-signoff-14, SIGNOFF PASS (28 checks) on tile-route-10. Setup is +7.6 ps at SS and hold +10.4 ps at FF.
 - The top is signed off: top-signoff-17, SIGNOFF PASS (30 checks) on top-route-19. Setup is +5.38 ps at SS and hold +4.70 ps at SS, +5.28 ps at FF.
